@@ -274,7 +274,8 @@ Resets
 A core reset (``rst_n`` low) alone clears the window, wait buffer, hold queue, zones, free list, queues, FIFOs, registers and PLRU, and drops every beat not yet taken on the sending ports. While it is asserted, and for the tag sweep after it, ``cmd_ready``, ``cpl_ready`` and ``noc_rsp_ready`` are low and no sending port is valid. When it ends, the epoch advances by one (modulo 4) and the engine sweeps all 256 sets to invalidate the tags (256 cycles). Completions of appends issued before the reset carry the old epoch and are dropped; NoC responses owed to requests issued before the reset are dropped. A core reset overlapping a register port reset has the same effect as each alone.
 
 A register port reset (``reg_rst_n`` low) alone clears only the ``reg_clk`` side of the bridge: ``reg_ack`` goes low. An access that had reached the core is completed there exactly once; one that had not is not performed. After the reset, the next request is taken only once the core side is idle.
-``reg_ack`` never rises while the core is in reset or sweeping. A request pending over a core reset is performed after the sweep.
+No access is performed while the core is in reset or sweeping. A request pending over a core reset is performed after the sweep, and one that the core had performed but not yet acknowledged when the reset began is performed again after the sweep, so its effect is the one after the reset.
+``reg_ack`` rises only for an access that was performed. An access that the core completed just before a core reset began can still be acknowledged up to 4 ``reg_clk`` cycles after the reset began; otherwise ``reg_ack`` stays low while the core is in reset or sweeping.
 
 Requests that meet
 ------------------

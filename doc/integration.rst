@@ -1,0 +1,118 @@
+MANGHEN-ZNS integration notes
+=============================
+
+MANGHEN-ZNS takes commands from the NVMe target on its west edge, issues zone appends to the backend on its east edge and takes their completions there, and fills and evicts map lines through the tile's NoC stop on its north edge.
+Firmware configures it through the register port on the south edge.
+The ports, word formats and registers are specified in MANGHEN-ZNS interface, and the sizes and budgets quoted here are derived in MANGHEN-ZNS plan.
+
+Pins
+----
+
+=======  =====================================================================
+Edge     Ports
+=======  =====================================================================
+north    ``noc_``, data bits 64j to 64j + 63 over slice group j
+west     ``cmd_``, ``disp_``
+east     ``app_``, ``cpl_``
+south    ``gc_``, ``reg_``, ``scan_``, ``clk``, ``rst_n``, ``por_n``
+=======  =====================================================================
+
+Pin counts and their placement along each edge are derived in MANGHEN-ZNS plan, Floorplan.
+Each partner should sit on the side of its port, because the port budgets leave no room for a route around the block.
+
+NoC stop
+--------
+
+- Every request gets exactly one response beat, in request order, reads and writes alike.
+- A write's response carries no data, and ``noc_rsp_data`` is not read for it.
+- ``noc_req_addr`` is the 40-bit line key (volume and line number). Mapping it onto the DRAM map table, a 32-byte line for each key, is the NoC stop's job.
+- A read request carries zero data.
+- Requests accepted before a core reset of the block must still be answered after it. The block takes those responses once its tag sweep ends and drops them.
+- If the NoC stop itself is reset and loses requests, the block must get ``por_n`` with it, because only ``por_n`` clears the block's count of owed responses.
+
+Backend
+-------
+
+- An append asks for ``count`` blocks of the host write named by ``host_tag`` to be appended to ``zone``. The backend fetches the host data itself.
+- The blocks of one append must land contiguously, from the start block that the completion reports.
+- Every append gets exactly one completion, with the epoch and sequence copied from the append. The completion's zone field is not read.
+- Completions can arrive in any order.
+- The backend completes the host write itself from the host tag. The block sends nothing to the NVMe target for a write.
+- A zone given to the block must be empty and hold at least ``ZONE_CAP`` blocks. The block never appends past ``ZONE_CAP``.
+- The epoch has two bits, so a completion held back across four core resets of the block would match again. The completion of an append must be delivered or discarded before the fourth core reset after that append.
+
+NVMe target
+-----------
+
+- A command reads or writes 1 to 8 blocks within one 32 KiB line, so the target splits host commands at line boundaries.
+- The host tag should be unique among the target's commands in flight, because the dispatch words of different reads can return in any order.
+- A read gives one dispatch word for each run, in block order, with ``last`` on the final word. The words of one read never interleave with those of another.
+- A run with physical entry zero is unmapped. What the target returns for it is the target's choice.
+- A read that fails the command checks gives one error word. A write that fails them is reported only in the error queue, so firmware completes it toward the host.
+- A read that overlaps a write in flight waits until that write retires, which is at least one backend round trip.
+- A stalled ``disp_`` stops only reads.
+
+Firmware
+--------
+
+Bring-up after power-on:
+
+#. Hold ``por_n``, ``rst_n`` and ``reg_rst_n`` low together, with both clocks running.
+#. Clear the map table in DRAM to zeros, which is what an unmapped entry reads as.
+#. After release, the first register access completes when the tag sweep has ended.
+#. Program ``VOL_LINES`` for every volume in use and ``ZONE_CAP``.
+#. Push up to 32 empty zones through ``FREE_PUSH``.
+#. Set ``ENABLE`` in ``CONTROL``.
+
+While running:
+
+- Pop ``ERROR_POP`` while ``ERROR_PENDING`` is set. A command error on a write must be completed toward the host by firmware. A completion error names the host tag of the failed write.
+- Pop ``ZONE_POP`` while ``ZONE_PENDING`` is set, and finish each closed zone on the backend. A zone closed because no open zone had room for a write has fewer than eight blocks left.
+- Keep the free list from running dry (``FREE_EMPTY``), because writes wait while it is empty.
+- Keep the zone queue drained, because a zone close waits for room in it and the writes behind it wait too.
+
+Core reset:
+
+- Before a planned core reset, write ``FLUSH`` and wait for ``FLUSH_DONE``.
+- A core reset clears the registers, the free list and the open zones. Firmware programs steps 4 to 6 again after every core reset, and finishes or reuses the zones that were open or free at the reset, which it knows from its own pushes and the zone queue.
+- An unplanned core reset loses the dirty map lines. The map table in DRAM can then point at blocks already reported on ``gc_``, so firmware must recover the map of the affected volumes before garbage collection reclaims those zones.
+
+Register port reset:
+
+- A register port reset leaves the core untouched. An access that had reached the core is performed once, and one that had not is dropped, so firmware can't tell which happened to an unacknowledged access.
+- To avoid a doubled ``FREE_PUSH`` or a lost pop, firmware resets the register port only between accesses, or checks ``FREE_COUNT`` and the queues afterwards.
+
+Clocks and resets
+-----------------
+
+- ``clk`` runs at 900 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other, both entering on the south edge. In scan shift both run at 100 MHz.
+- Every register in the block uses a synchronous reset, so both clocks must run while any reset is asserted.
+- Each reset is synchronized inside by three flops and takes up to three cycles of its clock to act and to release.
+- ``rst_n`` must stay low for at least four ``clk`` cycles (4.4 ns) and ``reg_rst_n`` for at least four ``reg_clk`` cycles (40 ns).
+- ``por_n`` is synchronized in both domains, so it must stay low for at least four ``reg_clk`` cycles. At power-on it is asserted together with ``rst_n`` and ``reg_rst_n``.
+- After a core reset ends, the tag sweep keeps the receiving ports' ready low and the sending ports idle for 256 ``clk`` cycles.
+- ``scan_en`` is low in functional operation.
+
+Timing and power at the boundary
+--------------------------------
+
+- The port budgets are those of MANGHEN-ZNS plan, Timing budgets, with a ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output.
+- On ``noc_req_``, ``app_``, ``disp_`` and ``gc_`` the incoming ready loads the next beat in the same cycle, so it must arrive within its budget like any data input.
+- The static IR drop of 2% on each rail is the block's own share, measured from its M8 and M9 grid. The drop of the tile's grid adds to it and must fit the tile's share.
+
+Hand-off views
+--------------
+
+===========================  ===============================================================
+View                         Content
+===========================  ===============================================================
+GDS                          layout with the macros merged
+LEF                          abstract, pins on their edges, M8 and M9 power
+Liberty                      aged slow corner with the long-life derates
+SDC                          clocks, modes ``func`` and ``shift``, port budgets, bridge bound
+clock-layer report           clock nets above the final stage, from the routed database
+netlist                      routed netlist with scan
+SPEF                         parasitics of the routed block
+===========================  ===============================================================
+
+The SRAM macros have a typical view only. Every figure in these views that rests on it, the Liberty arcs through the macros among them, is an estimate.

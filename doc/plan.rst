@@ -1,0 +1,438 @@
+MANGHEN-ZNS plan
+================
+
+MANGHEN-ZNS is one flat block, ``manghen_zns``, that maps host LBA volumes onto zoned SSDs written only by zone append.
+A write takes a window slot and an open zone and leaves on ``app_`` as a zone append.
+Its completion returns out of order, and the write retires in issue order by updating the forward map cache, which sends the entries it displaces to ``gc_``.
+A read is compared with the window, waits in the hold queue while it overlaps a write that has not retired, and is then resolved in the map cache into dispatch words.
+Map lines are filled from and evicted to DRAM through the NoC stop on the north edge.
+
+The block closes at 900 MHz (1.111 ns) at SS, 0.63 V, 100 C under the long-life rules, and is planned at about 52,000 standard cells and 22 macros.
+The ports, word formats, registers and the outcome of requests that meet are given in MANGHEN-ZNS interface and are not repeated here.
+
+Units
+-----
+
+================================  =================================================================  =================  ============
+Module                            Job                                                                Storage            Cells (est.)
+================================  =================================================================  =================  ============
+``zns_intake``                    input register, decode, volume range check, two-entry wait buffer  flops              900
+``zns_window``                    WINDOW_DEPTH entries of line key, block mask and valid, compare    flops              8,400
+``zns_hold_queue``                16 parked reads, each with the sequence it waits for               flops              2,900
+``zns_zone_alloc``                32 open zones, free-zone FIFO of 32, append formatting             flops              4,500
+``zns_reorder``                   completion capture, done bits, retire prefetch, in-order retire    2 two-port macros  1,300
+``zns_map_pipe``                  slot arbiter, tag compare, way select, merge, PLRU, miss, flush    20 macros, flops   7,500
+``zns_noc_if``                    NoC request and response registers, fill buffer, victim buffer     flops              2,400
+``zns_dispatch``                  entry select, run coalescing, 24-word dispatch FIFO                flops              3,000
+``zns_gc_port``                   24-word FIFO of displaced locations                                flops              1,100
+``zns_regs``, ``zns_reg_bridge``  registers, error and zone queues, flush control, bridge            flops              4,000
+================================  =================================================================  =================  ============
+
+The top, ``manghen_zns``, holds the reset synchronizers and the instances ``u_intake``, ``u_window``, ``u_hold_queue``, ``u_zone_alloc``, ``u_reorder``, ``u_map_pipe``, ``u_regs`` and ``u_reg_bridge``.
+The map pipe holds ``u_noc_if``, ``u_dispatch`` and ``u_gc_port``.
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_sp_256x64``, ``sram_sp_256x34``, ``sram_tp_64x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+The cell figures are estimates until synthesis.
+They sum to about 36,000 cells before mapping overhead, so we expect 45,000 to 60,000 after synthesis.
+Register banks written by entry use a clock gate for each entry in place of hold multiplexers.
+
+Pipeline
+--------
+
+Cycle 1 is the cycle after the edge at which ``cmd_`` transfers the command.
+Each row gives the work done in the cycle and the register loaded at its end.
+
+Read hit:
+
+=====  ===================================================================  ======================================
+Cycle  Work                                                                 Loaded at the end
+=====  ===================================================================  ======================================
+1      decode, opcode and length checks, line against ``VOL_LINES``         intake register
+2      key compare with every window entry and both wait-buffer entries,    match register
+       block mask overlap
+3      youngest overlapping write, hold decision, slot request, set index   macro address and control
+4      read edge at its start, tag compare, way select, entry select        entry register
+5      run coalescing                                                       dispatch output register
+=====  ===================================================================  ======================================
+
+``disp_valid`` rises at the end of cycle 5, five edges after the command transfer.
+Slots start on every other edge, so a request that misses its slot waits one cycle.
+An uncontended hit therefore reaches ``disp_`` in six cycles at most, against the limit of seven.
+
+Write to append:
+
+=====  ===================================================================  ======================================
+Cycle  Work                                                                 Loaded at the end
+=====  ===================================================================  ======================================
+1      decode and checks                                                    intake register
+2      window compare for later reads, tail slot, open zone with room       window entry, zone table, or wait buffer
+3      append word with epoch and sequence, issue record write              ``app_`` output register
+=====  ===================================================================  ======================================
+
+A write takes its window entry in cycle 2, the same stage in which later reads compare, so a read always sees every write accepted before it.
+A write that can't get a slot or a zone goes into the two-entry wait buffer and later reads go on.
+A read that overlaps a waiting write is held on the sequence that write will take, which is known because writes issue in order.
+Only a third write that can't issue holds ``cmd_ready`` low.
+
+Map slot:
+
+================  ===========================================  =====================================================
+Edge or cycle     Tag and data macros                          Logic
+================  ===========================================  =====================================================
+read edge         ``ce`` high, slot's set on all 20 macros     grant registered
+compare cycle     ``rd_out`` valid 259 ps after the edge       tag compare, hit way, PLRU, way select, merge
+                  (aged)                                       or entry select
+write edge        update: ``we`` high on the hit way           entry register, displaced entries to the GC FIFO
+set-up cycle      idle                                         next grant, next set index
+================  ===========================================  =====================================================
+
+One slot holds one operation from its read to its write, so no operation reads state that an earlier one has yet to write, and the cache needs no bypass.
+A read writes nothing back, because the PLRU bits are in flops.
+
+Retire, counted from the cycle after the completion transfers:
+
+=====  =========================================================================================
+Cycle  Work
+=====  =========================================================================================
+1      epoch check, slot check (waiting and wrap bit), completion macro write, done bit set
+2      prefetch of the slot at the retire pointer or up to two ahead, done bit cleared
+3      retire queue entry from both macros and the window entry of the slot
+4      ``ret_valid`` to the arbiter. At the grant the retire sequence advances, the window entry
+       is cleared and held reads compare.
+5, 6   map slot, displaced entries into the GC FIFO
+=====  =========================================================================================
+
+The prefetch reads only slots whose done bit is already set, so a completion written in the same cycle is read in the next.
+With completions already in, the two-entry retire queue keeps a retire ready at every slot.
+The grant is the moment a retire counts as done, and every read granted later sees the update.
+
+The issue record is 64 bits wide and can't hold the whole append, because line key, block mask, zone and host tag take 40 + 8 + 13 + 16 = 77 bits.
+It keeps zone, host tag, first block and count (36 bits).
+The retire takes the line key from the window entry of its slot, which stays valid until the grant.
+
+A completion with an error status retires without a map slot.
+It advances the retire sequence, clears the window entry, releases the reads held on it onto the old mapping, reports its zone with the failed flag (closing its entry if the zone is still open), and records host tag and status in the error queue.
+
+Sequence numbers and the hold queue
+-----------------------------------
+
+Issue, retire and hold sequences are ``{lap[1:0], slot}``, where the slot wraps at WINDOW_DEPTH (N).
+Slot and lap are separate counters, because N need not be a power of two.
+Appends and completions carry only ``lap[0]`` as their wrap bit, which is enough to tell a late completion from one of the slot's current write.
+
+A held read stores the sequence s of the youngest write it overlaps, and waits until the retire pointer r has passed s.
+The compare counts s as waiting while it is less than 2N ahead of r, and as passed otherwise.
+In laps and slots, s is waiting when it lies in the lap of r at or after the slot of r, anywhere in the next lap, or in the lap after that below the slot of r.
+
+Two lap bits are needed for the full-window case.
+With N writes in flight and two more in the wait buffer, a read held on the second waiting write has s - r = N + 1.
+With a single wrap bit, a distance of N or more ahead can't be told from one behind, and the read would be released at once onto the old mapping.
+With two lap bits the distance ahead is at most N + 2, below 2N for any N above 2.
+Note that when r is in the last slot of its lap, N + 1 ahead already lies two laps on, so the third case of the compare is needed.
+
+The compare runs every cycle, including the cycle of the hold decision, so a retire in that cycle is never lost.
+The first pass latches a released flag in the entry, because after 2N further retires the compare would read "not passed" again.
+A released read goes to the arbiter ahead of new reads.
+A read that must be held while all 16 entries are in use waits in cycle 3 and stalls the command port.
+
+Dispatch and GC FIFOs
+---------------------
+
+Both FIFOs are 24 words deep.
+A read grant reserves eight dispatch words and a retire grant reserves eight GC words, the most that one operation can produce.
+A grant needs 24 - occupied - reserved to be at least 8, and the unused part of a reservation is returned once the real count is known.
+Reads granted in consecutive slots hold two reservations at once, so 24 words leave eight queued words beside two reservations.
+The room check uses registered counts only, so ``disp_ready`` and ``gc_ready`` never reach the arbiter in the same cycle.
+A stalled ``disp_`` or ``gc_`` stops only the operations that feed it.
+
+Flush
+-----
+
+A write to ``FLUSH`` blocks commands at once.
+The flush then waits until the wait buffer, window and hold queue are empty and the map pipe is idle, so every write in flight retires first.
+The map pipe then walks all 256 sets, writes each dirty line on ``noc_req_`` and clears its dirty bit, leaving the line valid.
+When no NoC response is owed, ``FLUSH_DONE`` is set.
+Commands stay blocked until ``FLUSH_DONE`` is cleared or a core reset.
+
+The walk takes at least 512 cycles (one set a slot) and one ``noc_req_`` cycle for each dirty line, so a fully dirty cache of 1,024 lines needs at least 1,024 cycles plus the last response.
+
+Zones
+-----
+
+The zone table has 32 entries of zone number, blocks given (19 bits, up to ``ZONE_CAP``) and state.
+A write takes the lowest-numbered open entry whose room, ``ZONE_CAP`` minus blocks given, covers its count.
+If none has room, an empty entry is opened from the head of the free-zone FIFO.
+If no entry is empty either, the open zone with the least room is closed and reported, and its entry is refilled from the free list.
+This least-room close is rare, so a search over several cycles is acceptable.
+It is made only when the free list can refill the entry, and otherwise the write waits for a push.
+
+Without the least-room close, 32 open zones that each have fewer blocks left than the waiting write needs would block every write.
+The close wastes fewer than eight blocks of the closed zone, because its room is below the write's count.
+A zone whose room reaches zero is closed and reported after its append issues.
+A close needs room in the 32-record zone queue and waits for it, and an entry with no room is never chosen meanwhile.
+
+Map cache
+---------
+
+The cache is four-way with 256 sets, and each line holds eight 32-bit entries (256 bits).
+It covers 1,024 lines, which map 32 MiB of volume space.
+
+- The tag is the volume and line bits 35:8 (32 bits), stored with valid and dirty in one 34-bit word a way.
+- The set index is line bits 7:0 XOR the volume shifted left by 4, so line 0 of every volume does not land in one set.
+- Replacement is tree pseudo-LRU with 3 bits for each set, 768 flops in all, updated by every hit and fill.
+
+Data macro ``Dw.j`` holds bits 64j to 64j + 63 of way w.
+A slot reads all four ways of the set, so the line of every way is at hand in the compare cycle.
+
+A miss stalls the arbiter.
+If the PLRU victim is dirty, its line, already read in the slot, goes out on ``noc_req_`` as a write and into the two-line victim buffer.
+The fill of the missing line is then requested, and the returned line is installed in the victim's way with the pending update merged in.
+A victim buffer entry is freed by the response to its write.
+A fill of a line still in the victim buffer is served from the buffer without a NoC request, so a fill never returns a line older than its last eviction.
+A miss that needs a victim buffer entry while both are in use waits for a write response.
+
+After a core reset the pipeline sweeps all 256 sets and writes every tag invalid, which takes 256 cycles (284 ns).
+
+Resets and the register bridge
+------------------------------
+
+Every register uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Each reset pin passes a three-flop ``reset_sync`` in its domain, so a reset takes effect two to three cycles after the pin changes.
+
+================  ===========================  ================================================================
+Reset             Synchronized in              Clears
+================  ===========================  ================================================================
+``por_n``         ``clk`` and ``reg_clk``      everything, including the epoch, the owed count and the drop count
+``rst_n``         ``clk``                      window, wait buffer, hold queue, zones, free list, queues, FIFOs,
+                                               registers, PLRU and the sending ports' beats, then the tag sweep
+``reg_rst_n``     ``reg_clk``                  the ``reg_clk`` side of the bridge
+================  ===========================  ================================================================
+
+The core logic reset is the synchronized ``rst_n`` or the synchronized ``por_n``, and the ``reg_clk`` side takes ``reg_rst_n`` or ``por_n`` alike.
+
+- The epoch is two bits, cleared by ``por_n`` only, and advances by one when a core reset ends.
+  Appends carry it, and completions of another epoch are dropped and counted.
+- The owed count follows every accepted NoC request and every response.
+  At a core reset every response still owed is marked for dropping, and since responses come in request order they are the next ones to arrive.
+  They are dropped and counted in ``STALE_NOC``.
+- The owed count also follows a handshake at the edge where the core reset is first seen, because the NoC stop counts that beat as taken.
+- ``cmd_ready``, ``cpl_ready`` and ``noc_rsp_ready`` are low during a core reset and the sweep, and no sending port is valid.
+
+The bridge carries a four-phase level handshake across two ``sync_2ff`` synchronizers.
+The ``reg_clk`` side holds address, write flag and data in its own flops while its request level is high, and the core samples them only after the request has crossed.
+The core performs the access once for each rising request level, and holds the read data in its flops while its acknowledge is high.
+The ``reg_clk`` side lowers its request as soon as it sees the acknowledge, so a core reset after an acknowledged access can't make the core perform it again.
+The core side performs no access while the core is in reset or sweeping, and a request still pending then is performed after the sweep.
+
+Clocks and modes
+----------------
+
+===========  ================================  ===========  ==========================================
+Clock        ``func``                          ``shift``    Sinks
+===========  ================================  ===========  ==========================================
+``clk``      1.111 ns                          10 ns        core flops, 22 macros, core side of bridge
+``reg_clk``  10 ns, asynchronous to ``clk``    10 ns        ``reg_clk`` side of bridge, scan chain 15
+===========  ================================  ===========  ==========================================
+
+- Uncertainty is 30 ps for setup and 10 ps for hold in both modes.
+- Clock gates are the kit's ``ICGx1_ASAP7_75t_L`` behind ``clock_gate`` and take ``scan_en`` as their test enable.
+- The only crossing is the bridge.
+  Its data and level paths are bounded by ``set_max_delay`` of one core period (1.111 ns) with clock latency ignored, and hold is not checked on them.
+  The core samples the bridge's address and data at least one full ``clk`` period after the request level reaches the first synchronizer flop, so one period is enough for them to settle.
+  The read data going back is captured a full ``reg_clk`` period after the acknowledge reaches the first synchronizer flop, so the same bound covers it with room.
+- Neither clock is divided inside the block.
+
+Memories
+--------
+
+=============  ======================  ======================  =====  ===============  =========  =====
+Group          Macro                   Wrapper                 Count  LEF size (um)    Area um2   mW
+=============  ======================  ======================  =====  ===============  =========  =====
+map data       ``fakeram_256x64``      ``sram_sp_256x64``      16     16.72 x 42.0     11,235.84  4
+map tag        ``fakeram7_256x34``     ``sram_sp_256x34``      4      8.93 x 42.0      1,500.24   2
+issue record   ``fakeregfile_64x64``   ``sram_tp_64x64``       1      8.36 x 28.0      234.08     2
+completion     ``fakeregfile_64x64``   ``sram_tp_64x64``       1      8.36 x 28.0      234.08     2
+=============  ======================  ======================  =====  ===============  =========  =====
+
+The 22 macros take 13,204.24 um2 and 76 mW for IR analysis.
+Their instances are ``u_map_pipe.g_way[W].g_slice[J].u_data.u_macro``, ``u_map_pipe.g_way[W].u_tag.u_macro``, ``u_reorder.u_issue_record.u_macro`` and ``u_reorder.u_completion.u_macro``.
+All macro pins lie on the left edge on M4.
+
+- Read data appears after the edge that sampled ``ce`` (or ``ren``) and is used only in the next cycle. The design never relies on it holding.
+- A write and a read of the same word in one cycle return the old word.
+- The platform ships a typical view only, and the shipped model of the register file has the wrong ports.
+  We therefore simulate with our own behavioural models of all the macros, and every figure that rests on the typical SRAM view is an estimate.
+
+Floorplan
+---------
+
+The core is a 1.4:1 rectangle, long side north, sized for 52% utilization of the synthesized cells plus the macros' LEF outlines.
+
+==============================  ===================================================  ===========
+Item                            Derivation                                           Result
+==============================  ===================================================  ===========
+standard cells (est.)           plan figure, replaced by the first synthesis         7,400 um2
+macros                          table above                                          13,204 um2
+core area                       (7,400 + 13,204) / 0.52                              39,624 um2
+height                          sqrt(39,624 / 1.4)                                   168.2 um
+width                           1.4 x 168.2                                          235.5 um
+data group ``[D|s|D]``          16.72 + 10 + 16.72                                   43.44 um
+tag group ``[T|t|T]``           8.93 + 10 + 8.93                                     27.86 um
+macro row                       4 x 43.44 + 27.86 + 4 joints of 2 um                 209.6 um
+side margin                     (235.5 - 209.6) / 2                                  13.0 um
+row with 10 um at every gap     4 x 43.44 + 27.86 + 4 x 10                           241.6 um
+==============================  ===================================================  ===========
+
+The row of five groups fits only because the joints between groups are narrow.
+At each joint two macros face each other with their pinless edges, so 2 um with a placement blockage is enough.
+A 10 um channel at every gap would make the row 6.1 um wider than the core.
+If the first synthesis comes in smaller, the side margin shrinks. It stays at 10 um down to about 6,380 um2 of cells, where the width is 229.6 um.
+
+From north to south the core holds:
+
+- a strip of NoC request, response, fill and victim registers, about 1,400 flops, under its pins,
+- macro row 1, ways 0 and 1 with tags ``T0`` and ``T1``, in the order ``D0.0 s0 D1.0``, ``D0.1 s1 D1.1``, ``T0 t T1``, ``D0.2 s2 D1.2``, ``D0.3 s3 D1.3``,
+- the map channel with arbiter, PLRU and miss control,
+- macro row 2, the same with ways 2 and 3,
+- the logic band with intake, window and hold queue on the west, dispatch in the middle, and zone allocator and reorder with the two register files on the east, pins facing the logic,
+- a south strip with the register bridge, GC FIFO and reset synchronizers.
+
+Each slice channel ``sj`` is faced by four macros and holds that slice's way select and merge, so the 1,024 read bits of a slice never leave it.
+The macro west of a channel is mirrored (MY) and the one east of it is unmirrored (R0), so that every macro's pin edge faces its channel.
+The tag column sits in the middle, so the hit way travels at most two groups each way, about 83 um from the tag channel to the outer slice channels.
+Macros use R0 and MY only and are placed by script from queries on the wrapper instances.
+
+Vertically the two rows and the map channel take about 94 um (2 x 42 + 10), and we allow about 8 um for the north strip (both estimates).
+That leaves about 66 um for the logic band and the south strip.
+The units below the rows hold about 72% of the estimated cells (26,100 of 36,000), about 5,350 um2, which fill 38 um of the full width at 60% density.
+
+Pins by edge:
+
+=======  ===============================================  ====  =====================================================
+Edge     Ports                                            Pins  Placement
+=======  ===============================================  ====  =====================================================
+north    ``noc_``                                         557   data bits 64j to 64j + 63 of both buses over group j,
+                                                                control and address over the tag group
+west     ``cmd_``, ``disp_``                              196   beside the logic band
+east     ``app_``, ``cpl_``                               164   beside the logic band
+south    ``gc_``, ``reg_``, ``scan_``, clocks and resets  149   ``clk`` near the middle
+=======  ===============================================  ====  =====================================================
+
+Each data group carries 128 NoC data pins over 43.44 um, a pitch of about 0.34 um.
+``noc_req_ready`` sits over the tag group, so its net reaches the clock gates of every slice within about 100 um.
+
+Physical plan
+-------------
+
+- Signals route on M1 to M7. M8 and M9 carry power only.
+- The power grid uses M1 and M2 rails, sparse M5 straps that also reach the macros' M4 power pins, and an M8 and M9 mesh that carries the current.
+- Static IR drop is at most 2% on each rail. The macros draw 76 mW, about 109 mA at the nominal 0.7 V, and the cells' share comes from the workload's activity.
+- The clock enters on the south edge and its trunk runs north up the tag channel, then along the map channel, the north strip and the logic band.
+  Trunks above the final buffer stage route on M5 to M7 with a non-default rule, and leaf nets use the lower layers.
+  The tag channel carries no wide bus, so the trunks stay clear of the slice channels' fill and evict buses.
+- Flops, clock gates and clock buffers use LVT. SLVT goes only where a path needs it, at most 35% of cells.
+- Scan swaps flops for SDFH after the floorplan and stitches 16 chains by location after a first global placement.
+  Chains 0 to 14 are on ``clk`` and chain 15 on ``reg_clk``, so no chain crosses a domain.
+  Chain 15 holds only the ``reg_clk`` side of the bridge, under a hundred flops (estimate).
+
+The 52% utilization is taken on the synthesized netlist.
+The swap to SDFH adds 0.073 um2 for each flop (1.35 x 0.27 against 1.08 x 0.27 um).
+For about 13,500 flops (estimate) that is about 980 um2, so placement starts near 54.5%.
+
+Timing budgets
+--------------
+
+The period is 1,111 ps, and every port budget is an external delay against it.
+The inside share is the period less the budget, and the last column also takes off the 30 ps setup uncertainty.
+Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
+
+========================  ==========  ============  ======================
+Ports                     Budget      Inside        Less uncertainty
+========================  ==========  ============  ======================
+``noc_``                  720 ps      391 ps        361 ps
+``cmd_``, ``disp_``       500 ps      611 ps        581 ps
+``app_``, ``cpl_``        550 ps      561 ps        531 ps
+``gc_``                   450 ps      661 ps        631 ps
+``scan_`` in ``func``     444 ps      667 ps        637 ps
+``reg_`` on ``reg_clk``   4,000 ps    6,000 ps      5,970 ps
+all ports in ``shift``    4,000 ps    6,000 ps      5,970 ps
+========================  ==========  ============  ======================
+
+At the slow corner these inside shares are spent in aged delay, so the 361 ps of the NoC port is 318 ps of plain library delay (361 / 1.134).
+On outputs the clock insertion delay to the launching flop is spent from the same share.
+The north strip is the far end of the clock from the south pin, so its trunk is kept short and on the upper layers.
+
+The sending ports' ready inputs drive the load enable of their output registers in the same cycle, through clock gates.
+
+====================  ================  =========================================================
+Input                 Less uncertainty  Loads
+====================  ================  =========================================================
+``noc_req_ready``     361 ps            298 flops (valid, write, address 40, data 256)
+``app_ready``         531 ps            97 flops
+``disp_ready``        581 ps            65 flops and the dispatch FIFO's read pointer and count
+``gc_ready``          631 ps            33 flops and the GC FIFO's read pointer and count
+====================  ================  =========================================================
+
+The ready nets end at a few clock-gate enables and the valid flop, not at the data flops, so ``noc_req_ready`` fans out to the gates of four slices and the control group.
+
+The compare cycle of a map slot has 1,081 ps (1,111 less 30).
+The macro access of 218 ps, derated 1.10 x 1.08, takes 259 ps.
+That leaves 822 ps for tag compare, way select and entry select into flops, and 772 ps for an update, whose merged data and write enable must meet the macro's 50 ps setup at the write edge.
+Before placement the path is estimated at about 630 ps, and the window compare of cycle 2 at about 310 ps. Both figures rest on the typical SRAM view or on estimates.
+
+Long-life rules
+---------------
+
+The SDC applies the rules by corner role.
+
+===================  ======================  ======================  ================
+Corner               Late, cells             Late, SRAM              Early
+===================  ======================  ======================  ================
+slow, setup, aged    1.05 x 1.08 = 1.134     1.10 x 1.08 = 1.188     0.95
+fast, hold, unaged   1.05                    1.10                    0.95, SRAM 0.90
+===================  ======================  ======================  ================
+
+- Nets are derated 5% early and late at every corner.
+- Maximum transition is 70 ps on data nets and 45 ps on clock nets at every corner.
+- The SRAM's extra 5% stands in for the missing slow view.
+- The limits file can't state a late-only derate for one corner, so a project check holds the SDC to these values.
+
+Throughput
+----------
+
+A map slot is two cycles, so the map pipe takes one operation every two cycles, 500 for each 1,000 cycles.
+The arbiter alternates between a waiting retire and a waiting read, and gives every slot to one kind when the other is not waiting.
+The goal is measured on hits with 4 KiB random reads and writes, half each, where each write replaces one mapped entry and the backend answers within 100 cycles.
+Each operation then moves one word, so ``disp_`` and ``gc_`` each carry 250 words for each 1,000 cycles, a quarter of their rate.
+
+A write holds its window entry for the backend round trip L plus about six cycles of issue, capture, prefetch and arbitration (estimate).
+At the goal, 0.25 writes a cycle and L = 100 keep about 27 entries in use.
+
+For other mixes the one-word ports and the window set the rates:
+
+=======================================  =========================================
+Stream                                   Operations a cycle, at most
+=======================================  =========================================
+reads of r runs                          min(1/2, 1/r)
+updates that replace k mapped entries    min(1/2, 1/k)
+writes, backend round trip L             min(1/2, WINDOW_DEPTH / (L + 6))
+half reads of r runs, half writes        reads min(1/4, 1/r)
+=======================================  =========================================
+
+A stream of 32 KiB reads of eight runs thus runs at 125 reads for each 1,000 cycles.
+Misses hold the arbiter for a NoC round trip and are outside the goal.
+
+Window depth
+------------
+
+WINDOW_DEPTH is a parameter of the top with a default of 64 and no override. It is accepted from 48 to 80.
+It moves the size most, because each entry adds a 40-bit key compare, a mask overlap and 49 flops, about 130 cells before mapping overhead (8,400 / 64).
+
+We set it once, from the first synthesis at 64.
+If that gives S cells, and c cells for each entry (the window's count divided by 64, plus its share of the reorder state), the depth becomes 64 + (52,000 - S) / c, rounded and held to 48 to 80.
+Over that range the count moves by about 16 c either way.
+If the bound is reached, the count stays where it falls and is tracked against 52,000 in the run table.
+The sign-off ceiling is 104,000 cells, twice the planned count, because synthesis settings alone move the count by about half.
+
+- Above 64 the reorder macros become ``fakeregfile_128x64`` (8.36 x 33.6 um), and the floorplan is recomputed.
+- At 48 the goal mix still fits, but a write-only stream with L = 100 is window-bound at about 48 / 106, 0.45 writes a cycle.
