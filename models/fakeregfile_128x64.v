@@ -1,0 +1,28 @@
+// Behavioural model of the fakeregfile_128x64 two-port register file macro.
+module fakeregfile_128x64 (
+  input             wclk,
+  input             wen_in,
+  input       [6:0] waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input             rclk,
+  input             ren_in,
+  input       [6:0] raddr_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // WRITE PORT
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // READ PORT
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
