@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# NETLIST
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach cell $macro_cells {
+  read_lef $platform_dir/lef/$cell.lef
+}
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+
+# CORE SIZE
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.52
+set aspect 1.4
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set row_height 0.270
+set site_width 0.054
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_height * $aspect / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+
+# The margin is a whole number of 2.16 um steps, the common multiple of the row pitch and of
+# the M4 track pitch, so that macros snapped to it have their M4 pins on track.
+set margin 2.16
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+connect_supplies
+
+# REPORT
+set report [open $report_dir/floorplan.rpt w]
+report_line $report [format "std cell area    %10.1f um2" $cell_area]
+report_line $report [format "macro area       %10.1f um2" $macro_area]
+report_line $report [format "core             %10.3f x %.3f um" $core_width $core_height]
+report_line $report [format "aspect           %10.4f" [expr {$core_width / $core_height}]]
+report_line $report [format "utilization      %10.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+report_line $report [format "rows             %10d" [llength [$block getRows]]]
+close $report
+
+write_stage floorplan

@@ -1,0 +1,218 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage global_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 16
+set chain_buffer BUFx2_ASAP7_75t_L
+
+# Cell whose output drives the net, or the port that drives it, through buffers and
+# inverters. Clock gates count as buffers of their clock when looking for a clock root.
+proc net_source {net {through_gates 0}} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$through_gates && [string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list inst $inst]
+    }
+  }
+  return {}
+}
+
+proc port_domain {port} {
+  if {$port in {rst_n por_n reg_rst_n}} {
+    return async
+  } elseif {[string match reg_* $port]} {
+    return reg_clk
+  }
+  return clk
+}
+
+# DOMAINS
+set flops {}
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [net_source [[$inst findITerm CLK] getNet] 1] kind root
+    if {$kind ne "port" || $root ni {clk reg_clk}} {
+      error "scan flop [$inst getName] has no clock from clk or reg_clk"
+    }
+    lappend flops $inst
+    dict set domain $inst $root
+  }
+}
+
+# A synchronizer's first stage takes its D from another domain, straight from a port or a
+# flop. It may lead only into its second stage, so it never ends a chain.
+set first_stages [dict create]
+foreach inst $flops {
+  lassign [net_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port"} {
+    set source_domain [port_domain $source]
+  } elseif {$kind eq "inst" && [dict exists $domain $source]} {
+    set source_domain [dict get $domain $source]
+  } else {
+    continue
+  }
+  if {$source_domain ne [dict get $domain $inst]} {
+    dict set first_stages $inst 1
+  }
+}
+
+# ORDER BY LOCATION
+# Flops are walked in a serpentine over horizontal bands and the walk is cut into chains of
+# equal length, so that every chain stays in a band or two.
+set band [expr {10.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+proc serpentine {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set core_flops {}
+set register_flops {}
+foreach inst $flops {
+  if {[dict get $domain $inst] eq "clk"} {
+    lappend core_flops $inst
+  } else {
+    lappend register_flops $inst
+  }
+}
+# Chains 0 to 14 take the clk flops and chain 15 the reg_clk flops.
+set chains {}
+set walk [serpentine $core_flops $band]
+set core_chains [expr {$chain_count - 1}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * [llength $walk] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $walk] / $core_chains - 1}]
+  lappend chains [lrange $walk $first $last]
+}
+lappend chains [serpentine $register_flops $band]
+
+set ordered {}
+foreach chain $chains {
+  if {[llength $chain] == 0} {
+    error "an empty scan chain"
+  }
+  if {[llength $chain] > 1 && [dict exists $first_stages [lindex $chain end]]} {
+    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  }
+  if {[dict exists $first_stages [lindex $chain end]]} {
+    error "scan chain ends on synchronizer stage [[lindex $chain end] getName]"
+  }
+  lappend ordered $chain
+}
+
+# Removes the tie or buffer that drove a scan output before stitching.
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne "" && ![[$driver getMaster] isBlock]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $::block "[$inst getName]__qn"]
+  }
+  return [$iterm getNet]
+}
+
+# STITCH
+set chain_wire 0.0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops_in_chain [lindex $ordered $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "no port scan_in\[$chain\] or scan_out\[$chain\]"
+  }
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in_$chain"]
+  }
+
+  set previous [$scan_in getNet]
+  set previous_inst ""
+  foreach inst $flops_in_chain {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+    if {$previous_inst ne ""} {
+      lassign [$previous_inst getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set chain_wire [expr {$chain_wire + [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+    }
+    set previous_inst $inst
+  }
+
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  remove_unloaded $old_net
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block [$db findMaster $chain_buffer] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  lassign [$previous_inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+connect_supplies
+
+# REPORT
+set report [open $report_dir/scan_stitch.rpt w]
+report_line $report [format "%-6s %-8s %6s" chain clock flops]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops_in_chain [lindex $ordered $chain]
+  report_line $report [format "%-6d %-8s %6d" $chain [dict get $domain [lindex $flops_in_chain 0]] [llength $flops_in_chain]]
+}
+report_line $report "synchronizer first stages  [dict size $first_stages]"
+report_line $report [format "stitching length   %.0f um" $chain_wire]
+close $report
+
+write_stage scan_stitch
