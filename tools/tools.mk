@@ -1,0 +1,44 @@
+# TOOLS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQ ?= eqcheck
+
+# SYNTHESIS
+# The first flavour gives the flip-flops. SLVT is taken only where a path needs it.
+SYNTH_VT ?= LVT SLVT
+SYNTH_THREADS ?= 8
+RTL_FILE_LIST ?= rtl/files.f
+SYNTH_DIR := build/manghen_zns/synth
+RTL_SOURCES = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST) 2>/dev/null)
+
+$(SYNTH_DIR)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) constraints/manghen_zns.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH) tools/synth.tcl $(@D) $(RTL_FILE_LIST) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/synth_summary.txt
+
+# EQUIVALENCE
+# The placed netlist is written from the last placed database, with its flip-flops swapped
+# for scan flops and the chains stitched.
+EQ_THREADS ?= 8
+EQ_BUDGET_S ?= 3600
+EQ_DIR := build/manghen_zns/eqcheck
+EQ_PLACED_DB ?= build/manghen_zns/detail_place.odb
+EQ_PLACED_NETLIST ?= $(EQ_DIR)/placed.v
+EQ_ENV = SYNTH="$(SYNTH)" EQ="$(EQ)" EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S)
+
+eqcheck-synth: $(SYNTH_DIR)/synth.v
+	$(EQ_ENV) tclsh tools/eqcheck.tcl synth $(EQ_DIR)/synth $< $(SYNTH_DIR) $(RTL_FILE_LIST)
+
+$(EQ_DIR)/placed.v: $(EQ_PLACED_DB) tools/placed_netlist.tcl
+	mkdir -p $(@D)
+	PLACED_DB=$< PLACED_NETLIST=$@ $(PNR) -no_init -no_splash -exit tools/placed_netlist.tcl > $(@D)/placed_netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/placed_netlist.log; exit 1; }
+
+eqcheck-placed: $(EQ_PLACED_NETLIST) $(SYNTH_DIR)/synth.v
+	$(EQ_ENV) tclsh tools/eqcheck.tcl placed $(EQ_DIR)/placed $< $(SYNTH_DIR) $(RTL_FILE_LIST)
+
+.PHONY: eqcheck-synth eqcheck-placed
