@@ -38,7 +38,7 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
    * - DR-05
      - A dirty line evicted and refilled before its write reached DRAM came back stale, losing every update since its last fill. Line 0 of every volume also fell into one set.
      - high
-     - One response for each NoC request in request order, a two-line victim buffer that serves fills of its lines until the write response, and a set index that folds in the volume.
+     - One response for each NoC request in request order, a two-line victim buffer that holds each eviction until its write response, a blocking miss so that no fill is requested while a write of its line is unanswered, and a set index that folds in the volume.
      - ``test=thrash`` (one set, dirty evictions, NoC model that delays writes)
    * - DR-06
      - The limits allowed 156,000 cells, and sign-off alone would time SS with plain OCV, so a pass would not show the aging rule.

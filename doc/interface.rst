@@ -143,7 +143,7 @@ Bits    Field        Meaning
 
 A read of blocks ``first`` to ``first + count - 1`` gives one word for each run, in block order.
 A run is a maximal group of consecutive blocks that are either all unmapped (physical is zero) or all mapped in one zone with block numbers rising by exactly one.
-A read that fails the command checks gives one word with its status, length 0, physical 0 and last set.
+A read that fails the command checks gives one word with its status, the command's first block, length 0, physical 0 and last set.
 
 Displaced location (``gc_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +204,8 @@ Map cache
 The forward map cache is four-way, 256 sets, with tree pseudo-LRU replacement.
 The tag is the volume and line bits 35:8; the set index is line bits 7:0 XOR the volume shifted left by 4.
 A miss requests the line on ``noc_req_`` (write 0, address the line key). A dirty victim is first written on ``noc_req_`` (write 1) and held in a two-line victim buffer until its write response arrives.
-A fill of a line that is still in the victim buffer is served from the buffer without a NoC request.
+A miss waits for its own fill, and the NoC stop answers in request order, so by the time a later miss requests a fill every earlier write has been answered. A fill is therefore never requested for a line whose write is still unanswered, and a fill never returns a line older than its last eviction.
+The victim way is the lowest-numbered invalid way, otherwise the pseudo-LRU way.
 The NoC stop answers every request with exactly one response beat, in request order. A write's response carries no data.
 
 Throughput and latency
@@ -292,7 +293,7 @@ Completion written as the retire prefetch reads        The prefetch reads only s
 Two completions for one slot                           The second is dropped as spurious
 Error completion with reads held on it                 Reads released onto the old mapping
 Miss whose victim holds a held read's line              The held read refills the line when released
-Eviction then fill of the same line                    The fill is served from the victim buffer until the write response
+Eviction then fill of the same line                    The fill is requested only after the write's response
 Free-list push to a full list                          Dropped and counted
 Write of a zone's last blocks                          Zone closed and reported after the append issues
 Two register accesses                                   Performed one at a time, in order

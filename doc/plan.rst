@@ -188,7 +188,7 @@ A miss stalls the arbiter.
 If the PLRU victim is dirty, its line, already read in the slot, goes out on ``noc_req_`` as a write and into the two-line victim buffer.
 The fill of the missing line is then requested, and the returned line is installed in the victim's way with the pending update merged in.
 A victim buffer entry is freed by the response to its write.
-A fill of a line still in the victim buffer is served from the buffer without a NoC request, so a fill never returns a line older than its last eviction.
+A miss blocks the arbiter until its own fill is installed, and responses come in request order, so every earlier write has been answered before the next fill is requested. A fill therefore never finds its line still in the victim buffer and never returns a line older than its last eviction; an assertion in the map pipe checks that no fill is requested for a line with an unanswered write.
 A miss that needs a victim buffer entry while both are in use waits for a write response.
 
 After a core reset the pipeline sweeps all 256 sets and writes every tag invalid, which takes 256 cycles (284 ns).
