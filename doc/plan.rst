@@ -425,14 +425,22 @@ Misses hold the arbiter for a NoC round trip and are outside the goal.
 Window depth
 ------------
 
-WINDOW_DEPTH is a parameter of the top with a default of 64 and no override. It is accepted from 48 to 80.
-It moves the size most, because each entry adds a 40-bit key compare, a mask overlap and 49 flops, about 130 cells before mapping overhead (8,400 / 64).
+WINDOW_DEPTH is a parameter of the top with no override. It is accepted from 48 to 80.
+It moves the size most, because each entry adds a 40-bit key compare, a mask overlap and 49 flops.
 
 We set it once, from the first synthesis at 64.
-If that gives S cells, and c cells for each entry (the window's count divided by 64, plus its share of the reorder state), the depth becomes 64 + (52,000 - S) / c, rounded and held to 48 to 80.
-Over that range the count moves by about 16 c either way.
-If the bound is reached, the count stays where it falls and is tracked against 52,000 in the run table.
+If that gives S cells, and c cells for each entry, the depth becomes 64 + (52,000 - S) / c, rounded and held to 48 to 80.
+
+==========================  ============  ===============  =====================
+WINDOW_DEPTH                Cells         Cell area        Synthesis run
+==========================  ============  ===============  =====================
+64                          42,067        7,395 um2        first synthesis
+80                          44,796        7,878 um2        depth set from it
+==========================  ============  ===============  =====================
+
+The 16 extra entries add 2,729 cells, so c is about 170, and 64 + (52,000 - 42,067) / 170 = 122, which the range holds to 80.
+The default is therefore 80, and the count of 44,796 cells is tracked against 52,000 in the run table.
 The sign-off ceiling is 104,000 cells, twice the planned count, because synthesis settings alone move the count by about half.
 
-- Above 64 the reorder macros become ``fakeregfile_128x64`` (8.36 x 33.6 um), and the floorplan is recomputed.
+- Above 64 the reorder macros become ``fakeregfile_128x64`` (8.36 x 33.6 um), so at 80 both are 128x64 macros with 80 words in use, and the floorplan is recomputed from the synthesized area.
 - At 48 the goal mix still fits, but a write-only stream with L = 100 is window-bound at about 48 / 106, 0.45 writes a cycle.

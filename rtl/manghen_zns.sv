@@ -2,7 +2,7 @@
 module manghen_zns
   import zns_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 64
+  parameter int WINDOW_DEPTH = 80
 ) (
   input  logic         clk,
   input  logic         rst_n,
