@@ -9,7 +9,7 @@ EQ ?= eqcheck
 SYNTH_VT ?= LVT SLVT
 SYNTH_THREADS ?= 8
 RTL_FILE_LIST ?= rtl/files.f
-SYNTH_DIR := build/manghen_zns/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 RTL_SOURCES = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST) 2>/dev/null)
 
 $(SYNTH_DIR)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) constraints/manghen_zns.sdc tools/synth.tcl
@@ -25,8 +25,8 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILE_LIST) $(RTL_SOURCES) constraints/manghen_zns.sd
 # for scan flops and the chains stitched.
 EQ_THREADS ?= 8
 EQ_BUDGET_S ?= 3600
-EQ_DIR := build/manghen_zns/eqcheck
-EQ_PLACED_DB ?= build/manghen_zns/detail_place.odb
+EQ_DIR := $(BUILD_DIR)/eqcheck
+EQ_PLACED_DB ?= $(BUILD_DIR)/detail_place.odb
 EQ_PLACED_NETLIST ?= $(EQ_DIR)/placed.v
 EQ_ENV = SYNTH="$(SYNTH)" EQ="$(EQ)" EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S)
 
