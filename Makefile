@@ -13,10 +13,12 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include model/model.mk
+include ci.mk
 
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: synth floorplan pins macros pdn scan_swap global_place scan_stitch detail_place place \
+  cts global_route detail_route route finish gds picture-route clock-layers clock-layers-bad \
   picture check-floorplan check-floorplan-bad clean-layout
 
 synth: $(NETLIST)
@@ -42,6 +44,15 @@ $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan_swap.odb $(SDC_FILE)
 $(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/global_place.odb
 $(BUILD_DIR)/detail_place.odb: $(BUILD_DIR)/scan_stitch.odb $(SDC_FILE)
 
+cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
+detail_route: $(BUILD_DIR)/detail_route.odb
+route: detail_route
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/detail_place.odb $(SDC_FILE)
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(SDC_FILE)
+$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(SDC_FILE)
+
 $(BUILD_DIR)/%.odb: flow/%.tcl flow/setup.tcl
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "== $*"
@@ -50,6 +61,48 @@ $(BUILD_DIR)/%.odb: flow/%.tcl flow/setup.tcl
 	  || { tail -n 20 $(BUILD_DIR)/logs/$*.log; exit 1; }; \
 	echo "   $$(( $$(date +%s) - start )) s, log $(BUILD_DIR)/logs/$*.log"
 
+# FINISH
+# Fill, then the final database, DEF and netlist in one session.
+finish: $(BUILD_DIR)/final.odb
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb flow/finish.tcl flow/setup.tcl
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "== finish"
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/finish.tcl > $(BUILD_DIR)/logs/finish.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/finish.log; exit 1; }; \
+	echo "   $$(( $$(date +%s) - start )) s, log $(BUILD_DIR)/logs/finish.log"
+
+# GDS
+# The kit's cell layouts are merged into the final DEF. The SRAMs have none and stay empty.
+PYTHON_EXE ?= python3
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+	@echo "== gds"
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(BUILD_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1; }
+
+# CLOCK LAYERS
+# Every clock trunk on M5 to M7 apart from pin access. The second target must see the same
+# check fail once M5 is taken out of the allowed range.
+clock-layers: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	CLOCK_DB=$< $(PNR_RUN) scripts/clock_layers.tcl > $(BUILD_DIR)/reports/clock_layers.rpt 2>&1 \
+	  || { cat $(BUILD_DIR)/reports/clock_layers.rpt; exit 1; }
+	@grep -v "^read\|generated-by" $(BUILD_DIR)/reports/clock_layers.rpt
+
+clock-layers-bad: $(BUILD_DIR)/final.odb
+	@if CLOCK_DB=$< CLOCK_LOWEST_LAYER=M6 $(PNR_RUN) scripts/clock_layers.tcl \
+	    > $(BUILD_DIR)/logs/clock_layers_bad.log 2>&1; then \
+	  echo "clock_layers passed trunks on M5 with M6 as the lowest layer"; exit 1; \
+	fi; \
+	grep -q "^FAIL " $(BUILD_DIR)/logs/clock_layers_bad.log \
+	  || { echo "clock_layers failed without naming a trunk"; tail -n 5 $(BUILD_DIR)/logs/clock_layers_bad.log; exit 1; }; \
+	echo "clock_layers rejected the trunks with M6 as the lowest layer"
+
 # PICTURE
 picture: $(BUILD_DIR)/layout.png
 
@@ -57,6 +110,13 @@ $(BUILD_DIR)/layout.png: $(BUILD_DIR)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/detail_place.def PICTURE_FILE=$@ \
 	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/picture.log; exit 1; }
+
+picture-route: $(BUILD_DIR)/layout_routed.png
+
+$(BUILD_DIR)/layout_routed.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture_route.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/picture_route.log; exit 1; }
 
 # FLOORPLAN CHECK
 # The first run holds the floorplan to its size, the second the placed design to the plan.
@@ -78,5 +138,5 @@ check-floorplan-bad: $(BUILD_DIR)/detail_place.odb
 	echo "check_floorplan rejected the broken design"
 
 clean-layout:
-	rm -f $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/layout.png
+	rm -f $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds $(BUILD_DIR)/*.png
 	rm -rf $(BUILD_DIR)/reports $(BUILD_DIR)/logs

@@ -11,6 +11,10 @@ set_dont_use $dont_use_cells
 # flop and clock gate.
 estimate_parasitics -placement
 repair_design
+
+# The slew buffers of repair_design take no account of slack, and some land on the long
+# write-data nets into the SRAMs, so setup is repaired right after them.
+repair_timing -setup
 connect_supplies
 
 # LEGALIZE

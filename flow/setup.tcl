@@ -11,7 +11,7 @@ set cell_lefs {}
 foreach flavour {L R SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-set macro_cells {fakeram_256x64 fakeram7_256x34 fakeregfile_64x64}
+set macro_cells {fakeram_256x64 fakeram7_256x34 fakeregfile_64x64 fakeregfile_128x64}
 
 # Slow corner only: placement is timed at SS, 0.63 V, 100 C, and the SRAMs ship a typical view alone.
 set liberty_files {}
@@ -30,7 +30,9 @@ foreach cell $macro_cells {
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 # Scan flops and clock gates stay free for sizing, since every flop is a scan flop by now.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# RVT is barred: at SS its buffers cost 45 to 65 ps a stage, and repairs placed them on
+# paths into the SRAM write data. Flops and clock gates keep to LVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
 proc read_libraries {} {
   foreach file $::liberty_files {
@@ -61,4 +63,136 @@ proc report_line {file text} {
 
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# TIMING SCENES
+# From the clock tree on, setup and hold are repaired in one session at SS (0.63 V, 100 C)
+# and FF, and hold also in mode shift at FF. The derates of the constraints depend on the
+# corner role, and set_timing_derate has no corner option, so each scene reads the
+# constraints into a mode of its own with SIGNOFF_ROLE set for it.
+set scenes {func_slow {func slow SS} func_fast {func fast FF} shift_fast {shift fast FF}}
+
+proc corner_liberty_files {corner} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                        OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
+                        SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_$group
+    }
+  }
+  foreach cell $::macro_cells {
+    lappend files $::platform_dir/lib/NLDM/$cell.lib
+  }
+  return $files
+}
+
+proc read_constraints {} {
+  foreach {scene setting} $::scenes {
+    lassign $setting ::SIGNOFF_MODE ::SIGNOFF_ROLE
+    read_sdc -mode $scene $::env(SDC_FILE)
+  }
+  unset ::SIGNOFF_MODE ::SIGNOFF_ROLE
+}
+
+proc load_scenes {stage} {
+  read_db $::build_dir/$stage.odb
+  set files {}
+  foreach corner {SS FF} {
+    lappend files {*}[corner_liberty_files $corner]
+  }
+  foreach file $files {
+    if {![info exists read($file)]} {
+      read_liberty $file
+      set read($file) 1
+    }
+  }
+  read_constraints
+  foreach {scene setting} $::scenes {
+    define_scene $scene -mode $scene -liberty [corner_liberty_files [lindex $setting 2]]
+  }
+}
+
+proc report_scenes {file} {
+  foreach {scene setting} $::scenes {
+    foreach {side label} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+      set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      set total 0.0
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      report_line $file [format "%-10s %-5s worst %9s ps  total %11.1f ps" $scene $label $worst $total]
+    }
+  }
+}
+
+# The SRAM inputs take 15 ps of hold margin on top of the clock's 10 ps, because their only
+# view is typical and they ask 50 ps of hold.
+proc set_sram_hold_margin {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name {clk wclk rclk} {
+        if {[$inst findITerm $name] ne "NULL"} {
+          lappend pins [get_pins "[$inst getName]/$name"]
+        }
+      }
+    }
+  }
+  foreach scene [dict keys $::scenes] {
+    set_mode $scene
+    set_clock_uncertainty -hold 25 $pins
+  }
+}
+
+# CLOCK TRUNKS
+# A trunk is a clock net above the final buffer stage: it is reached from a clock port
+# through buffers, inverters and clock gates, and drives only such cells.
+proc tree_output {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {([regexp {^(BUF|INV)} $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK")} {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        return [$output getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc clock_trunks {} {
+  set block [ord::get_db_block]
+  set trunks {}
+  set visited [dict create]
+  set queue {}
+  foreach port {clk reg_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set next [tree_output $iterm]
+      if {$next eq ""} {
+        incr sinks
+      } else {
+        lappend queue $next
+      }
+    }
+    if {$sinks == 0} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
 }

@@ -1,0 +1,195 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_scenes detail_place
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own and clocks them well ahead of the
+# registers. Their clock pins are taken off the net for the build and hung on the register
+# tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend sram_clock_pins $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 \
+  -apply_ndr none -no_gate_clones
+
+# Follows a net up through buffers and inverters to its port, counting inversions. Clock
+# gates end the walk, so that a gated branch never takes an SRAM.
+proc clock_root {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inversions]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+      incr inversions
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Leaf buffers of the ungated tree of each clock port.
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[is_register_clock $iterm]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_root $net] port inversions
+  if {$port ne "" && $inversions % 2 == 0} {
+    lappend leaves [list $port $driver]
+  }
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the
+# nearest leaf buffer of its clock, so that it is clocked at the depth of the registers.
+set sram_pins [dict create]
+foreach {iterm old_net} $sram_clock_pins {
+  dict lappend sram_pins [$iterm getInst] $iterm
+  dict set sram_port [$iterm getInst] [lindex [clock_root $old_net] 0]
+}
+# An SRAM clock pin loads 25 fF, fifty flops' worth, so the buffer is a large one.
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_report {}
+set index 0
+dict for {sram iterms} $sram_pins {
+  set port [dict get $sram_port $sram]
+  set box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_port driver
+    if {$leaf_port ne $port} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the $port tree for [$sram getName]"
+  }
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  # The macro stands west of its pins when mirrored, east when not: the buffer goes into the channel.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step [expr {[$sram getOrient] eq "MY" ? $dbu : -2 * $dbu}]
+  $buffer setLocation [expr {$pin_x + $step}] $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend sram_report [format "%-56s %-22s fed beside %-18s %6.1f um" [$sram getName] \
+    [$buffer getName] [$best getName] [um $best_distance]]
+  incr index
+}
+
+# TRUNK RULE
+# Trunks take twice the spacing on M5 to M7, at the width of the layer. The router cannot
+# keep a doubled width there, because the cuts under it would have to be as wide, and drops
+# such a rule altogether.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
+set trunks [clock_trunks]
+foreach net $trunks {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+set_sram_hold_margin
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+connect_supplies
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+set report [open $report_dir/cts.rpt w]
+report_scenes $report
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+report_line $report [format "SLVT cells       %d of %d (%.1f %%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+report_line $report "trunk nets with rule clock_trunk: [llength $trunks]"
+foreach line $sram_report {
+  report_line $report $line
+}
+close $report
+report_clock_skew >> $report_dir/cts.rpt
+report_clock_latency >> $report_dir/cts.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/cts.rpt
+report_checks -path_delay max -scenes func_slow -format full_clock_expanded >> $report_dir/cts.rpt
+report_checks -path_delay min -scenes func_fast -format full_clock_expanded >> $report_dir/cts.rpt
+
+write_stage cts

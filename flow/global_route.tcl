@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_scenes cts
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+set_sram_hold_margin
+
+# ROUTING LAYERS
+# Signals stay on M2 to M7, and M8 and M9 carry only the supply mesh. Trunks of the clock
+# tree keep to M5 to M7.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The clock range above leaves out the nets behind clock gates, which the router counts as
+# signals, so every trunk is given its layers by name.
+foreach net [clock_trunks] {
+  set_net_routing -layers M5-M7 [get_nets [$net getName]]
+}
+
+# ROUTE
+global_route -congestion_report_file $report_dir/global_route_congestion.rpt -allow_congestion -verbose
+
+# REPAIR
+# Repairs on the routed estimate move cells, so the routes of the nets they touch are
+# updated at the end of the incremental session.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+connect_supplies
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion.rpt
+
+# REPORT
+estimate_parasitics -global_routing
+set report [open $report_dir/global_route.rpt w]
+report_scenes $report
+set handle [open $report_dir/global_route_congestion.rpt]
+set overflow [regexp -all {violation type} [read $handle]]
+close $handle
+report_line $report "overflow: $overflow gcell edges over the adjusted capacity"
+close $report
+report_clock_skew >> $report_dir/global_route.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/global_route.rpt
+report_wire_length -summary -global_route >> $report_dir/global_route.rpt
+report_checks -path_delay max -scenes func_slow -format full_clock_expanded >> $report_dir/global_route.rpt
+report_checks -path_delay min -scenes func_fast -format full_clock_expanded >> $report_dir/global_route.rpt
+
+write_stage global_route
+
+# Detailed routing is not started on a global route that leaves more than a few gcell edges
+# over their adjusted capacity: such a route ends with shorts, after hours.
+if {$overflow > 50} {
+  error "global route overflow on $overflow gcell edges, at most 50 allowed"
+}
