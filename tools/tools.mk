@@ -2,6 +2,8 @@
 SYNTH ?= gatesyn
 PNR ?= laypnr
 SIM ?= poppy
+# The testbench runs in the simulator from the file list that the bench's make fragment writes.
+SIM_BENCH = $(SIM) sim -f $(BENCH_DIR)/bench.f --top $(BENCH_TOP)
 EQ ?= eqcheck
 
 # SYNTHESIS
