@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=registers",
       "+test=registers +clk_ns=10"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/zns_ref_model.sv",

@@ -163,13 +163,15 @@ Code  Name          Cause
 ====  ============  ================================================
 
 The checks are applied in the order of the table, and the first that fails gives the code.
-A failed write is recorded in the error queue and counted; nothing is appended.
+A failed write, and a command with opcode 2 or 3, is recorded in the error queue and counted; nothing is appended.
+A failed read gives its error dispatch word and no error record.
 
 Reads and writes
 ----------------
 
 Commands are accepted in order. A write takes the next window slot and sequence number, and an open zone with room for its blocks, and its append is issued on ``app_``.
-Writes issue in acceptance order. A write that can't get a slot or a zone waits in a two-entry wait buffer, so later reads go on. A third write that can't issue holds ``cmd_ready`` low.
+Writes issue in acceptance order. A write that can't get a slot or a zone waits in a two-entry wait buffer, so later reads go on. A third write that can't issue holds ``cmd_ready`` low. Because ``cmd_ready`` comes from a flop, one more command can be accepted in the cycle after the third write; the command after that is held.
+After a core reset the sequence restarts at slot 0 with wrap bit 0.
 
 A read returns, for each block, the mapping of the last write to that block that was accepted before the read, or the mapping of a later write to that block that has already retired.
 A read never returns a mapping older than that of the last earlier-accepted write, unless that write completed with an error, in which case it returns the mapping from before that write.
@@ -229,7 +231,7 @@ Address    Name             Access  Reset      Description
 0x001      CONTROL          RW      0          Bit 0 ENABLE: commands are accepted only when 1
 0x002      FLUSH            WO                 Any write starts a flush
 0x003      STATUS           RO/W1C  0          See below
-0x004      WINDOW_DEPTH     RO      64         Window depth parameter
+0x004      WINDOW_DEPTH     RO      80         Window depth parameter
 0x005      ZONE_CAP         RW      0x40000    Blocks in a zone, bits 18:0, 1 to 0x40000
 0x006      FREE_PUSH        WO                 Bits 12:0 push a zone onto the free list; a push to a full list is dropped and counted
 0x007      FREE_COUNT       RO      0          Zones in the free list, 0 to 32
@@ -253,13 +255,13 @@ Address    Name             Access  Reset      Description
 0x020-02F  VOL_LINES[v]     RW      0          Lines in volume v; 0 disables the volume
 =========  ===============  ======  =========  ==============================================================
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. ``CMD_READS`` and ``CMD_WRITES`` count accepted commands by opcode, failed ones included. Each map operation of a read or an update counts once in ``MAP_HITS`` or ``MAP_MISSES``; an error read and an error retire count in neither.
 
-STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and release commands), 3 ERROR_PENDING, 4 FREE_EMPTY, 5 ZONE_PENDING, 6 IDLE (no command, write, held read or map operation in flight).
+STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and release commands), 3 ERROR_PENDING, 4 FREE_EMPTY, 5 ZONE_PENDING, 6 IDLE (no command, write, held read or map operation in flight). After a reset and the sweep, STATUS reads FREE_EMPTY and IDLE set.
 
 ERROR_POP: bit 31 valid, bit 20 kind (0 command error, 1 completion error), bits 19:16 status, bits 15:0 host tag. The queue holds 8 records; a read of an empty queue returns 0.
 
-ZONE_POP: bit 31 valid, bit 30 failed (closed after an error completion), bits 12:0 zone. The queue holds 32 records; a zone is closed only when the queue has room.
+ZONE_POP: bit 31 valid, bit 30 failed (closed after an error completion), bits 12:0 zone. The queue holds 32 records. A zone is closed only when the queue has room, so with a full queue the close waits, and so does a write that needs it. Each zone is reported once: an error retire on a zone already closed pushes no record, and a zone that fills before its error retire is reported once with the failed flag.
 
 Flush
 ~~~~~

@@ -171,7 +171,9 @@ module zns_window
   assign hold_seq = wait_hit_q ? wait_hit_seq_q : {youngest_lap, youngest_slot};
 
   // RETIRE KEY
-  assign read_key = entry_key[read_slot];
+  // Slot numbers above WINDOW_DEPTH - 1 never occur; they read zero so that no
+  // index runs past the table.
+  assign read_key = ({1'b0, read_slot} < (SLOT_BITS + 1)'(WINDOW_DEPTH)) ? entry_key[read_slot] : '0;
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
