@@ -13,12 +13,13 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include model/model.mk
+include tb/bench.mk
 include ci.mk
 
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: synth floorplan pins macros pdn scan_swap global_place scan_stitch detail_place place \
-  cts global_route detail_route route finish gds picture-route clock-layers clock-layers-bad \
+  cts global_route detail_route route eco finish gds ir-drop picture-route clock-layers clock-layers-bad \
   picture check-floorplan check-floorplan-bad clean-layout
 
 synth: $(NETLIST)
@@ -53,6 +54,13 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/detail_place.odb $(SDC_FILE)
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(SDC_FILE)
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(SDC_FILE)
 
+# ECO
+# Hold and slew are repaired on the routed database with extracted parasitics, and only the
+# nets of new, resized or moved cells are routed again.
+eco: $(BUILD_DIR)/eco.odb
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILE)
+
 $(BUILD_DIR)/%.odb: flow/%.tcl flow/setup.tcl
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "== $*"
@@ -62,12 +70,12 @@ $(BUILD_DIR)/%.odb: flow/%.tcl flow/setup.tcl
 	echo "   $$(( $$(date +%s) - start )) s, log $(BUILD_DIR)/logs/$*.log"
 
 # FINISH
-# Fill, then the final database, DEF and netlist in one session.
+# Fill after the ECO, then the final database, DEF and netlist in one session.
 finish: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb flow/finish.tcl flow/setup.tcl
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/setup.tcl
 	@mkdir -p $(BUILD_DIR)/logs
 	@echo "== finish"
 	@start=$$(date +%s); \
@@ -102,6 +110,15 @@ clock-layers-bad: $(BUILD_DIR)/final.odb
 	grep -q "^FAIL " $(BUILD_DIR)/logs/clock_layers_bad.log \
 	  || { echo "clock_layers failed without naming a trunk"; tail -n 5 $(BUILD_DIR)/logs/clock_layers_bad.log; exit 1; }; \
 	echo "clock_layers rejected the trunks with M6 as the lowest layer"
+
+# IR DROP
+# Static drop on each rail at the final database, with the SRAMs at their planned power and
+# the supplies fed at bumps over the M9 straps. It also writes the feed points for sign-off.
+ir-drop: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/reports/ir
+	IR_DB=$< IR_DIR=$(BUILD_DIR)/reports/ir $(PNR_RUN) scripts/ir_drop.tcl > $(BUILD_DIR)/logs/ir_drop.log 2>&1 \
+	  || { tail -n 5 $(BUILD_DIR)/logs/ir_drop.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/ir/ir_drop.rpt
 
 # PICTURE
 picture: $(BUILD_DIR)/layout.png
