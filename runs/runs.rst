@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C, with the aging derate) unless the column says fast; slack and TNS in ps, area in um2 of standard cells plus macros.
+Placement figures use estimated parasitics and ideal clocks; figures from the clock tree on use propagated clocks, and after detailed routing extracted parasitics.
+Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
+
+=========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
+Run        Commit   Stage reached       WNS       TNS       Hold (fast)  Overflow  DRC      Area      Cells     Record
+=========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
+synth-64   9b3784e  synthesis           -259 e    n/a       n/a          n/a       n/a      20,599    42,067    `Window depth from the first synthesis`_
+synth-80   bb5b62f  synthesis           -291 e    n/a       n/a          n/a       n/a      21,176    44,796    `Window depth from the first synthesis`_
+place-1    9b3784e  detailed placement  -176      -28,868   n/a          n/a       n/a      n/a       n/a       `Placement with RVT repair buffers`_
+place-2    5b5e0d3  detailed placement  +53       0         n/a          n/a       n/a      24,667    65,110    `Placement with RVT repair buffers`_
+=========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
+
+An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets unbuffered.
+
+.. include:: synth_depth.rst
+.. include:: place_rvt.rst
