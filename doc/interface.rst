@@ -176,6 +176,7 @@ After a core reset the sequence restarts at slot 0 with wrap bit 0.
 A read returns, for each block, the mapping of the last write to that block that was accepted before the read, or the mapping of a later write to that block that has already retired.
 A read never returns a mapping older than that of the last earlier-accepted write, unless that write completed with an error, in which case it returns the mapping from before that write.
 A read that overlaps a write still in the window or the wait buffer is held until that write retires.
+A read that overlaps none is not held, so it is dispatched while earlier writes to other blocks of its line still wait for their completions.
 Reads are not ordered among themselves: dispatch words of different reads never interleave, but a later read can dispatch before an earlier one.
 
 Writes retire in issue order. A write retires when its completion has arrived and every earlier write has retired.
@@ -207,7 +208,7 @@ The forward map cache is four-way, 256 sets, with tree pseudo-LRU replacement.
 The tag is the volume and line bits 35:8; the set index is line bits 7:0 XOR the volume shifted left by 4.
 A miss requests the line on ``noc_req_`` (write 0, address the line key). A dirty victim is first written on ``noc_req_`` (write 1) and held in a two-line victim buffer until its write response arrives.
 A miss waits for its own fill, and the NoC stop answers in request order, so by the time a later miss requests a fill every earlier write has been answered. A fill is therefore never requested for a line whose write is still unanswered, and a fill never returns a line older than its last eviction.
-The victim way is the lowest-numbered invalid way, otherwise the pseudo-LRU way.
+The victim way is the lowest-numbered invalid way, otherwise the pseudo-LRU way, which is never the way that the last operation on that set used.
 The NoC stop answers every request with exactly one response beat, in request order. A write's response carries no data.
 
 Throughput and latency
