@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early check-sdc check-sdc-bad
 
