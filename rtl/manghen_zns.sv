@@ -150,6 +150,10 @@ module manghen_zns
   logic [3:0]             new_rd_status;
   logic                   hold_push;
   logic                   hold_room;
+  logic [KEY_BITS-1:0]    hold_key;
+  logic [2:0]             hold_first;
+  logic [3:0]             hold_count;
+  logic [15:0]            hold_tag;
   logic                   hold_empty;
   logic                   rel_rd_valid;
   logic                   rel_rd_ready;
@@ -271,6 +275,10 @@ module manghen_zns
     .new_rd_status  (new_rd_status),
     .hold_push      (hold_push),
     .hold_room      (hold_room),
+    .hold_key       (hold_key),
+    .hold_first     (hold_first),
+    .hold_count     (hold_count),
+    .hold_tag       (hold_tag),
     .window_write   (window_write),
     .window_slot    (window_slot),
     .window_key     (window_key),
@@ -333,10 +341,10 @@ module manghen_zns
     .push         (hold_push),
     .room         (hold_room),
     .push_seq     (hold_seq),
-    .push_key     (new_rd_key),
-    .push_first   (new_rd_first),
-    .push_count   (new_rd_count),
-    .push_tag     (new_rd_tag),
+    .push_key     (hold_key),
+    .push_first   (hold_first),
+    .push_count   (hold_count),
+    .push_tag     (hold_tag),
     .retire_seq   (retire_seq),
     .rel_rd_valid (rel_rd_valid),
     .rel_rd_ready (rel_rd_ready),

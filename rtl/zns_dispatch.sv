@@ -275,9 +275,20 @@ module zns_dispatch
   assign idle = (reserved == 5'd0);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !reserve || room);
-  assert property (@(posedge clk) disable iff (rst) !run_valid || (reserved >= 5'(RESERVE_WORDS)));
-  assert property (@(posedge clk) disable iff (rst) ({1'b0, fill_count} + {1'b0, reserved}) <= 6'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !run_valid || (word_count != 4'd0));
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !reserve || room);
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !run_valid || (reserved >= 5'(RESERVE_WORDS)));
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) ({1'b0, fill_count} + {1'b0, reserved}) <= 6'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !run_valid || (word_count != 4'd0));
 
 endmodule

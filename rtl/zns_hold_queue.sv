@@ -196,8 +196,19 @@ module zns_hold_queue
   assign push_slot = push_seq[SLOT_BITS-1:0];
   assign push_lap = push_seq[SEQ_BITS-1:SLOT_BITS];
 
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && (rst === 1'b0)) begin
       assert (!(push && !room));
       assert (!push || (push_lap == retire_lap) || (push_lap == retire_lap - 2'd1) || ((push_lap == retire_lap + 2'd1) && ({1'b0, push_slot} <= {1'b0, retire_slot} + 1'b1)) || ((push_lap == retire_lap + 2'd2) && (push_slot == '0) && (retire_slot == SLOT_BITS'(WINDOW_DEPTH - 1))));
     end

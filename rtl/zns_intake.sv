@@ -48,6 +48,10 @@ module zns_intake
   // HOLD QUEUE
   output logic                          hold_push,
   input  logic                          hold_room,
+  output logic [KEY_BITS-1:0]           hold_key,
+  output logic [2:0]                    hold_first,
+  output logic [3:0]                    hold_count,
+  output logic [15:0]                   hold_tag,
 
   // WINDOW WRITE
   output logic                          window_write,
@@ -89,6 +93,16 @@ module zns_intake
   localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(WINDOW_DEPTH - 1);
   localparam logic [SLOT_BITS:0] FULL_COUNT = (SLOT_BITS + 1)'(WINDOW_DEPTH);
   localparam logic [SLOT_BITS:0] ALMOST_FULL_COUNT = (SLOT_BITS + 1)'(WINDOW_DEPTH - 1);
+
+  localparam int READ_QUEUE = 4;
+
+  typedef struct packed {
+    logic [KEY_BITS-1:0] key;
+    logic [2:0]          first;
+    logic [3:0]          count;
+    logic [15:0]         tag;
+    logic [3:0]          status;
+  } read_entry_t;
 
   typedef struct packed {
     logic [KEY_BITS-1:0] key;
@@ -139,11 +153,23 @@ module zns_intake
   logic                  read_valid;
   logic                  read_free;
   logic                  read_done;
+  logic                  read_pass;
   logic [KEY_BITS-1:0]   read_key;
   logic [2:0]            read_first;
   logic [3:0]            read_count;
   logic [15:0]           read_tag;
   logic [3:0]            read_status;
+
+  // READ QUEUE
+  logic [READ_QUEUE-1:0] queue_valid;
+  logic [READ_QUEUE-1:0] queue_load;
+  logic [READ_QUEUE-1:0] queue_clock;
+  logic                  queue_empty;
+  logic                  queue_full;
+  logic                  queue_pop;
+  logic                  queue_push;
+  read_entry_t           queue_entry [READ_QUEUE];
+  read_entry_t           read_entry;
 
   // WAIT BUFFER
   logic                  wait_pop;
@@ -265,7 +291,11 @@ module zns_intake
   assign compare_mask = mask;
 
   // READ STAGE
-  assign read_done = (new_rd_valid & new_rd_ready) | hold_push;
+  // A read that overlaps nothing leaves the stage whenever the read queue has
+  // room, so the stage never waits for a map slot and the grant stays off the
+  // path to cmd_ready.
+  assign read_pass = read_valid & !hold_match;
+  assign read_done = (read_pass & !queue_full) | hold_push;
   assign read_free = !read_valid | read_done;
   assign read_advance = is_read & read_free;
 
@@ -286,13 +316,84 @@ module zns_intake
     end
   end
 
-  assign new_rd_valid = read_valid & !hold_match;
-  assign new_rd_key = read_key;
-  assign new_rd_first = read_first;
-  assign new_rd_count = read_count;
-  assign new_rd_tag = read_tag;
-  assign new_rd_status = read_status;
   assign hold_push = read_valid & hold_match & hold_room;
+  assign hold_key = read_key;
+  assign hold_first = read_first;
+  assign hold_count = read_count;
+  assign hold_tag = read_tag;
+
+  // READ QUEUE
+  // Reads wait here for a map slot while later commands go on. With the queue
+  // empty the stage register is offered to the arbiter directly, so a hit
+  // gains no latency. Entry 0 is the head and the queue shifts on a pop.
+  assign read_entry.key = read_key;
+  assign read_entry.first = read_first;
+  assign read_entry.count = read_count;
+  assign read_entry.tag = read_tag;
+  assign read_entry.status = read_status;
+
+  assign queue_empty = !queue_valid[0];
+  assign queue_full = queue_valid[READ_QUEUE-1];
+  assign queue_pop = new_rd_ready & !queue_empty;
+  assign queue_push = read_pass & !queue_full & !(queue_empty & new_rd_ready);
+
+  for (genvar q = 0; q < READ_QUEUE; q++) begin : g_read_queue
+    logic above;
+    logic below;
+
+    if (q == READ_QUEUE - 1) begin : g_top
+      assign above = 1'b0;
+    end else begin : g_inner
+      assign above = queue_valid[q+1];
+    end
+
+    if (q == 0) begin : g_head
+      assign below = 1'b1;
+    end else begin : g_rest
+      assign below = queue_valid[q-1];
+    end
+
+    // Entry q takes its upper neighbour on a pop, or the new read when it is the first free entry after the pop.
+    assign queue_load[q] = queue_pop ? (above | (queue_push & queue_valid[q] & !above)) : (queue_push & !queue_valid[q] & below);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        queue_valid[q] <= 1'b0;
+      else if (queue_pop)
+        queue_valid[q] <= above | (queue_push & queue_valid[q]);
+      else if (queue_push & below)
+        queue_valid[q] <= 1'b1;
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock[q])
+    );
+
+    read_entry_t entry;
+    read_entry_t entry_next;
+
+    if (q == READ_QUEUE - 1) begin : g_top_entry
+      assign entry_next = read_entry;
+    end else begin : g_shift_entry
+      assign entry_next = (queue_pop & above) ? queue_entry[q+1] : read_entry;
+    end
+
+    always_ff @(posedge queue_clock[q]) begin
+      entry <= entry_next;
+    end
+
+    assign queue_entry[q] = entry;
+  end
+
+  assign new_rd_valid = !queue_empty | read_pass;
+  assign new_rd_key = queue_empty ? read_key : queue_entry[0].key;
+  assign new_rd_first = queue_empty ? read_first : queue_entry[0].first;
+  assign new_rd_count = queue_empty ? read_count : queue_entry[0].count;
+  assign new_rd_tag = queue_empty ? read_tag : queue_entry[0].tag;
+  assign new_rd_status = queue_empty ? read_status : queue_entry[0].status;
 
   // ISSUE
   // The head of the wait buffer issues first, because writes issue in order.
@@ -436,11 +537,22 @@ module zns_intake
     end
   end
 
-  assign intake_idle = !skid_valid & !stage_valid & !read_valid & !wait_valid[0];
+  assign intake_idle = !skid_valid & !stage_valid & !read_valid & queue_empty & !wait_valid[0];
 
   // ASSERTIONS
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && (rst === 1'b0)) begin
       assert (!(retire && window_empty));
       assert (!(issue && window_full));
       assert (!(is_write && !stage_leave && !wait_valid[1]));

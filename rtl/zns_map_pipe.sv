@@ -629,10 +629,21 @@ module zns_map_pipe
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !issue || (!s2_valid && !miss_active && !install));
-  assert property (@(posedge clk) disable iff (rst) !fill_valid || (miss_active && (miss_state == MISS_WAIT)));
-  assert property (@(posedge clk) disable iff (rst) !grant_read || disp_room);
-  assert property (@(posedge clk) disable iff (rst) !grant_retire || gc_room);
-  assert property (@(posedge clk) disable iff (rst) !(s3_read_result || s3_update_result) || !(s2_valid || install));
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !issue || (!s2_valid && !miss_active && !install));
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !fill_valid || (miss_active && (miss_state == MISS_WAIT)));
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !grant_read || disp_room);
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !grant_retire || gc_room);
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !(s3_read_result || s3_update_result) || !(s2_valid || install));
 
 endmodule

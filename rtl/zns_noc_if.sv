@@ -255,11 +255,22 @@ module zns_noc_if
   assign noc_owed_zero = (owed == 6'd0) && (victim_count == 2'd0) && !fill_pending && !fill_sent && !noc_req_valid && !request_taken_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !fill_response || fill_sent);
-  assert property (@(posedge clk) disable iff (rst) !evict_push || evict_room);
-  assert property (@(posedge clk) disable iff (rst) !fill_request || (!fill_pending && !fill_sent));
-  assert property (@(posedge clk) disable iff (rst) !evict_push || (!fill_pending && !fill_sent));
-  assert property (@(posedge clk) disable iff (rst) !fill_request || (victim_count == 2'd0) || (victim_key[victim_head] != fill_key));
-  assert property (@(posedge clk) disable iff (rst) !fill_request || (victim_count != 2'd2) || (victim_key[!victim_head] != fill_key));
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !fill_response || fill_sent);
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !evict_push || evict_room);
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !fill_request || (!fill_pending && !fill_sent));
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !evict_push || (!fill_pending && !fill_sent));
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !fill_request || (victim_count == 2'd0) || (victim_key[victim_head] != fill_key));
+  assert property (@(posedge clk) disable iff (!checks_armed || (rst !== 1'b0)) !fill_request || (victim_count != 2'd2) || (victim_key[!victim_head] != fill_key));
 
 endmodule

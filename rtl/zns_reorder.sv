@@ -351,8 +351,19 @@ module zns_reorder
   end
 
   // ASSERTIONS
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && (rst === 1'b0)) begin
       assert (!(retire && (head.slot != retire_slot)));
       assert (!(queue_push && queue_valid[1] && !retire));
       assert (!(record_valid && slot_pending[record_slot]));

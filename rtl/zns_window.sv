@@ -176,8 +176,19 @@ module zns_window
   assign read_key = ({1'b0, read_slot} < (SLOT_BITS + 1)'(WINDOW_DEPTH)) ? entry_key[read_slot] : '0;
 
   // ASSERTIONS
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && (rst === 1'b0)) begin
       assert (!(retire && !entry_valid[retire_slot]));
       assert (!(window_write && entry_valid[window_slot]));
     end

@@ -420,8 +420,19 @@ module zns_zone_alloc
   assign app_data = {(96 - APPEND_FIELD_BITS)'(0), output_register};
 
   // ASSERTIONS
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && (rst === 1'b0)) begin
       assert (!(format_valid && skid_valid));
       assert (!(alloc_take && !alloc_ready));
       assert (!(format_valid && (room_selected < ROOM_BITS'(format_count))));
