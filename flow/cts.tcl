@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# Slew is aimed 20% under the 45 ps clock limit, which routed trunks lose to detours around the
+# grid's via stacks.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 \
-  -apply_ndr none -no_gate_clones
+  -max_slew 36 -apply_ndr none -no_gate_clones
 
 # Follows a net up through buffers and inverters to its port, counting inversions. Clock
 # gates end the walk, so that a gated branch never takes an SRAM.
@@ -86,20 +88,23 @@ foreach net [$block getNets] {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the
-# nearest leaf buffer of its clock, so that it is clocked at the depth of the registers.
-set sram_pins [dict create]
+# Every SRAM clock pin gets a buffer of its own beside it, fed from the net that feeds the
+# nearest leaf buffer of its clock, so that it is clocked at the depth of the registers. A
+# pin more than 20 um from that leaf is fed over a second buffer placed beside the leaf,
+# because a long branch on the leaf's input net slows its edges past the clock limit.
+set sram_port [dict create]
 foreach {iterm old_net} $sram_clock_pins {
-  dict lappend sram_pins [$iterm getInst] $iterm
-  dict set sram_port [$iterm getInst] [lindex [clock_root $old_net] 0]
+  dict set sram_port $iterm [lindex [clock_root $old_net] 0]
 }
-# An SRAM clock pin loads 25 fF, fifty flops' worth, so the buffer is a large one.
+# An SRAM clock pin loads 25 fF, fifty flops' worth, so its buffer is a large one.
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set feed_reach [expr {20 * $dbu}]
 set sram_report {}
 set index 0
-dict for {sram iterms} $sram_pins {
-  set port [dict get $sram_port $sram]
-  set box [[lindex $iterms 0] getBBox]
+dict for {iterm port} $sram_port {
+  set sram [$iterm getInst]
+  set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -119,21 +124,29 @@ dict for {sram iterms} $sram_pins {
     error "no leaf of the $port tree for [$sram getName]"
   }
   set feed [[$best findITerm A] getNet]
+  if {$best_distance > $feed_reach} {
+    set feed_buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_feed_$index"]
+    set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
+    $feed_net setSigType CLOCK
+    [$feed_buffer findITerm A] connect $feed
+    [$feed_buffer findITerm Y] connect $feed_net
+    $feed_buffer setLocation {*}[$best getLocation]
+    $feed_buffer setPlacementStatus PLACED
+    set feed $feed_net
+  }
   set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+  $iterm connect $net
   # The macro stands west of its pins when mirrored, east when not: the buffer goes into the channel.
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set step [expr {[$sram getOrient] eq "MY" ? $dbu : -2 * $dbu}]
   $buffer setLocation [expr {$pin_x + $step}] $pin_y
   $buffer setPlacementStatus PLACED
-  lappend sram_report [format "%-56s %-22s fed beside %-18s %6.1f um" [$sram getName] \
-    [$buffer getName] [$best getName] [um $best_distance]]
+  lappend sram_report [format "%-56s %-5s %-22s fed beside %-18s %6.1f um%s" [$sram getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [um $best_distance] \
+    [expr {$best_distance > $feed_reach ? " over sram_clock_feed_$index" : ""}]]
   incr index
 }
 

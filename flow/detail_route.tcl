@@ -8,8 +8,14 @@ set_sram_hold_margin
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # ROUTE
+# Trunks are routed first and give way last, so that they keep to the M5 to M7 guides of the
+# global route rather than drop to M4 under the supply straps.
+set first_nets {}
+foreach net [clock_trunks] {
+  lappend first_nets [$net getName]
+}
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer M7 -verbose 1
+  -top_routing_layer M7 -first_nets $first_nets -verbose 1
 
 # Markers on supply nets are counted apart, since they come from the grid and not the router.
 set handle [open $report_dir/detail_route_drc.rpt]

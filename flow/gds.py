@@ -22,7 +22,7 @@ lefdef.read_lef_with_def = False
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 for flavour in ("L", "R", "SL"):
     lef_files.append(os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"))
-for macro in ("fakeram_256x64", "fakeram7_256x34", "fakeregfile_64x64"):
+for macro in ("fakeram_256x64", "fakeram7_256x34", "fakeregfile_64x64", "fakeregfile_128x64"):
     lef_files.append(os.path.join(platform, "lef", f"{macro}.lef"))
 lefdef.lef_files = lef_files
 

@@ -1,0 +1,101 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_scenes detail_route
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_sram_hold_margin
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The extraction rules hold one set of values, which both corners read.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set report [open $report_dir/eco.rpt w]
+report_line $report "before the ECO"
+report_scenes $report
+
+# Cell, place and size of each instance before the repairs.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# The incremental session of the global router follows every change from here on.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# LEGALIZE
+# Only new and resized cells may move: every other placed cell is locked while the rows are
+# legalized, and released afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+connect_supplies
+check_placement -verbose
+
+# CHANGED NETS
+# A net is routed again when a cell on it is new, resized or moved.
+set changed [dict create]
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed $net 1
+    }
+  }
+}
+
+# ROUTE
+foreach net [dict keys $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set first_nets {}
+foreach net [clock_trunks] {
+  lappend first_nets [$net getName]
+}
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer M7 -first_nets $first_nets -verbose 1
+
+set handle [open $report_dir/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+
+# The database is written before extraction, which drops the router's patches.
+write_stage eco
+
+# REPORT
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_line $report "after the ECO: $touched cells new, resized or moved, [dict size $changed] nets routed again"
+report_scenes $report
+report_line $report "router markers: $markers"
+close $report
+report_clock_skew >> $report_dir/eco.rpt
+report_clock_latency >> $report_dir/eco.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/eco.rpt
+report_checks -path_delay max -scenes func_slow -format full_clock_expanded >> $report_dir/eco.rpt
+report_checks -path_delay min -scenes func_fast -format full_clock_expanded >> $report_dir/eco.rpt
