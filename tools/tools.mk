@@ -6,6 +6,11 @@ SIM ?= poppy
 SIM_BENCH = $(SIM) sim -f $(BENCH_DIR)/bench.f --top $(BENCH_TOP)
 EQ ?= eqcheck
 
+# Own checks in the simulator start from X. Netlist runs take the cell models without their
+# timing.
+SIM_FOUR_STATE = $(SIM) sim --timescale 1ns/1ps --threads 2 --build-threads 2
+SIM_NETLIST = $(SIM) sim -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2
+
 # SYNTHESIS
 # The first flavour gives the flip-flops. SLVT is taken only where a path needs it.
 SYNTH_VT ?= LVT SLVT
