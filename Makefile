@@ -15,6 +15,7 @@ include tools/tools.mk
 -include model/model.mk
 include tb/bench.mk
 include ci.mk
+include signoff.mk
 
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 

@@ -1,0 +1,129 @@
+# OWN CHECKS
+# The project's checks of what the sign-off command does not measure. They judge what is
+# already built and fail on a missing input, so that a check never starts the flow; make
+# signoff builds every stage first. Each has a second target that plants a fault in a copy
+# under build/own_checks and must see its check fail.
+OWN_DIR := build/own_checks
+PYTHON ?= python3
+
+.PHONY: signoff check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
+  check-clock-tree check-clock-tree-bad
+
+# SCAN SHIFT
+# Chains are traced in the netlist and checked against the lengths that stitching reported.
+SCAN_NETLIST ?= $(BUILD_DIR)/place/placed.v
+SCAN_STITCH_REPORT ?= $(BUILD_DIR)/reports/scan_stitch.rpt
+SCAN_RUN = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --simulator "$(SIM_NETLIST)" \
+  --platform $(PLATFORM_DIR)
+
+check-scan:
+	$(SCAN_RUN) --work $(OWN_DIR)/scan $(if $(SCAN_STITCH_REPORT),--stitch-report $(SCAN_STITCH_REPORT))
+
+# Two faulted copies, one with the scan inputs of two flops on different chains exchanged
+# and one with a scan input left open, are simulated against the chains of the netlist.
+check-scan-bad:
+	@mkdir -p $(OWN_DIR)
+	@for fault in swap cut; do \
+	  log=$(OWN_DIR)/scan_bad_$$fault.log; \
+	  if $(SCAN_RUN) --work $(OWN_DIR)/scan_bad_$$fault --plant $$fault > $$log 2>&1; then \
+	    echo "scan shift passed a netlist with the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -q '^MISMATCH' $$log || { echo "scan shift failed without a mismatch on the $$fault fault"; tail -n 5 $$log; exit 1; }; \
+	  echo "scan shift rejected the $$fault fault: $$(grep '^planted' $$log | cut -d' ' -f2-)"; \
+	done
+
+# FOUR-STATE RESET
+RESET_X_DIR := $(OWN_DIR)/reset_x
+RESET_X_FILES = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST)) $(wildcard models/*.v) tests/reset_x_tb.sv
+
+reset_x_run = $(SIM_FOUR_STATE) -f $(1)/files.f --top reset_x_tb > $(1)/sim.log 2>&1
+
+check-reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@for file in $(RESET_X_FILES); do echo $$file; done > $(RESET_X_DIR)/files.f
+	$(call reset_x_run,$(RESET_X_DIR)) || { grep -E '^(UNKNOWN|RESET-X|tag)|rror' $(RESET_X_DIR)/sim.log; exit 1; }
+	@grep -E '^(UNKNOWN|OUTPUT|tag|RESET-X)' $(RESET_X_DIR)/sim.log | grep -v '^OUTPUT scan_out'
+	@grep -q '^RESET-X PASS' $(RESET_X_DIR)/sim.log
+
+# The copy of the GC port loses the reset of gc_valid, which the check must then see unknown.
+check-reset-x-bad:
+	@mkdir -p $(RESET_X_DIR)_bad
+	sed -e "/if (rst) begin/,/end else begin/{/gc_valid <= 1'b0;/d}" rtl/zns_gc_port.sv > $(RESET_X_DIR)_bad/zns_gc_port.sv
+	@! cmp -s rtl/zns_gc_port.sv $(RESET_X_DIR)_bad/zns_gc_port.sv || { echo "no reset of gc_valid to remove"; exit 1; }
+	@for file in $(subst rtl/zns_gc_port.sv,$(RESET_X_DIR)_bad/zns_gc_port.sv,$(RESET_X_FILES)); do \
+	  echo $$file; \
+	done > $(RESET_X_DIR)_bad/files.f
+	@if $(call reset_x_run,$(RESET_X_DIR)_bad); then echo "reset check passed gc_valid without its reset"; exit 1; fi
+	@grep -q '^UNKNOWN gc_valid' $(RESET_X_DIR)_bad/sim.log || { echo "reset check failed without naming gc_valid"; exit 1; }
+	@echo "reset check rejected the copy without the reset of gc_valid: $$(grep '^UNKNOWN' $(RESET_X_DIR)_bad/sim.log)"
+
+# SLVT SHARE
+# The latest layout stage there is, or else the synthesized netlist.
+SLVT_DESIGN ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/,final.def eco.def detail_route.def \
+  global_route.def cts.def detail_place.def)) $(NETLIST))
+
+check-slvt:
+	$(PYTHON) scripts/vt_share.py $(SLVT_DESIGN)
+
+check-slvt-bad:
+	@mkdir -p $(OWN_DIR)/slvt
+	@if $(PYTHON) scripts/vt_share.py $(SLVT_DESIGN) --plant $(OWN_DIR)/slvt/too_many_slvt$(suffix $(SLVT_DESIGN)) \
+	    > $(OWN_DIR)/slvt/bad.log 2>&1; then \
+	  echo "SLVT check passed a copy with 40% SLVT"; exit 1; \
+	fi
+	@grep -q '^FAIL SLVT share' $(OWN_DIR)/slvt/bad.log || { tail -n 5 $(OWN_DIR)/slvt/bad.log; exit 1; }
+	@echo "SLVT check rejected the copy: $$(grep '^FAIL' $(OWN_DIR)/slvt/bad.log)"
+
+# CLOCK TREE
+# Insertion delay and skew at the slow and fast corners, on the routed database if there is
+# one, or else on the clock tree's.
+CLOCK_TREE_DB ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/cts.odb)
+
+check-clock-tree:
+	@mkdir -p $(OWN_DIR)/clock_tree
+	@failed=0; \
+	for corner in slow fast; do \
+	  log=$(OWN_DIR)/clock_tree/$$corner.log; \
+	  CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_CORNER=$$corner $(PNR_RUN) scripts/clock_tree.tcl > $$log 2>&1 \
+	    || failed=1; \
+	  grep -E '^(corner|clock |clk |reg_clk |PASS|FAIL)' $$log || tail -n 5 $$log; \
+	  grep -q '^PASS clk ' $$log && grep -q '^PASS reg_clk ' $$log || failed=1; \
+	done; \
+	exit $$failed
+
+check-clock-tree-bad:
+	@mkdir -p $(OWN_DIR)/clock_tree
+	@if CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_CORNER=slow CLOCK_TREE_SKEW_LIMIT_PS=1 $(PNR_RUN) \
+	    scripts/clock_tree.tcl > $(OWN_DIR)/clock_tree/bad.log 2>&1; then \
+	  echo "clock tree check passed a skew limit of 1 ps"; exit 1; \
+	fi
+	@grep -q '^FAIL clk register skew' $(OWN_DIR)/clock_tree/bad.log || { tail -n 5 $(OWN_DIR)/clock_tree/bad.log; exit 1; }
+	@echo "clock tree check rejected a limit of 1 ps: $$(grep '^FAIL clk' $(OWN_DIR)/clock_tree/bad.log)"
+
+# SIGN-OFF
+# Every stage is built from the sources, the sign-off command runs whole, and then every own
+# check runs, the scan shift on the final netlist. A failure does not stop the rest, and the
+# exit status tells whether anything failed. Only SIGNOFF PASS counts as a pass: an open
+# verdict leaves the design not signed off, whatever the pending list holds.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree
+
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST)
+	@mkdir -p $(OWN_DIR)/signoff
+	@failed=0; \
+	start=$$(date +%s); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(OWN_DIR)/signoff/signoff.log 2>&1; \
+	grep -q '^SIGNOFF PASS' $(OWN_DIR)/signoff/signoff.log \
+	  && verdict=pass || { verdict=FAIL; failed=$$((failed + 1)); }; \
+	summary=$$(printf '%-18s %-5s %6d s  %s' signoff $$verdict $$(( $$(date +%s) - start )) \
+	  "$$(grep -E '^SIGNOFF ' $(OWN_DIR)/signoff/signoff.log | tail -n 1)"); \
+	for check in $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD_DIR)/final.v > $(OWN_DIR)/signoff/$$check.log 2>&1 \
+	    && verdict=pass || { verdict=FAIL; failed=$$((failed + 1)); }; \
+	  summary="$$summary"$$'\n'$$(printf '%-18s %-5s %6d s  %s' $$check $$verdict $$(( $$(date +%s) - start )) \
+	    $(OWN_DIR)/signoff/$$check.log); \
+	done; \
+	echo "$$summary"; \
+	[ $$failed -eq 0 ] || { echo "$$failed of $(words signoff $(SIGNOFF_CHECKS)) failed"; exit 1; }
