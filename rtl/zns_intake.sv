@@ -94,7 +94,7 @@ module zns_intake
   localparam logic [SLOT_BITS:0] FULL_COUNT = (SLOT_BITS + 1)'(WINDOW_DEPTH);
   localparam logic [SLOT_BITS:0] ALMOST_FULL_COUNT = (SLOT_BITS + 1)'(WINDOW_DEPTH - 1);
 
-  localparam int READ_QUEUE = 4;
+  localparam int READ_QUEUE = 6;
 
   typedef struct packed {
     logic [KEY_BITS-1:0] key;
