@@ -24,17 +24,17 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - An overwrite of eight mapped blocks puts eight words on the one-word ``gc_`` port, so such updates run once every eight cycles.
      - high
      - None at the port, because a 32-bit displaced location has no room for a run length. The goal is defined on 4 KiB random reads and writes that replace one entry each, the plan gives the port-bound rate for other mixes, and a retire is granted only with room for eight GC words.
-     - ``test=workload`` (goal), ``test=fifo_stall`` (port-bound rate of overwrites)
+     - ``test=workload`` (goal), ``test=fifo`` (port-bound rate of overwrites)
    * - DR-03
      - A write that found the window full stalled the command port for a backend round trip, and every read hit behind it waited too.
      - high
      - A two-entry write wait buffer that later reads pass. A read overlapping a waiting write is held on the sequence that write will take.
-     - ``test=hazards`` (slow backend, read hits within seven cycles)
+     - ``test=window`` (window full, read hits within seven cycles)
    * - DR-04
      - A 32 KiB read of a line written by eight one-block writes needs eight dispatch words, one a cycle.
      - high
      - Run coalescing, and a read is granted only with room for eight dispatch words. The plan gives the rate for reads of r runs.
-     - ``test=fifo_stall`` (fragmented reads, random ``disp_ready``)
+     - ``test=fifo`` (reads of eight runs with ``disp_ready`` low)
    * - DR-05
      - A dirty line evicted and refilled before its write reached DRAM came back stale, losing every update since its last fill. Line 0 of every volume also fell into one set.
      - high
@@ -44,7 +44,7 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - The limits allowed 156,000 cells, and sign-off alone would time SS with plain OCV, so a pass would not show the aging rule.
      - high
      - ``size_ratio`` 1.0 makes 104,000 the ceiling. The aging derate and the 45 ps clock transition stand in the SDC by corner role and are held by a project check, because raising the general derate would also age hold at the fast corner.
-     - SDC check, sign-off electrical checks at every corner
+     - SDC check and its failing copy (``make check-sdc``, ``make check-sdc-bad``), sign-off electrical checks at every corner
    * - DR-07
      - A registered ready on a sending port makes the sender repeat a beat taken at the edge, so an append would be issued twice.
      - high
@@ -54,32 +54,32 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - After a core reset alone slot 0 is reused, so a completion issued before the reset lands on a new write, and a cut-short fill is installed under the next miss's tag. Dirty lines lost at the reset leave DRAM pointing at blocks already reported on ``gc_``.
      - high
      - A two-bit epoch in appends and completions and a count of owed NoC responses, so stale completions and responses are dropped and counted. A flush writes back every dirty line before a planned reset, and the specification states that an unplanned one loses them.
-     - ``test=core_reset`` (completions and a fill delivered after the reset), ``test=flush``
+     - ``test=resets`` (completions and a fill delivered after the reset), ``test=flush``
    * - DR-09
      - A completion with an error status retired as a success, so the map pointed at a meaningless location and live blocks went out on ``gc_``.
      - high
      - An error retire leaves the map and ``gc_`` untouched, releases its held reads onto the old mapping, closes the zone and records host tag and status.
-     - ``test=hazards`` (error completion in mid-burst with held reads)
+     - ``test=errors`` (error completion in mid-burst with held reads)
    * - DR-10
      - Retire-first arbitration under a steady write stream starved a released read, and after 64 more retires the wrap compare read "not passed" again, so the read was never dispatched.
      - high
      - The arbiter alternates between a waiting retire and a waiting read, and the first pass latches a released flag in the hold entry.
-     - ``test=hazards`` (held read behind a long run of retires, bounded-wait assertion)
+     - ``test=window`` (held read behind 300 retires, bounded wait)
    * - DR-11
      - The macro area was taken from Liberty (12,930 um2). The LEF outlines give 13,204 um2, so the planned core started at 52.7%.
      - low
      - Figure corrected to about 236 by 168 um, recomputed at the first synthesis.
-     - floorplan check
+     - floorplan check (``make check-floorplan``) at the floorplan and after placement
    * - DR-12
      - With the window full and a write waiting, a read held on that write is WINDOW_DEPTH ahead of the retire pointer. A one-bit wrap compare takes that distance as passed and releases the read at once onto the old mapping.
      - high
      - Internal sequences carry two lap bits above the slot. The ports keep one wrap bit.
-     - ``test=hazards`` (full window, two waiting writes, a read on the second while the retire pointer is in the last slot of its lap)
+     - ``test=window`` (full window, two waiting writes, reads on each); protocol models with one lap bit fail
    * - DR-13
      - The FIFO room check counted only words already queued, so two reads granted in consecutive slots both saw room and together overflowed the dispatch FIFO. Retires could do the same on ``gc_``.
      - high
      - Each grant reserves eight words until its count is known, a grant needs eight free words after reservations, and both FIFOs are 24 words.
-     - ``test=fifo_stall``, FIFO overflow assertion
+     - ``test=fifo``, FIFO overflow assertion
    * - DR-14
      - A flush could walk the sets while appends were still in flight, so writes retiring after the walk left dirty lines and ``FLUSH_DONE`` came too early. A planned reset then lost them.
      - high
@@ -94,7 +94,7 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - The epoch and the owed count were cleared whenever both resets were asserted together, as at power-on. A system reset that asserts both in operation clears them while completions and responses are still owed, so a stale completion or NoC response is taken as current.
      - high
      - A power-on reset input ``por_n`` is the only reset that clears the epoch and the owed count. It changes the block's port list, and this architecture change was itself reviewed against the same cases.
-     - ``test=por_overlap``, ``test=core_reset``, ``test=reg_reset``
+     - ``test=resets`` (overlapping resets with a fill and an append outstanding); protocol model with overlapping resets taken for power-on fails
 
 The reviews also worked through these and found them sound: read after write through the window, a retire in the same cycle as the hold decision, the one-cycle tag read, compare and way select, the window compare, the hit latency of six cycles, the pin counts on each edge, the macro row width (with narrow joints between groups, see MANGHEN-ZNS plan, Floorplan), the four-phase register bridge under either reset, and scan chains split by clock domain.
 

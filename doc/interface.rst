@@ -198,6 +198,8 @@ The engine holds up to 32 open zones, each with its zone number and the number o
 A write takes the lowest-numbered open zone entry with room for all its blocks.
 When none has room, an empty entry is filled from the head of the free-zone list; when no entry is empty, the open zone with the least room is closed and reported, and its entry is filled from the free list.
 A zone that becomes full is closed and reported.
+A retire with an error closes its zone when it retires, which can be any time after its completion arrives, and frees that entry for the next open.
+A write that needs a new zone while such a close is still to come may therefore take either the failed zone's entry or another empty one, and later writes that fit two open zones choose by entry number; the order of the close and the open is free.
 A write waits while the free list is empty; firmware pushes zones through ``FREE_PUSH``.
 Closed zones are reported in the zone queue, read through ``ZONE_POP``, with a flag for a zone closed after an error completion.
 
