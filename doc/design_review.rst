@@ -95,10 +95,22 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - high
      - A power-on reset input ``por_n`` is the only reset that clears the epoch and the owed count. It changes the block's port list, and this architecture change was itself reviewed against the same cases.
      - ``test=resets`` (overlapping resets with a fill and an append outstanding); protocol model with overlapping resets taken for power-on fails
+   * - PM-1
+     - The two-bit epoch comes round after four core resets, so a completion that the backend withholds across four resets carries the current epoch again and is taken as current, putting a wrong location in the map.
+     - high
+     - Four counts of appends owed a completion, one for each epoch value and cleared only by ``por_n``. After a core reset onto an epoch whose count is not zero, appends wait and completions of that epoch are dropped as stale until the count is zero.
+     - protocol model without the guard fails; directed run with one completion withheld across four core resets
+   * - PM-2
+     - A read waiting in the hold decision stage, while its write retires and the retire pointer moves on by half the sequence space, is then held on a write that has already retired.
+     - low
+     - None at full size: at most WINDOW_DEPTH + 2 writes retire during such a wait, against half the sequence space of 2 x WINDOW_DEPTH. The case shows only in the model's window of two.
+     - protocol model without the match latch fails at window 2; the bound is argued in MANGHEN-ZNS plan, Protocol models
 
 The reviews also worked through these and found them sound: read after write through the window, a retire in the same cycle as the hold decision, the one-cycle tag read, compare and way select, the window compare, the hit latency of six cycles, the pin counts on each edge, the macro row width (with narrow joints between groups, see MANGHEN-ZNS plan, Floorplan), the four-phase register bridge under either reset, and scan chains split by clock domain.
 
 Protocol models
 ---------------
 
-The protocol of window, hold queue, retire and map cache is model-checked in two Murphi models before the RTL, and their findings are added to the table above as they are made.
+The protocol of window, hold queue, retire and map cache was model-checked in two Murphi models before the RTL.
+They confirmed DR-12 and DR-16 (their variants with one lap bit, and with overlapping resets taken for power-on, fail) and found PM-1 and PM-2.
+MANGHEN-ZNS plan, Protocol models, lists the runs and what the models leave out.

@@ -212,6 +212,10 @@ The core logic reset is the synchronized ``rst_n`` or the synchronized ``por_n``
 
 - The epoch is two bits, cleared by ``por_n`` only, and advances by one when a core reset ends.
   Appends carry it, and completions of another epoch are dropped and counted.
+- Two bits come round again after four core resets, so a completion withheld that long would carry the current epoch.
+  Four 7-bit counts, one for each epoch value and cleared by ``por_n`` only, follow the appends still owed a completion.
+  When a core reset ends on an epoch whose count is not zero, no append issues and every completion of that epoch is dropped as stale until the count reaches zero.
+  This assumes that the backend sends exactly one completion for each append.
 - The owed count follows every accepted NoC request and every response.
   At a core reset every response still owed is marked for dropping, and since responses come in request order they are the next ones to arrive.
   They are dropped and counted in ``STALE_NOC``.
@@ -223,6 +227,41 @@ The ``reg_clk`` side holds address, write flag and data in its own flops while i
 The core performs the access once for each rising request level, and holds the read data in its flops while its acknowledge is high.
 The ``reg_clk`` side lowers its request as soon as it sees the acknowledge, so a core reset after an acknowledged access can't make the core perform it again.
 The core side performs no access while the core is in reset or sweeping, and a request still pending then is performed after the sweep.
+
+Protocol models
+---------------
+
+The protocol of window, hold queue, retire and map cache was model-checked in Murphi before its RTL was written, at the smallest sizes where requests collide.
+``make model`` runs both models with rumur (a Debian package), each under five minutes on four threads.
+
+- The message model has commands, appends, completions in any order and with errors, in-order retire, hold and release, misses with dirty evictions, the victim buffer, NoC responses in request order, both resets and flush.
+  It checks that no read returns a mapping older than the last write accepted before it, that slots retire in order and once, that no line copy is stale when installed, that victim entries are freed only by their own write responses, that stale traffic after a reset is dropped, that a finished flush leaves DRAM current, and that the model never deadlocks.
+  Without resets it also proves that every held read is released.
+- The pipeline model steps the two-cycle map slot, the arbiter, the window compare, the hold decision, the hold queue, the retire prefetch and the FIFO reservations cycle by cycle.
+  It checks the same data and order properties, reservation cover of the FIFOs and release of every held read.
+
+===============================  ============  ===========  =========================================================
+Run                              States        Time         Result
+===============================  ============  ===========  =========================================================
+messages, with resets            12,268,552    119 s        no error
+messages, no resets              12,888,698    136 s        no error, every held read released
+pipeline                         1,882,470     142 s        no error, every held read released
+messages, one lap bit            1,488         under 1 s    stops: a read served before an earlier waiting write
+pipeline, one lap bit            2,067         under 1 s    stops: a read passed an earlier write in the window
+messages, overlap as power-on    70            under 1 s    stops: a completion accepted with none owed
+messages, no epoch guard         1,024         under 1 s    stops: a completion from before the core reset accepted
+pipeline, no match latch         181,131       5 s          stops: a read held on a write already retired
+===============================  ============  ===========  =========================================================
+
+The variant runs keep the fixes honest: each must stop on its own assertion, and one that passes fails ``make model``.
+The first two confirm the two lap bits, and the third the power-on reset input.
+The epoch guard above came from the fourth.
+The last shows a read waiting in the hold decision stage while its write retires; at full size at most WINDOW_DEPTH + 2 writes retire during such a wait, against half the sequence space of 2 x WINDOW_DEPTH, so the RTL needs no latch there.
+
+What the models leave out:
+
+- The message model steps atomically, has one block a line, one set of one way holding two lines, no PLRU, zones that always have room, no FIFOs and no register bridge, and backends and a NoC stop that hold two requests each. Its reset run was cut to one waiting write and one hold entry, with no flush, to finish in time, so flush and reset together are not checked.
+- The pipeline model has no misses, resets, flush, error completions, zones or register port, one block a line, and two-word FIFOs with a two-word reservation.
 
 Clocks and modes
 ----------------
