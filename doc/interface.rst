@@ -186,7 +186,7 @@ A retire whose completion has a non-zero status leaves the map and ``gc_`` untou
 Completions
 ~~~~~~~~~~~
 
-A completion is dropped and counted in ``STALE_CPL`` when its epoch is not the current epoch.
+A completion is dropped and counted in ``STALE_CPL`` when its epoch is not the current epoch, or when it carries the current epoch while appends are held after a core reset (see Resets).
 A completion is dropped and counted in ``SPURIOUS_CPL`` when its slot is not waiting for a completion or its wrap bit differs from the slot's.
 Completions can arrive in any order.
 
@@ -278,6 +278,10 @@ Resets
 ``por_n`` is asserted at power-on, together with ``rst_n`` and ``reg_rst_n``. It resets everything, including the epoch and the count of owed NoC responses, which no other reset clears.
 
 A core reset (``rst_n`` low) alone clears the window, wait buffer, hold queue, zones, free list, queues, FIFOs, registers and PLRU, and drops every beat not yet taken on the sending ports. While it is asserted, and for the tag sweep after it, ``cmd_ready``, ``cpl_ready`` and ``noc_rsp_ready`` are low and no sending port is valid. When it ends, the epoch advances by one (modulo 4) and the engine sweeps all 256 sets to invalidate the tags (256 cycles). Completions of appends issued before the reset carry the old epoch and are dropped; NoC responses owed to requests issued before the reset are dropped. A core reset overlapping a register port reset has the same effect as each alone.
+
+The engine counts, for each of the four epoch values, the appends still owed a completion. An append taken on ``app_`` adds one to the count of its epoch. A completion taken on ``cpl_`` removes one from the count of the epoch it carries, unless that count is zero, whether the completion is then used or dropped. The counts are cleared only by ``por_n``.
+When a core reset ends and the epoch advances to e while the count of e is not zero, no append is issued and every completion that carries epoch e is dropped and counted in ``STALE_CPL``, until the count of e reaches zero. The completion that brings the count to zero is itself dropped; the next one is checked as usual. Meanwhile writes wait in the wait buffer and then hold ``cmd_ready`` low, as with a full window, and reads go on.
+The backend must return exactly one completion for each append taken, including appends taken before a core reset. A completion that never arrives blocks appends after the fourth core reset that follows, until ``por_n``.
 
 A register port reset (``reg_rst_n`` low) alone clears only the ``reg_clk`` side of the bridge: ``reg_ack`` goes low. An access that had reached the core is completed there exactly once; one that had not is not performed. After the reset, the next request is taken only once the core side is idle.
 No access is performed while the core is in reset or sweeping. A request pending over a core reset is performed after the sweep, and one that the core had performed but not yet acknowledged when the reset began is performed again after the sweep, so its effect is the one after the reset.

@@ -72,6 +72,13 @@ module manghen_zns
   logic reg_por_rst;
   logic core_rst_q;
   logic [1:0] epoch;
+  logic app_taken;
+  logic [1:0] app_taken_epoch;
+  logic cpl_taken;
+  logic [1:0] cpl_taken_epoch;
+  logic [6:0] owed [4];                 // appends still owed a completion, by epoch
+  logic [6:0] owed_next [4];
+  logic epoch_hold;
 
   // REGISTERS AND BRIDGE
   logic                   acc_valid;
@@ -241,6 +248,65 @@ module manghen_zns
       epoch <= epoch + 2'd1;
   end
 
+  // OWED COMPLETIONS
+  // Four core resets bring the epoch round to the same value, so each epoch
+  // keeps a count of its appends still owed a completion. The counts assume
+  // that the backend returns exactly one completion for each append taken. A
+  // lost completion blocks appends in its epoch until the power-on reset, and
+  // a duplicate lowers the count early.
+  // Transfers are counted from flops that a core reset does not clear, because
+  // a beat can still be taken in the first cycle of the reset.
+  always_ff @(posedge clk) begin
+    if (por_rst) begin
+      app_taken <= 1'b0;
+      cpl_taken <= 1'b0;
+    end else begin
+      app_taken <= app_valid & app_ready;
+      cpl_taken <= cpl_valid & cpl_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    app_taken_epoch <= app_data[1:0];
+    cpl_taken_epoch <= cpl_data[1:0];
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_owed
+    logic add;
+    logic remove;
+
+    assign add = app_taken & (app_taken_epoch == 2'(e));
+    assign remove = cpl_taken & (cpl_taken_epoch == 2'(e)) & (owed[e] != 7'd0);
+
+    always_comb begin
+      if (add && !remove)
+        owed_next[e] = owed[e] + 7'd1;
+      else if (remove && !add)
+        owed_next[e] = owed[e] - 7'd1;
+      else
+        owed_next[e] = owed[e];
+    end
+
+    always_ff @(posedge clk) begin
+      if (por_rst)
+        owed[e] <= 7'd0;
+      else
+        owed[e] <= owed_next[e];
+    end
+  end
+
+  // EPOCH REUSE GUARD
+  // After a core reset, appends stay blocked and completions of the new epoch
+  // are dropped as stale until that epoch owes nothing from its last use. The
+  // hold is set through the cycle in which the epoch steps, so the first check
+  // sees the new epoch.
+  always_ff @(posedge clk) begin
+    if (core_rst || core_rst_q)
+      epoch_hold <= 1'b1;
+    else
+      epoch_hold <= epoch_hold & (owed_next[epoch] != 7'd0);
+  end
+
   // INTAKE
   zns_intake #(
     .WINDOW_DEPTH (WINDOW_DEPTH),
@@ -256,6 +322,7 @@ module manghen_zns
     .cfg_vol_lines  (cfg_vol_lines),
     .flush_block    (flush_block),
     .sweep_busy     (sweep_busy),
+    .epoch_hold     (epoch_hold),
     .compare_read   (compare_read),
     .compare_key    (compare_key),
     .compare_mask   (compare_mask),
@@ -405,6 +472,7 @@ module manghen_zns
     .rst              (core_rst),
     .scan_en          (scan_en),
     .epoch            (epoch),
+    .epoch_hold       (epoch_hold),
     .sweep_busy       (sweep_busy),
     .record_valid     (record_valid),
     .record_slot      (record_slot),

@@ -23,6 +23,7 @@ module zns_intake
   input  logic [16*32-1:0]              cfg_vol_lines,
   input  logic                          flush_block,
   input  logic                          sweep_busy,
+  input  logic                          epoch_hold,
 
   // WINDOW COMPARE
   output logic                          compare_read,
@@ -412,7 +413,7 @@ module zns_intake
   assign head_seq = wait_valid[0] ? wait_head.seq : wait_new.seq;
 
   assign candidate_valid = wait_valid[0] | is_write;
-  assign issue = candidate_valid & alloc_ready & !window_full;
+  assign issue = candidate_valid & alloc_ready & !window_full & !epoch_hold;
 
   assign alloc_valid = candidate_valid;
   assign alloc_count = head_count;

@@ -10,6 +10,7 @@ module zns_reorder
   input  logic                 rst,
   input  logic                 scan_en,
   input  logic [1:0]           epoch,
+  input  logic                 epoch_hold,
   input  logic                 sweep_busy,
 
   // ISSUE RECORD
@@ -178,7 +179,8 @@ module zns_reorder
   assign capture_slot_field = capture_seq[6:0];
   assign capture_slot = capture_slot_field[SLOT_BITS-1:0];
   assign capture_in_range = (capture_slot_field < 7'(WINDOW_DEPTH));
-  assign epoch_match = (capture_epoch == epoch);
+  // While the epoch is held for reuse, its own completions are stale too.
+  assign epoch_match = (capture_epoch == epoch) & !epoch_hold;
   assign slot_match = capture_in_range & slot_pending[capture_slot] & (slot_wrap[capture_slot] == capture_seq[7]);
   assign cpl_accept = capture_valid & epoch_match & slot_match;
 
