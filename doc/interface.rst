@@ -260,7 +260,7 @@ Address    Name             Access  Reset      Description
 
 Counters are 32 bits and wrap. ``CMD_READS`` and ``CMD_WRITES`` count accepted commands by opcode, failed ones included. Each map operation of a read or an update counts once in ``MAP_HITS`` or ``MAP_MISSES``; an error read and an error retire count in neither.
 
-STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and release commands), 3 ERROR_PENDING, 4 FREE_EMPTY, 5 ZONE_PENDING, 6 IDLE (no command, write, held read or map operation in flight). After a reset and the sweep, STATUS reads FREE_EMPTY and IDLE set.
+STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and release commands), 3 ERROR_PENDING, 4 FREE_EMPTY, 5 ZONE_PENDING, 6 IDLE (no command, write, held read or map operation in flight, and no flush in progress, so IDLE is low while FLUSH_BUSY is set). After a reset and the sweep, STATUS reads FREE_EMPTY and IDLE set.
 
 ERROR_POP: bit 31 valid, bit 20 kind (0 command error, 1 completion error), bits 19:16 status, bits 15:0 host tag. The queue holds 8 records; a read of an empty queue returns 0.
 
