@@ -465,9 +465,20 @@ module zns_regs #(
     .gated_clk   (read_clk)
   );
 
+  // The sixteenth counter address reads zero.
+  logic [31:0] counter_space [16];
+
+  for (genvar c = 0; c < 16; c++) begin : g_counter_space
+    if (c < COUNTERS) begin : g_used
+      assign counter_space[c] = counter[c];
+    end else begin : g_unused
+      assign counter_space[c] = '0;
+    end
+  end
+
   always_ff @(posedge read_clk) begin
     misc_read <= misc_value;
-    counter_read <= (acc_addr[3:0] == 4'hF) ? '0 : counter[acc_addr[3:0]];
+    counter_read <= counter_space[acc_addr[3:0]];
     volume_read <= vol_lines[acc_addr[3:0]];
   end
 

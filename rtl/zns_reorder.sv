@@ -176,12 +176,23 @@ module zns_reorder
   assign cpl_ready = cpl_ready_q;
 
   // COMPLETION CHECK
+  // The slot state is widened to every slot number that the index can hold,
+  // the ones past WINDOW_DEPTH - 1 reading zero, so no index runs past it.
+  localparam int SLOT_SPACE = 1 << SLOT_BITS;
+
+  logic [SLOT_SPACE-1:0] pending_space;
+  logic [SLOT_SPACE-1:0] wrap_space;
+  logic [SLOT_SPACE-1:0] done_space;
+
+  assign pending_space = SLOT_SPACE'(slot_pending);
+  assign wrap_space = SLOT_SPACE'(slot_wrap);
+  assign done_space = SLOT_SPACE'(slot_done);
   assign capture_slot_field = capture_seq[6:0];
   assign capture_slot = capture_slot_field[SLOT_BITS-1:0];
   assign capture_in_range = (capture_slot_field < 7'(WINDOW_DEPTH));
   // While the epoch is held for reuse, its own completions are stale too.
   assign epoch_match = (capture_epoch == epoch) & !epoch_hold;
-  assign slot_match = capture_in_range & slot_pending[capture_slot] & (slot_wrap[capture_slot] == capture_seq[7]);
+  assign slot_match = capture_in_range & pending_space[capture_slot] & (wrap_space[capture_slot] == capture_seq[7]);
   assign cpl_accept = capture_valid & epoch_match & slot_match;
 
   assign result_word.status = capture_status;
@@ -238,7 +249,7 @@ module zns_reorder
   // PREFETCH
   // The prefetch reads only slots whose done bit is set, so a completion
   // written at the same edge is fetched a cycle later.
-  assign fetch = slot_done[fetch_slot] & !queue_valid[1] & !(queue_valid[0] & read_pending);
+  assign fetch = done_space[fetch_slot] & !queue_valid[1] & !(queue_valid[0] & read_pending);
 
   always_ff @(posedge clk) begin
     if (rst) begin
