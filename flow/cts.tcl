@@ -90,8 +90,9 @@ foreach net [$block getNets] {
 # SRAMS ON THE REGISTER TREE
 # Every SRAM clock pin gets a buffer of its own beside it, fed from the net that feeds the
 # nearest leaf buffer of its clock, so that it is clocked at the depth of the registers. A
-# pin more than 20 um from that leaf is fed over a second buffer placed beside the leaf,
-# because a long branch on the leaf's input net slows its edges past the clock limit.
+# pin more than 20 um from that leaf, or a pin of a two-port register file, is fed over a
+# second buffer placed beside the leaf, because long branches on the leaf's input net slow
+# its edges past the clock limit. Both clock pins of a register file share that buffer.
 set sram_port [dict create]
 foreach {iterm old_net} $sram_clock_pins {
   dict set sram_port $iterm [lindex [clock_root $old_net] 0]
@@ -101,6 +102,7 @@ set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set feed_reach [expr {20 * $dbu}]
 set sram_report {}
+set feed_buffers [dict create]
 set index 0
 dict for {iterm port} $sram_port {
   set sram [$iterm getInst]
@@ -124,15 +126,21 @@ dict for {iterm port} $sram_port {
     error "no leaf of the $port tree for [$sram getName]"
   }
   set feed [[$best findITerm A] getNet]
-  if {$best_distance > $feed_reach} {
-    set feed_buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_feed_$index"]
-    set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
-    $feed_net setSigType CLOCK
-    [$feed_buffer findITerm A] connect $feed
-    [$feed_buffer findITerm Y] connect $feed_net
-    $feed_buffer setLocation {*}[$best getLocation]
-    $feed_buffer setPlacementStatus PLACED
-    set feed $feed_net
+  set two_port [expr {[$sram findITerm wclk] ne "NULL"}]
+  set fed_over ""
+  if {$best_distance > $feed_reach || $two_port} {
+    set key [list [$sram getName] [$feed getName]]
+    if {![dict exists $feed_buffers $key]} {
+      set feed_buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_feed_$index"]
+      set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
+      $feed_net setSigType CLOCK
+      [$feed_buffer findITerm A] connect $feed
+      [$feed_buffer findITerm Y] connect $feed_net
+      $feed_buffer setLocation {*}[$best getLocation]
+      $feed_buffer setPlacementStatus PLACED
+      dict set feed_buffers $key [list $feed_net [$feed_buffer getName]]
+    }
+    lassign [dict get $feed_buffers $key] feed fed_over
   }
   set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
@@ -146,7 +154,7 @@ dict for {iterm port} $sram_port {
   $buffer setPlacementStatus PLACED
   lappend sram_report [format "%-56s %-5s %-22s fed beside %-18s %6.1f um%s" [$sram getName] \
     [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [um $best_distance] \
-    [expr {$best_distance > $feed_reach ? " over sram_clock_feed_$index" : ""}]]
+    [expr {$fed_over ne "" ? " over $fed_over" : ""}]]
   incr index
 }
 
@@ -168,8 +176,10 @@ set_sram_hold_margin
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+repair_design_with_scan_enable -slew_margin 15
+upsize_clock_drivers 36
 repair_timing -setup
+repair_design_with_scan_enable -slew_margin 15
 repair_timing -hold -hold_margin 5
 connect_supplies
 

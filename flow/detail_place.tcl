@@ -10,11 +10,12 @@ set_dont_use $dont_use_cells
 # Slew, capacitance and fanout repair builds the buffer tree of scan_en, which reaches every
 # flop and clock gate.
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable -slew_margin 15
 
 # The slew buffers of repair_design take no account of slack, and some land on the long
 # write-data nets into the SRAMs, so setup is repaired right after them.
 repair_timing -setup
+repair_design_with_scan_enable -slew_margin 15
 connect_supplies
 
 # LEGALIZE

@@ -25,8 +25,13 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The incremental session of the global router follows every change from here on.
 global_route -start_incremental
-repair_design
+# Sign-off reads the same extracted wires one corner at a time. The repair keeps 15% of the
+# slew limit in hand for what rerouting the repaired nets adds, and sizes up the drivers of
+# clock nets, which it does not touch itself.
+repair_design_with_scan_enable -slew_margin 15
+upsize_clock_drivers 40
 repair_timing -setup
+repair_design_with_scan_enable -slew_margin 15
 repair_timing -hold -hold_margin 5
 
 # LEGALIZE
@@ -96,6 +101,9 @@ report_line $report "router markers: $markers"
 close $report
 report_clock_skew >> $report_dir/eco.rpt
 report_clock_latency >> $report_dir/eco.rpt
+# The scan enable tree is reported without its case analysis, as sign-off reads its slews.
+hold_scan_enable 0
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/eco.rpt
+hold_scan_enable 1
 report_checks -path_delay max -scenes func_slow -format full_clock_expanded >> $report_dir/eco.rpt
 report_checks -path_delay min -scenes func_fast -format full_clock_expanded >> $report_dir/eco.rpt

@@ -10,6 +10,22 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that no port wire reaches logic. scan_en
+# is held by case analysis, which the port buffering leaves out, so it gets its buffer here.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_en_buffer]
+set scan_loads [odb::dbNet_create $block scan_en_buffered]
+foreach iterm [$scan_enable getITerms] {
+  $iterm disconnect
+  $iterm connect $scan_loads
+}
+[$scan_buffer findITerm A] connect $scan_enable
+[$scan_buffer findITerm Y] connect $scan_loads
+connect_supplies
+
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 

@@ -27,8 +27,10 @@ global_route -congestion_report_file $report_dir/global_route_congestion.rpt -al
 # updated at the end of the incremental session.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable -slew_margin 15
+upsize_clock_drivers 38
 repair_timing -setup
+repair_design_with_scan_enable -slew_margin 15
 repair_timing -hold -hold_margin 5
 detailed_placement
 connect_supplies

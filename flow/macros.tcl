@@ -2,14 +2,49 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage pins
 source [file join [file dirname [info script]] plan.tcl]
 
+# Centre of the signal pin column in the master, from its west edge.
+proc pin_column {master} {
+  set column ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$column eq "" || $center < $column} {
+          set column $center
+        }
+      }
+    }
+  }
+  return [um $column]
+}
+
+# The register files' supply pins start 24 nm behind their 24 nm signal pins. A signal pin
+# whose centre misses the M5 tracks can only be reached by a via whose M4 enclosure touches
+# them, which left some 250 markers at an unmirrored register file. Each macro is therefore
+# shifted by less than half a track so that its pin column lies on an M5 track.
+proc on_pin_track {inst x orientation} {
+  set master [$inst getMaster]
+  set column [pin_column $master]
+  if {$orientation eq "MY"} {
+    set column [expr {[um [$master getWidth]] - $column}]
+  }
+  set pin_x [expr {$x + $column}]
+  return [expr {$x + [snap $pin_x 0.048] - $pin_x}]
+}
+
 # Macro pins lie on the west edge of an unmirrored macro. The macro west of a channel is
 # mirrored (MY) and the one east of it is not (R0), so both pin edges face the channel.
 proc place_pair {west east x y channel_width} {
   set west_width [um [[$west getMaster] getWidth]]
+  set west_x [snap $x 0.432]
+  set east_x [snap [expr {$x + $west_width + $channel_width}] 0.432]
   place_macro -macro_name [$west getName] -orientation MY \
-    -location [list [snap $x 0.432] [snap $y 2.16]]
+    -location [list [format %.3f [on_pin_track $west $west_x MY]] [snap $y 2.16]]
   place_macro -macro_name [$east getName] -orientation R0 \
-    -location [list [snap [expr {$x + $west_width + $channel_width}] 0.432] [snap $y 2.16]]
+    -location [list [format %.3f [on_pin_track $east $east_x R0]] [snap $y 2.16]]
 }
 
 # MAP ROWS

@@ -5,20 +5,33 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 and M2 rails under the rows, sparse M5 straps down to the rails, and an M8/M9 mesh that
-# carries the current and ends in the block pins on M9. The mesh repeats every 10.8 um, so
-# that no M5 strap runs more than 10.8 um to a via stack into M8.
+# M1 and M2 rails under the rows, M5 straps down to the rails, and an M8/M9 mesh that carries
+# the current and ends in the block pins on M9. The kit's M8 and M9 are thin (0.4 ohm a
+# square), so the mesh is as wide as its rules allow: M8 at 1.8 um, the widest that a single
+# V7 cut may land on, and M9 at 4.4 um. M5 straps every 5.4 um keep the rails short, and the
+# set is centred in the core so that neither edge has a long run of rail beyond its last strap.
+set core [[ord::get_db_block] getCoreArea]
+set core_width [um [expr {[$core xMax] - [$core xMin]}]]
+set strap_pitch 5.4
+set strap_pair [expr {2 * 0.12 + 0.072}]
+set strap_count [expr {int(floor(($core_width - $strap_pair) / $strap_pitch)) + 1}]
+set strap_offset [expr {($core_width - ($strap_count - 1) * $strap_pitch - $strap_pair) / 2 + 0.06}]
+
+# The M8 pitch of 10.88 um is a whole number of M6 tracks, and the offset puts every M8 strap's
+# centre on an M6 track, with VSS next to the south edge and VDD next to the north edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset [format %.3f $strap_offset]
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.64 -pitch 10.88 -offset 1.696
+add_pdn_stripe -grid core -layer M9 -width 4.4 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The M5 to M8 stack gives each cut its own pad on M6 and M7. At a pitch of 0.16 um the pads
-# keep the end-of-line and spacing rules of both layers; closer pads break them.
-add_pdn_connect -grid core -layers {M5 M8} -split_cuts {M6 0.16 M7 0.16}
+# The M5 to M8 stack gives each cut its own pad on M6 and M7. The pads stand six M6 tracks
+# apart, centred on tracks, so that three tracks between two pads stay free even at the
+# doubled spacing of the clock trunks, which would otherwise drop to M4 to pass a stack.
+add_pdn_connect -grid core -layers {M5 M8} -split_cuts {M6 0.384 M7 0.384}
 # Default V8 arrays break the cut spacing of the rule deck.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -28,7 +41,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -cells $macro_cells -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -split_cuts {M6 0.16 M7 0.16}
+add_pdn_connect -grid sram -layers {M5 M8} -split_cuts {M6 0.384 M7 0.384}
 
 pdngen
 

@@ -176,8 +176,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[$scan_in getNet] eq "NULL"} {
     $scan_in connect [odb::dbNet_create $block "scan_in_$chain"]
   }
+  set in_buffer [odb::dbInst_create $block [$db findMaster $chain_buffer] "scan_in_buffer_$chain"]
+  set in_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm A] connect [$scan_in getNet]
+  [$in_buffer findITerm Y] connect $in_net
+  lassign [[lindex $flops_in_chain 0] getLocation] x y
+  $in_buffer setLocation $x $y
+  $in_buffer setPlacementStatus PLACED
 
-  set previous [$scan_in getNet]
+  set previous $in_net
   set previous_inst ""
   foreach inst $flops_in_chain {
     [$inst findITerm SI] connect $previous

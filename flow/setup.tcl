@@ -111,6 +111,7 @@ proc load_scenes {stage} {
   foreach {scene setting} $::scenes {
     define_scene $scene -mode $scene -liberty [corner_liberty_files [lindex $setting 2]]
   }
+  set ::scenes_loaded 1
 }
 
 proc report_scenes {file} {
@@ -195,4 +196,93 @@ proc clock_trunks {} {
     }
   }
   return $trunks
+}
+
+# CLOCK DRIVER SIZING
+# Repairs of slew and load leave clock nets alone. A clock net whose slowest pin is over the
+# limit gets the next larger cell of its driver's kind, buffer or clock gate, for a few rounds.
+proc upsize_clock_drivers {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+        continue
+      }
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$driver eq "" || $worst <= $limit} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|ICG)x(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> kind drive suffix flavour]} {
+        continue
+      }
+      for {set size [expr {$drive + 1}]} {$size <= 24} {incr size} {
+        set larger ""
+        foreach candidate [list ${kind}x$size$suffix$flavour ${kind}x$size$flavour ${kind}x${size}f$flavour] {
+          if {[$db findMaster $candidate] ne "NULL" && ![is_dont_use $candidate]} {
+            set larger $candidate
+            break
+          }
+        }
+        if {$larger ne ""} {
+          replace_cell [$driver getName] $larger
+          incr changed
+          break
+        }
+      }
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $resized
+}
+
+proc is_dont_use {master} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SCAN ENABLE REPAIR
+# scan_en is held by case analysis in every mode, so the timer gives its nets no slew and the
+# repair never builds a proper tree for it, and the setup repair takes its buffers out again
+# as idle. Sign-off checks those slews all the same, so the case analysis is lifted while slew
+# and load are repaired, which each stage does again after its setup repair.
+proc hold_scan_enable {held} {
+  set modes [expr {[info exists ::scenes_loaded] ? [dict keys $::scenes] : {{}}}]
+  foreach mode $modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    if {$held} {
+      set_case_analysis [expr {[string match shift* $mode] ? 1 : 0}] [get_ports scan_en]
+    } else {
+      unset_case_analysis [get_ports scan_en]
+    }
+  }
+}
+
+proc repair_design_with_scan_enable {args} {
+  hold_scan_enable 0
+  repair_design {*}$args
+  hold_scan_enable 1
 }

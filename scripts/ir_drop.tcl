@@ -1,7 +1,8 @@
 # Static IR drop of VDD and VSS on the final database, fed at bumps over the M9 straps.
 #
 # Bumps of 16 um stand on a 40 um grid, VDD and VSS alternating like a checkerboard. Each bump
-# feeds the M9 straps of its net under it, at three points along each strap. The SRAMs draw
+# feeds every M9 strap of its net that its pad covers, at points 2 um apart along the part of
+# the strap under the pad. The SRAMs draw
 # their planned power (4 mW for a 256x64 macro, 2 mW for the others), and the cells draw what
 # the typical corner gives at the constraints' clocks with default activity. The limit is 2%
 # of the supply on each rail. The script also writes the feed points as the sign-off
@@ -60,6 +61,7 @@ set die_x [um [$die xMax]]
 set die_y [um [$die yMax]]
 set bump_pitch 40.0
 set bump_size 16.0
+set feed_step 2.0
 set columns [expr {int(floor(($die_x - $bump_size) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_y - $bump_size) / $bump_pitch)) + 1}]
 set x0 [expr {($die_x - ($columns - 1) * $bump_pitch) / 2.0}]
@@ -91,13 +93,15 @@ foreach net_name {VDD VSS} volts [list $supply 0.0] parity {0 1} {
       }
       set bump_x [expr {$x0 + $column * $bump_pitch}]
       set bump_y [expr {$y0 + $row * $bump_pitch}]
+      set pad_x0 [expr {$bump_x - $bump_size / 2.0}]
+      set pad_x1 [expr {$bump_x + $bump_size / 2.0}]
       foreach strap [m9_straps $net] {
         lassign $strap sx0 sy0 sx1 sy1
-        set strap_x [expr {($sx0 + $sx1) / 2.0}]
-        if {abs($strap_x - $bump_x) > $bump_size / 2.0} {
+        if {$sx1 <= $pad_x0 || $sx0 >= $pad_x1} {
           continue
         }
-        foreach offset {-6.0 0.0 6.0} {
+        set strap_x [expr {(max($sx0, $pad_x0) + min($sx1, $pad_x1)) / 2.0}]
+        for {set offset [expr {-$bump_size / 2.0}]} {$offset <= $bump_size / 2.0} {set offset [expr {$offset + $feed_step}]} {
           set y [expr {$bump_y + $offset}]
           if {$y > $sy0 && $y < $sy1} {
             lappend points [list $strap_x $y]
