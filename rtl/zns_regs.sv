@@ -419,7 +419,7 @@ module zns_regs #(
 
   assign status_word = {
     25'd0,
-    front_idle & map_idle,
+    front_idle & map_idle & ~flush_busy,
     zone_count != 6'd0,
     free_count == 6'd0,
     error_count != 4'd0,
