@@ -327,6 +327,9 @@ At each joint two macros face each other with their pinless edges, so 2 um with 
 A 10 um channel at every gap would make the row 6.1 um wider than the core.
 If the first synthesis comes in smaller, the side margin shrinks. It stays at 10 um down to about 6,380 um2 of cells, where the width is 229.6 um.
 
+RTL freeze was declared at commit a90a7d1 with WINDOW_DEPTH = 80: 46,081 cells and 8,103.7 um2 of standard cells at synthesis and 13,297.9 um2 of macros, so 52% gives a core of 240.03 x 171.45 um (1.400:1).
+Later RTL changes need a reason from a report, a review or a failing test.
+
 From north to south the core holds:
 
 - a strip of NoC request, response, fill and victim registers, about 1,400 flops, under its pins,

@@ -30,6 +30,408 @@ model = ["models/fakeregfile_128x64.v"]
 
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
+# Feed points of the bumps over the M9 straps, written by scripts/ir_drop.tcl (make ir-drop):
+# 16 um pads on a 40 um grid, VDD and VSS alternating, one point every 2 um under each pad.
+sources.VDD = [
+  ["M9", 22.360, 19.885],
+  ["M9", 22.360, 21.885],
+  ["M9", 22.360, 23.885],
+  ["M9", 22.360, 25.885],
+  ["M9", 22.360, 27.885],
+  ["M9", 22.360, 29.885],
+  ["M9", 22.360, 31.885],
+  ["M9", 22.360, 33.885],
+  ["M9", 22.360, 35.885],
+  ["M9", 22.360, 99.885],
+  ["M9", 22.360, 101.885],
+  ["M9", 22.360, 103.885],
+  ["M9", 22.360, 105.885],
+  ["M9", 22.360, 107.885],
+  ["M9", 22.360, 109.885],
+  ["M9", 22.360, 111.885],
+  ["M9", 22.360, 113.885],
+  ["M9", 22.360, 115.885],
+  ["M9", 65.560, 59.885],
+  ["M9", 65.560, 61.885],
+  ["M9", 65.560, 63.885],
+  ["M9", 65.560, 65.885],
+  ["M9", 65.560, 67.885],
+  ["M9", 65.560, 69.885],
+  ["M9", 65.560, 71.885],
+  ["M9", 65.560, 73.885],
+  ["M9", 65.560, 75.885],
+  ["M9", 55.567, 59.885],
+  ["M9", 55.567, 61.885],
+  ["M9", 55.567, 63.885],
+  ["M9", 55.567, 65.885],
+  ["M9", 55.567, 67.885],
+  ["M9", 55.567, 69.885],
+  ["M9", 55.567, 71.885],
+  ["M9", 55.567, 73.885],
+  ["M9", 55.567, 75.885],
+  ["M9", 65.560, 139.885],
+  ["M9", 65.560, 141.885],
+  ["M9", 65.560, 143.885],
+  ["M9", 65.560, 145.885],
+  ["M9", 65.560, 147.885],
+  ["M9", 65.560, 149.885],
+  ["M9", 65.560, 151.885],
+  ["M9", 65.560, 153.885],
+  ["M9", 65.560, 155.885],
+  ["M9", 55.567, 139.885],
+  ["M9", 55.567, 141.885],
+  ["M9", 55.567, 143.885],
+  ["M9", 55.567, 145.885],
+  ["M9", 55.567, 147.885],
+  ["M9", 55.567, 149.885],
+  ["M9", 55.567, 151.885],
+  ["M9", 55.567, 153.885],
+  ["M9", 55.567, 155.885],
+  ["M9", 108.368, 19.885],
+  ["M9", 108.368, 21.885],
+  ["M9", 108.368, 23.885],
+  ["M9", 108.368, 25.885],
+  ["M9", 108.368, 27.885],
+  ["M9", 108.368, 29.885],
+  ["M9", 108.368, 31.885],
+  ["M9", 108.368, 33.885],
+  ["M9", 108.368, 35.885],
+  ["M9", 97.960, 19.885],
+  ["M9", 97.960, 21.885],
+  ["M9", 97.960, 23.885],
+  ["M9", 97.960, 25.885],
+  ["M9", 97.960, 27.885],
+  ["M9", 97.960, 29.885],
+  ["M9", 97.960, 31.885],
+  ["M9", 97.960, 33.885],
+  ["M9", 97.960, 35.885],
+  ["M9", 108.368, 99.885],
+  ["M9", 108.368, 101.885],
+  ["M9", 108.368, 103.885],
+  ["M9", 108.368, 105.885],
+  ["M9", 108.368, 107.885],
+  ["M9", 108.368, 109.885],
+  ["M9", 108.368, 111.885],
+  ["M9", 108.368, 113.885],
+  ["M9", 108.368, 115.885],
+  ["M9", 97.960, 99.885],
+  ["M9", 97.960, 101.885],
+  ["M9", 97.960, 103.885],
+  ["M9", 97.960, 105.885],
+  ["M9", 97.960, 107.885],
+  ["M9", 97.960, 109.885],
+  ["M9", 97.960, 111.885],
+  ["M9", 97.960, 113.885],
+  ["M9", 97.960, 115.885],
+  ["M9", 149.968, 59.885],
+  ["M9", 149.968, 61.885],
+  ["M9", 149.968, 63.885],
+  ["M9", 149.968, 65.885],
+  ["M9", 149.968, 67.885],
+  ["M9", 149.968, 69.885],
+  ["M9", 149.968, 71.885],
+  ["M9", 149.968, 73.885],
+  ["M9", 149.968, 75.885],
+  ["M9", 141.160, 59.885],
+  ["M9", 141.160, 61.885],
+  ["M9", 141.160, 63.885],
+  ["M9", 141.160, 65.885],
+  ["M9", 141.160, 67.885],
+  ["M9", 141.160, 69.885],
+  ["M9", 141.160, 71.885],
+  ["M9", 141.160, 73.885],
+  ["M9", 141.160, 75.885],
+  ["M9", 149.968, 139.885],
+  ["M9", 149.968, 141.885],
+  ["M9", 149.968, 143.885],
+  ["M9", 149.968, 145.885],
+  ["M9", 149.968, 147.885],
+  ["M9", 149.968, 149.885],
+  ["M9", 149.968, 151.885],
+  ["M9", 149.968, 153.885],
+  ["M9", 149.968, 155.885],
+  ["M9", 141.160, 139.885],
+  ["M9", 141.160, 141.885],
+  ["M9", 141.160, 143.885],
+  ["M9", 141.160, 145.885],
+  ["M9", 141.160, 147.885],
+  ["M9", 141.160, 149.885],
+  ["M9", 141.160, 151.885],
+  ["M9", 141.160, 153.885],
+  ["M9", 141.160, 155.885],
+  ["M9", 184.360, 19.885],
+  ["M9", 184.360, 21.885],
+  ["M9", 184.360, 23.885],
+  ["M9", 184.360, 25.885],
+  ["M9", 184.360, 27.885],
+  ["M9", 184.360, 29.885],
+  ["M9", 184.360, 31.885],
+  ["M9", 184.360, 33.885],
+  ["M9", 184.360, 35.885],
+  ["M9", 174.968, 19.885],
+  ["M9", 174.968, 21.885],
+  ["M9", 174.968, 23.885],
+  ["M9", 174.968, 25.885],
+  ["M9", 174.968, 27.885],
+  ["M9", 174.968, 29.885],
+  ["M9", 174.968, 31.885],
+  ["M9", 174.968, 33.885],
+  ["M9", 174.968, 35.885],
+  ["M9", 184.360, 99.885],
+  ["M9", 184.360, 101.885],
+  ["M9", 184.360, 103.885],
+  ["M9", 184.360, 105.885],
+  ["M9", 184.360, 107.885],
+  ["M9", 184.360, 109.885],
+  ["M9", 184.360, 111.885],
+  ["M9", 184.360, 113.885],
+  ["M9", 184.360, 115.885],
+  ["M9", 174.968, 99.885],
+  ["M9", 174.968, 101.885],
+  ["M9", 174.968, 103.885],
+  ["M9", 174.968, 105.885],
+  ["M9", 174.968, 107.885],
+  ["M9", 174.968, 109.885],
+  ["M9", 174.968, 111.885],
+  ["M9", 174.968, 113.885],
+  ["M9", 174.968, 115.885],
+  ["M9", 227.560, 59.885],
+  ["M9", 227.560, 61.885],
+  ["M9", 227.560, 63.885],
+  ["M9", 227.560, 65.885],
+  ["M9", 227.560, 67.885],
+  ["M9", 227.560, 69.885],
+  ["M9", 227.560, 71.885],
+  ["M9", 227.560, 73.885],
+  ["M9", 227.560, 75.885],
+  ["M9", 216.760, 59.885],
+  ["M9", 216.760, 61.885],
+  ["M9", 216.760, 63.885],
+  ["M9", 216.760, 65.885],
+  ["M9", 216.760, 67.885],
+  ["M9", 216.760, 69.885],
+  ["M9", 216.760, 71.885],
+  ["M9", 216.760, 73.885],
+  ["M9", 216.760, 75.885],
+  ["M9", 227.560, 139.885],
+  ["M9", 227.560, 141.885],
+  ["M9", 227.560, 143.885],
+  ["M9", 227.560, 145.885],
+  ["M9", 227.560, 147.885],
+  ["M9", 227.560, 149.885],
+  ["M9", 227.560, 151.885],
+  ["M9", 227.560, 153.885],
+  ["M9", 227.560, 155.885],
+  ["M9", 216.760, 139.885],
+  ["M9", 216.760, 141.885],
+  ["M9", 216.760, 143.885],
+  ["M9", 216.760, 145.885],
+  ["M9", 216.760, 147.885],
+  ["M9", 216.760, 149.885],
+  ["M9", 216.760, 151.885],
+  ["M9", 216.760, 153.885],
+  ["M9", 216.760, 155.885]
+]
+sources.VSS = [
+  ["M9", 27.760, 59.885],
+  ["M9", 27.760, 61.885],
+  ["M9", 27.760, 63.885],
+  ["M9", 27.760, 65.885],
+  ["M9", 27.760, 67.885],
+  ["M9", 27.760, 69.885],
+  ["M9", 27.760, 71.885],
+  ["M9", 27.760, 73.885],
+  ["M9", 27.760, 75.885],
+  ["M9", 16.960, 59.885],
+  ["M9", 16.960, 61.885],
+  ["M9", 16.960, 63.885],
+  ["M9", 16.960, 65.885],
+  ["M9", 16.960, 67.885],
+  ["M9", 16.960, 69.885],
+  ["M9", 16.960, 71.885],
+  ["M9", 16.960, 73.885],
+  ["M9", 16.960, 75.885],
+  ["M9", 27.760, 139.885],
+  ["M9", 27.760, 141.885],
+  ["M9", 27.760, 143.885],
+  ["M9", 27.760, 145.885],
+  ["M9", 27.760, 147.885],
+  ["M9", 27.760, 149.885],
+  ["M9", 27.760, 151.885],
+  ["M9", 27.760, 153.885],
+  ["M9", 27.760, 155.885],
+  ["M9", 16.960, 139.885],
+  ["M9", 16.960, 141.885],
+  ["M9", 16.960, 143.885],
+  ["M9", 16.960, 145.885],
+  ["M9", 16.960, 147.885],
+  ["M9", 16.960, 149.885],
+  ["M9", 16.960, 151.885],
+  ["M9", 16.960, 153.885],
+  ["M9", 16.960, 155.885],
+  ["M9", 69.468, 19.885],
+  ["M9", 69.468, 21.885],
+  ["M9", 69.468, 23.885],
+  ["M9", 69.468, 25.885],
+  ["M9", 69.468, 27.885],
+  ["M9", 69.468, 29.885],
+  ["M9", 69.468, 31.885],
+  ["M9", 69.468, 33.885],
+  ["M9", 69.468, 35.885],
+  ["M9", 60.160, 19.885],
+  ["M9", 60.160, 21.885],
+  ["M9", 60.160, 23.885],
+  ["M9", 60.160, 25.885],
+  ["M9", 60.160, 27.885],
+  ["M9", 60.160, 29.885],
+  ["M9", 60.160, 31.885],
+  ["M9", 60.160, 33.885],
+  ["M9", 60.160, 35.885],
+  ["M9", 69.468, 99.885],
+  ["M9", 69.468, 101.885],
+  ["M9", 69.468, 103.885],
+  ["M9", 69.468, 105.885],
+  ["M9", 69.468, 107.885],
+  ["M9", 69.468, 109.885],
+  ["M9", 69.468, 111.885],
+  ["M9", 69.468, 113.885],
+  ["M9", 69.468, 115.885],
+  ["M9", 60.160, 99.885],
+  ["M9", 60.160, 101.885],
+  ["M9", 60.160, 103.885],
+  ["M9", 60.160, 105.885],
+  ["M9", 60.160, 107.885],
+  ["M9", 60.160, 109.885],
+  ["M9", 60.160, 111.885],
+  ["M9", 60.160, 113.885],
+  ["M9", 60.160, 115.885],
+  ["M9", 103.360, 59.885],
+  ["M9", 103.360, 61.885],
+  ["M9", 103.360, 63.885],
+  ["M9", 103.360, 65.885],
+  ["M9", 103.360, 67.885],
+  ["M9", 103.360, 69.885],
+  ["M9", 103.360, 71.885],
+  ["M9", 103.360, 73.885],
+  ["M9", 103.360, 75.885],
+  ["M9", 94.468, 59.885],
+  ["M9", 94.468, 61.885],
+  ["M9", 94.468, 63.885],
+  ["M9", 94.468, 65.885],
+  ["M9", 94.468, 67.885],
+  ["M9", 94.468, 69.885],
+  ["M9", 94.468, 71.885],
+  ["M9", 94.468, 73.885],
+  ["M9", 94.468, 75.885],
+  ["M9", 103.360, 139.885],
+  ["M9", 103.360, 141.885],
+  ["M9", 103.360, 143.885],
+  ["M9", 103.360, 145.885],
+  ["M9", 103.360, 147.885],
+  ["M9", 103.360, 149.885],
+  ["M9", 103.360, 151.885],
+  ["M9", 103.360, 153.885],
+  ["M9", 103.360, 155.885],
+  ["M9", 94.468, 139.885],
+  ["M9", 94.468, 141.885],
+  ["M9", 94.468, 143.885],
+  ["M9", 94.468, 145.885],
+  ["M9", 94.468, 147.885],
+  ["M9", 94.468, 149.885],
+  ["M9", 94.468, 151.885],
+  ["M9", 94.468, 153.885],
+  ["M9", 94.468, 155.885],
+  ["M9", 146.560, 19.885],
+  ["M9", 146.560, 21.885],
+  ["M9", 146.560, 23.885],
+  ["M9", 146.560, 25.885],
+  ["M9", 146.560, 27.885],
+  ["M9", 146.560, 29.885],
+  ["M9", 146.560, 31.885],
+  ["M9", 146.560, 33.885],
+  ["M9", 146.560, 35.885],
+  ["M9", 136.067, 19.885],
+  ["M9", 136.067, 21.885],
+  ["M9", 136.067, 23.885],
+  ["M9", 136.067, 25.885],
+  ["M9", 136.067, 27.885],
+  ["M9", 136.067, 29.885],
+  ["M9", 136.067, 31.885],
+  ["M9", 136.067, 33.885],
+  ["M9", 136.067, 35.885],
+  ["M9", 146.560, 99.885],
+  ["M9", 146.560, 101.885],
+  ["M9", 146.560, 103.885],
+  ["M9", 146.560, 105.885],
+  ["M9", 146.560, 107.885],
+  ["M9", 146.560, 109.885],
+  ["M9", 146.560, 111.885],
+  ["M9", 146.560, 113.885],
+  ["M9", 146.560, 115.885],
+  ["M9", 136.067, 99.885],
+  ["M9", 136.067, 101.885],
+  ["M9", 136.067, 103.885],
+  ["M9", 136.067, 105.885],
+  ["M9", 136.067, 107.885],
+  ["M9", 136.067, 109.885],
+  ["M9", 136.067, 111.885],
+  ["M9", 136.067, 113.885],
+  ["M9", 136.067, 115.885],
+  ["M9", 188.868, 59.885],
+  ["M9", 188.868, 61.885],
+  ["M9", 188.868, 63.885],
+  ["M9", 188.868, 65.885],
+  ["M9", 188.868, 67.885],
+  ["M9", 188.868, 69.885],
+  ["M9", 188.868, 71.885],
+  ["M9", 188.868, 73.885],
+  ["M9", 188.868, 75.885],
+  ["M9", 178.960, 59.885],
+  ["M9", 178.960, 61.885],
+  ["M9", 178.960, 63.885],
+  ["M9", 178.960, 65.885],
+  ["M9", 178.960, 67.885],
+  ["M9", 178.960, 69.885],
+  ["M9", 178.960, 71.885],
+  ["M9", 178.960, 73.885],
+  ["M9", 178.960, 75.885],
+  ["M9", 188.868, 139.885],
+  ["M9", 188.868, 141.885],
+  ["M9", 188.868, 143.885],
+  ["M9", 188.868, 145.885],
+  ["M9", 188.868, 147.885],
+  ["M9", 188.868, 149.885],
+  ["M9", 188.868, 151.885],
+  ["M9", 188.868, 153.885],
+  ["M9", 188.868, 155.885],
+  ["M9", 178.960, 139.885],
+  ["M9", 178.960, 141.885],
+  ["M9", 178.960, 143.885],
+  ["M9", 178.960, 145.885],
+  ["M9", 178.960, 147.885],
+  ["M9", 178.960, 149.885],
+  ["M9", 178.960, 151.885],
+  ["M9", 178.960, 153.885],
+  ["M9", 178.960, 155.885],
+  ["M9", 222.160, 19.885],
+  ["M9", 222.160, 21.885],
+  ["M9", 222.160, 23.885],
+  ["M9", 222.160, 25.885],
+  ["M9", 222.160, 27.885],
+  ["M9", 222.160, 29.885],
+  ["M9", 222.160, 31.885],
+  ["M9", 222.160, 33.885],
+  ["M9", 222.160, 35.885],
+  ["M9", 222.160, 99.885],
+  ["M9", 222.160, 101.885],
+  ["M9", 222.160, 103.885],
+  ["M9", 222.160, 105.885],
+  ["M9", 222.160, 107.885],
+  ["M9", 222.160, 109.885],
+  ["M9", 222.160, 111.885],
+  ["M9", 222.160, 113.885],
+  ["M9", 222.160, 115.885]
+]
 
 # SCAN
 [[inserted]]
