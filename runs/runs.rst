@@ -12,10 +12,11 @@ synth-64   9b3784e  synthesis           -259 e    n/a       n/a          n/a    
 synth-80   bb5b62f  synthesis           -291 e    n/a       n/a          n/a       n/a      21,176    44,796    `Window depth from the first synthesis`_
 place-1    9b3784e  detailed placement  -176      -28,868   n/a          n/a       n/a      n/a       n/a       `Placement with RVT repair buffers`_
 place-2    5b5e0d3  detailed placement  +53       0         n/a          n/a       n/a      24,667    65,110    `Placement with RVT repair buffers`_
-route-1    c98d7f0  sign-off, GDS       +26       0         +7.0         4 edges   44       26,467    90,185    whole sign-off: SIGNOFF FAIL, items in the pending list
+route-1    c98d7f0  sign-off, GDS       +26       0         +7.0         4 edges   44       26,467    90,185    `First whole sign-off`_
 =========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
 
 An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets unbuffered.
 
 .. include:: synth_depth.rst
 .. include:: place_rvt.rst
+.. include:: route_signoff.rst
