@@ -439,3 +439,68 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# RESERVED FIELDS
+[[allow]]
+what = "constant_output"
+names = [
+  "app_data[86]", "app_data[87]", "app_data[88]", "app_data[89]", "app_data[90]", "app_data[91]", "app_data[92]", "app_data[93]",
+  "app_data[94]", "app_data[95]",
+  "disp_data[60]", "disp_data[61]", "disp_data[62]", "disp_data[63]"
+]
+reason = "reserved fields of the append and dispatch words, driven to zero as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cmd_data[65]", "cmd_data[66]", "cmd_data[67]", "cmd_data[68]", "cmd_data[69]", "cmd_data[70]", "cmd_data[71]", "cmd_data[72]",
+  "cmd_data[73]", "cmd_data[74]", "cmd_data[75]", "cmd_data[76]", "cmd_data[77]", "cmd_data[78]", "cmd_data[79]", "cmd_data[80]",
+  "cmd_data[81]", "cmd_data[82]", "cmd_data[83]", "cmd_data[84]", "cmd_data[85]", "cmd_data[86]", "cmd_data[87]", "cmd_data[88]",
+  "cmd_data[89]", "cmd_data[90]", "cmd_data[91]", "cmd_data[92]", "cmd_data[93]", "cmd_data[94]", "cmd_data[95]", "cmd_data[96]",
+  "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]",
+  "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]",
+  "cmd_data[113]", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]",
+  "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]",
+  "cpl_data[14]", "cpl_data[15]", "cpl_data[16]", "cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]",
+  "cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]",
+  "cpl_data[45]", "cpl_data[46]", "cpl_data[47]", "cpl_data[48]", "cpl_data[49]", "cpl_data[50]", "cpl_data[51]", "cpl_data[52]",
+  "cpl_data[53]", "cpl_data[54]", "cpl_data[55]", "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]",
+  "cpl_data[61]", "cpl_data[62]", "cpl_data[63]"
+]
+reason = "reserved command bits, and the completion's zone and reserved bits, which the interface leaves unread"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req_level", "u_reg_bridge.done_level", "u_reg_bridge.hold_level"]
+reason = "request, acknowledge and core reset levels of the register bridge, each through two flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1"]
+reason = "core reset, asserted at once and released through the core clock synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.stage1"]
+reason = "register port reset, released through the register clock synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n"]
+to = ["u_por_sync.stage1", "u_reg_por_sync.stage1"]
+reason = "power-on reset, released through one synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata"]
+to = ["u_reg_bridge.acc_write", "u_reg_bridge.acc_addr", "u_reg_bridge.acc_wdata"]
+reason = "access words held from the request until the level falls, taken by the core only after its synchronized request level is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.core_rdata"]
+to = ["u_reg_bridge.reg_rdata"]
+reason = "read data held in the core until the request falls, taken on the register side only after the synchronized acknowledge is set"
