@@ -89,9 +89,10 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb flow/finish.tcl flow/setup.tcl
 PYTHON_EXE ?= python3
 gds: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+# The DEF has no recipe of its own, so the GDS follows the database that writes it.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def flow/gds.py
 	@echo "== gds"
-	$(PYTHON_EXE) flow/gds.py $< $@ > $(BUILD_DIR)/logs/gds.log 2>&1 \
+	$(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1; }
 
 # CLOCK LAYERS
