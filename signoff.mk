@@ -104,7 +104,8 @@ check-clock-tree-bad:
 # Every stage is built from the sources, the sign-off command runs whole, and then every own
 # check runs, the scan shift on the final netlist. A failure does not stop the rest, and the
 # exit status tells whether anything failed. Only SIGNOFF PASS counts as a pass: an open
-# verdict leaves the design not signed off, whatever the pending list holds.
+# verdict leaves the design not signed off, whatever the pending list holds. The run writes its
+# figures to runs/signoff.csv, to be committed with the layout they come from.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree
@@ -113,7 +114,7 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST)
 	@mkdir -p $(OWN_DIR)/signoff
 	@failed=0; \
 	start=$$(date +%s); \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(OWN_DIR)/signoff/signoff.log 2>&1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(OWN_DIR)/signoff/signoff.log 2>&1; \
 	grep -q '^SIGNOFF PASS' $(OWN_DIR)/signoff/signoff.log \
 	  && verdict=pass || { verdict=FAIL; failed=$$((failed + 1)); }; \
 	summary=$$(printf '%-18s %-5s %6d s  %s' signoff $$verdict $$(( $$(date +%s) - start )) \
