@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails under the rows, M5 straps down to the rails, and an M8/M9 mesh that carries
 # the current and ends in the block pins on M9. The kit's M8 and M9 are thin (0.4 ohm a
 # square), so the mesh is as wide as its rules allow: M8 at 1.8 um, the widest that a single
-# V7 cut may land on, and M9 at 4.4 um. M5 straps every 5.4 um keep the rails short, and the
+# V7 cut may land on, and M9 at 2.0 um, the deck's maximum width, with the 1.0 um spacing that
+# wide wires need. M5 straps every 5.4 um keep the rails short, and the
 # set is centred in the core so that neither edge has a long run of rail beyond its last strap.
 set core [[ord::get_db_block] getCoreArea]
 set core_width [um [expr {[$core xMax] - [$core xMin]}]]
@@ -25,7 +26,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
   -offset [format %.3f $strap_offset]
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.64 -pitch 10.88 -offset 1.696
-add_pdn_stripe -grid core -layer M9 -width 4.4 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The M5 to M8 stack gives each cut its own pad on M6 and M7. The pads stand six M6 tracks

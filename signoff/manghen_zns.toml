@@ -33,404 +33,656 @@ macro_mw = { fakeregfile_128x64 = 2.0 }
 # Feed points of the bumps over the M9 straps, written by scripts/ir_drop.tcl (make ir-drop):
 # 16 um pads on a 40 um grid, VDD and VSS alternating, one point every 2 um under each pad.
 sources.VDD = [
-  ["M9", 22.360, 19.885],
-  ["M9", 22.360, 21.885],
-  ["M9", 22.360, 23.885],
-  ["M9", 22.360, 25.885],
-  ["M9", 22.360, 27.885],
-  ["M9", 22.360, 29.885],
-  ["M9", 22.360, 31.885],
-  ["M9", 22.360, 33.885],
-  ["M9", 22.360, 35.885],
-  ["M9", 22.360, 99.885],
-  ["M9", 22.360, 101.885],
-  ["M9", 22.360, 103.885],
-  ["M9", 22.360, 105.885],
-  ["M9", 22.360, 107.885],
-  ["M9", 22.360, 109.885],
-  ["M9", 22.360, 111.885],
-  ["M9", 22.360, 113.885],
-  ["M9", 22.360, 115.885],
-  ["M9", 65.560, 59.885],
-  ["M9", 65.560, 61.885],
-  ["M9", 65.560, 63.885],
-  ["M9", 65.560, 65.885],
-  ["M9", 65.560, 67.885],
-  ["M9", 65.560, 69.885],
-  ["M9", 65.560, 71.885],
-  ["M9", 65.560, 73.885],
-  ["M9", 65.560, 75.885],
-  ["M9", 55.567, 59.885],
-  ["M9", 55.567, 61.885],
-  ["M9", 55.567, 63.885],
-  ["M9", 55.567, 65.885],
-  ["M9", 55.567, 67.885],
-  ["M9", 55.567, 69.885],
-  ["M9", 55.567, 71.885],
-  ["M9", 55.567, 73.885],
-  ["M9", 55.567, 75.885],
-  ["M9", 65.560, 139.885],
-  ["M9", 65.560, 141.885],
-  ["M9", 65.560, 143.885],
-  ["M9", 65.560, 145.885],
-  ["M9", 65.560, 147.885],
-  ["M9", 65.560, 149.885],
-  ["M9", 65.560, 151.885],
-  ["M9", 65.560, 153.885],
-  ["M9", 65.560, 155.885],
-  ["M9", 55.567, 139.885],
-  ["M9", 55.567, 141.885],
-  ["M9", 55.567, 143.885],
-  ["M9", 55.567, 145.885],
-  ["M9", 55.567, 147.885],
-  ["M9", 55.567, 149.885],
-  ["M9", 55.567, 151.885],
-  ["M9", 55.567, 153.885],
-  ["M9", 55.567, 155.885],
-  ["M9", 108.368, 19.885],
-  ["M9", 108.368, 21.885],
-  ["M9", 108.368, 23.885],
-  ["M9", 108.368, 25.885],
-  ["M9", 108.368, 27.885],
-  ["M9", 108.368, 29.885],
-  ["M9", 108.368, 31.885],
-  ["M9", 108.368, 33.885],
-  ["M9", 108.368, 35.885],
-  ["M9", 97.960, 19.885],
-  ["M9", 97.960, 21.885],
-  ["M9", 97.960, 23.885],
-  ["M9", 97.960, 25.885],
-  ["M9", 97.960, 27.885],
-  ["M9", 97.960, 29.885],
-  ["M9", 97.960, 31.885],
-  ["M9", 97.960, 33.885],
-  ["M9", 97.960, 35.885],
-  ["M9", 108.368, 99.885],
-  ["M9", 108.368, 101.885],
-  ["M9", 108.368, 103.885],
-  ["M9", 108.368, 105.885],
-  ["M9", 108.368, 107.885],
-  ["M9", 108.368, 109.885],
-  ["M9", 108.368, 111.885],
-  ["M9", 108.368, 113.885],
-  ["M9", 108.368, 115.885],
-  ["M9", 97.960, 99.885],
-  ["M9", 97.960, 101.885],
-  ["M9", 97.960, 103.885],
-  ["M9", 97.960, 105.885],
-  ["M9", 97.960, 107.885],
-  ["M9", 97.960, 109.885],
-  ["M9", 97.960, 111.885],
-  ["M9", 97.960, 113.885],
-  ["M9", 97.960, 115.885],
-  ["M9", 149.968, 59.885],
-  ["M9", 149.968, 61.885],
-  ["M9", 149.968, 63.885],
-  ["M9", 149.968, 65.885],
-  ["M9", 149.968, 67.885],
-  ["M9", 149.968, 69.885],
-  ["M9", 149.968, 71.885],
-  ["M9", 149.968, 73.885],
-  ["M9", 149.968, 75.885],
-  ["M9", 141.160, 59.885],
-  ["M9", 141.160, 61.885],
-  ["M9", 141.160, 63.885],
-  ["M9", 141.160, 65.885],
-  ["M9", 141.160, 67.885],
-  ["M9", 141.160, 69.885],
-  ["M9", 141.160, 71.885],
-  ["M9", 141.160, 73.885],
-  ["M9", 141.160, 75.885],
-  ["M9", 149.968, 139.885],
-  ["M9", 149.968, 141.885],
-  ["M9", 149.968, 143.885],
-  ["M9", 149.968, 145.885],
-  ["M9", 149.968, 147.885],
-  ["M9", 149.968, 149.885],
-  ["M9", 149.968, 151.885],
-  ["M9", 149.968, 153.885],
-  ["M9", 149.968, 155.885],
-  ["M9", 141.160, 139.885],
-  ["M9", 141.160, 141.885],
-  ["M9", 141.160, 143.885],
-  ["M9", 141.160, 145.885],
-  ["M9", 141.160, 147.885],
-  ["M9", 141.160, 149.885],
-  ["M9", 141.160, 151.885],
-  ["M9", 141.160, 153.885],
-  ["M9", 141.160, 155.885],
-  ["M9", 184.360, 19.885],
-  ["M9", 184.360, 21.885],
-  ["M9", 184.360, 23.885],
-  ["M9", 184.360, 25.885],
-  ["M9", 184.360, 27.885],
-  ["M9", 184.360, 29.885],
-  ["M9", 184.360, 31.885],
-  ["M9", 184.360, 33.885],
-  ["M9", 184.360, 35.885],
-  ["M9", 174.968, 19.885],
-  ["M9", 174.968, 21.885],
-  ["M9", 174.968, 23.885],
-  ["M9", 174.968, 25.885],
-  ["M9", 174.968, 27.885],
-  ["M9", 174.968, 29.885],
-  ["M9", 174.968, 31.885],
-  ["M9", 174.968, 33.885],
-  ["M9", 174.968, 35.885],
-  ["M9", 184.360, 99.885],
-  ["M9", 184.360, 101.885],
-  ["M9", 184.360, 103.885],
-  ["M9", 184.360, 105.885],
-  ["M9", 184.360, 107.885],
-  ["M9", 184.360, 109.885],
-  ["M9", 184.360, 111.885],
-  ["M9", 184.360, 113.885],
-  ["M9", 184.360, 115.885],
-  ["M9", 174.968, 99.885],
-  ["M9", 174.968, 101.885],
-  ["M9", 174.968, 103.885],
-  ["M9", 174.968, 105.885],
-  ["M9", 174.968, 107.885],
-  ["M9", 174.968, 109.885],
-  ["M9", 174.968, 111.885],
-  ["M9", 174.968, 113.885],
-  ["M9", 174.968, 115.885],
-  ["M9", 227.560, 59.885],
-  ["M9", 227.560, 61.885],
-  ["M9", 227.560, 63.885],
-  ["M9", 227.560, 65.885],
-  ["M9", 227.560, 67.885],
-  ["M9", 227.560, 69.885],
-  ["M9", 227.560, 71.885],
-  ["M9", 227.560, 73.885],
-  ["M9", 227.560, 75.885],
-  ["M9", 216.760, 59.885],
-  ["M9", 216.760, 61.885],
-  ["M9", 216.760, 63.885],
-  ["M9", 216.760, 65.885],
-  ["M9", 216.760, 67.885],
-  ["M9", 216.760, 69.885],
-  ["M9", 216.760, 71.885],
-  ["M9", 216.760, 73.885],
-  ["M9", 216.760, 75.885],
-  ["M9", 227.560, 139.885],
-  ["M9", 227.560, 141.885],
-  ["M9", 227.560, 143.885],
-  ["M9", 227.560, 145.885],
-  ["M9", 227.560, 147.885],
-  ["M9", 227.560, 149.885],
-  ["M9", 227.560, 151.885],
-  ["M9", 227.560, 153.885],
-  ["M9", 227.560, 155.885],
-  ["M9", 216.760, 139.885],
-  ["M9", 216.760, 141.885],
-  ["M9", 216.760, 143.885],
-  ["M9", 216.760, 145.885],
-  ["M9", 216.760, 147.885],
-  ["M9", 216.760, 149.885],
-  ["M9", 216.760, 151.885],
-  ["M9", 216.760, 153.885],
-  ["M9", 216.760, 155.885]
+  ["M9", 29.417, 19.885],
+  ["M9", 29.417, 21.885],
+  ["M9", 29.417, 23.885],
+  ["M9", 29.417, 25.885],
+  ["M9", 29.417, 27.885],
+  ["M9", 29.417, 29.885],
+  ["M9", 29.417, 31.885],
+  ["M9", 29.417, 33.885],
+  ["M9", 29.417, 35.885],
+  ["M9", 23.660, 19.885],
+  ["M9", 23.660, 21.885],
+  ["M9", 23.660, 23.885],
+  ["M9", 23.660, 25.885],
+  ["M9", 23.660, 27.885],
+  ["M9", 23.660, 29.885],
+  ["M9", 23.660, 31.885],
+  ["M9", 23.660, 33.885],
+  ["M9", 23.660, 35.885],
+  ["M9", 17.660, 19.885],
+  ["M9", 17.660, 21.885],
+  ["M9", 17.660, 23.885],
+  ["M9", 17.660, 25.885],
+  ["M9", 17.660, 27.885],
+  ["M9", 17.660, 29.885],
+  ["M9", 17.660, 31.885],
+  ["M9", 17.660, 33.885],
+  ["M9", 17.660, 35.885],
+  ["M9", 29.417, 99.885],
+  ["M9", 29.417, 101.885],
+  ["M9", 29.417, 103.885],
+  ["M9", 29.417, 105.885],
+  ["M9", 29.417, 107.885],
+  ["M9", 29.417, 109.885],
+  ["M9", 29.417, 111.885],
+  ["M9", 29.417, 113.885],
+  ["M9", 29.417, 115.885],
+  ["M9", 23.660, 99.885],
+  ["M9", 23.660, 101.885],
+  ["M9", 23.660, 103.885],
+  ["M9", 23.660, 105.885],
+  ["M9", 23.660, 107.885],
+  ["M9", 23.660, 109.885],
+  ["M9", 23.660, 111.885],
+  ["M9", 23.660, 113.885],
+  ["M9", 23.660, 115.885],
+  ["M9", 17.660, 99.885],
+  ["M9", 17.660, 101.885],
+  ["M9", 17.660, 103.885],
+  ["M9", 17.660, 105.885],
+  ["M9", 17.660, 107.885],
+  ["M9", 17.660, 109.885],
+  ["M9", 17.660, 111.885],
+  ["M9", 17.660, 113.885],
+  ["M9", 17.660, 115.885],
+  ["M9", 65.660, 59.885],
+  ["M9", 65.660, 61.885],
+  ["M9", 65.660, 63.885],
+  ["M9", 65.660, 65.885],
+  ["M9", 65.660, 67.885],
+  ["M9", 65.660, 69.885],
+  ["M9", 65.660, 71.885],
+  ["M9", 65.660, 73.885],
+  ["M9", 65.660, 75.885],
+  ["M9", 59.660, 59.885],
+  ["M9", 59.660, 61.885],
+  ["M9", 59.660, 63.885],
+  ["M9", 59.660, 65.885],
+  ["M9", 59.660, 67.885],
+  ["M9", 59.660, 69.885],
+  ["M9", 59.660, 71.885],
+  ["M9", 59.660, 73.885],
+  ["M9", 59.660, 75.885],
+  ["M9", 54.417, 59.885],
+  ["M9", 54.417, 61.885],
+  ["M9", 54.417, 63.885],
+  ["M9", 54.417, 65.885],
+  ["M9", 54.417, 67.885],
+  ["M9", 54.417, 69.885],
+  ["M9", 54.417, 71.885],
+  ["M9", 54.417, 73.885],
+  ["M9", 54.417, 75.885],
+  ["M9", 65.660, 139.885],
+  ["M9", 65.660, 141.885],
+  ["M9", 65.660, 143.885],
+  ["M9", 65.660, 145.885],
+  ["M9", 65.660, 147.885],
+  ["M9", 65.660, 149.885],
+  ["M9", 65.660, 151.885],
+  ["M9", 65.660, 153.885],
+  ["M9", 65.660, 155.885],
+  ["M9", 59.660, 139.885],
+  ["M9", 59.660, 141.885],
+  ["M9", 59.660, 143.885],
+  ["M9", 59.660, 145.885],
+  ["M9", 59.660, 147.885],
+  ["M9", 59.660, 149.885],
+  ["M9", 59.660, 151.885],
+  ["M9", 59.660, 153.885],
+  ["M9", 59.660, 155.885],
+  ["M9", 54.417, 139.885],
+  ["M9", 54.417, 141.885],
+  ["M9", 54.417, 143.885],
+  ["M9", 54.417, 145.885],
+  ["M9", 54.417, 147.885],
+  ["M9", 54.417, 149.885],
+  ["M9", 54.417, 151.885],
+  ["M9", 54.417, 153.885],
+  ["M9", 54.417, 155.885],
+  ["M9", 107.660, 19.885],
+  ["M9", 107.660, 21.885],
+  ["M9", 107.660, 23.885],
+  ["M9", 107.660, 25.885],
+  ["M9", 107.660, 27.885],
+  ["M9", 107.660, 29.885],
+  ["M9", 107.660, 31.885],
+  ["M9", 107.660, 33.885],
+  ["M9", 107.660, 35.885],
+  ["M9", 101.660, 19.885],
+  ["M9", 101.660, 21.885],
+  ["M9", 101.660, 23.885],
+  ["M9", 101.660, 25.885],
+  ["M9", 101.660, 27.885],
+  ["M9", 101.660, 29.885],
+  ["M9", 101.660, 31.885],
+  ["M9", 101.660, 33.885],
+  ["M9", 101.660, 35.885],
+  ["M9", 95.660, 19.885],
+  ["M9", 95.660, 21.885],
+  ["M9", 95.660, 23.885],
+  ["M9", 95.660, 25.885],
+  ["M9", 95.660, 27.885],
+  ["M9", 95.660, 29.885],
+  ["M9", 95.660, 31.885],
+  ["M9", 95.660, 33.885],
+  ["M9", 95.660, 35.885],
+  ["M9", 107.660, 99.885],
+  ["M9", 107.660, 101.885],
+  ["M9", 107.660, 103.885],
+  ["M9", 107.660, 105.885],
+  ["M9", 107.660, 107.885],
+  ["M9", 107.660, 109.885],
+  ["M9", 107.660, 111.885],
+  ["M9", 107.660, 113.885],
+  ["M9", 107.660, 115.885],
+  ["M9", 101.660, 99.885],
+  ["M9", 101.660, 101.885],
+  ["M9", 101.660, 103.885],
+  ["M9", 101.660, 105.885],
+  ["M9", 101.660, 107.885],
+  ["M9", 101.660, 109.885],
+  ["M9", 101.660, 111.885],
+  ["M9", 101.660, 113.885],
+  ["M9", 101.660, 115.885],
+  ["M9", 95.660, 99.885],
+  ["M9", 95.660, 101.885],
+  ["M9", 95.660, 103.885],
+  ["M9", 95.660, 105.885],
+  ["M9", 95.660, 107.885],
+  ["M9", 95.660, 109.885],
+  ["M9", 95.660, 111.885],
+  ["M9", 95.660, 113.885],
+  ["M9", 95.660, 115.885],
+  ["M9", 149.418, 59.885],
+  ["M9", 149.418, 61.885],
+  ["M9", 149.418, 63.885],
+  ["M9", 149.418, 65.885],
+  ["M9", 149.418, 67.885],
+  ["M9", 149.418, 69.885],
+  ["M9", 149.418, 71.885],
+  ["M9", 149.418, 73.885],
+  ["M9", 149.418, 75.885],
+  ["M9", 143.660, 59.885],
+  ["M9", 143.660, 61.885],
+  ["M9", 143.660, 63.885],
+  ["M9", 143.660, 65.885],
+  ["M9", 143.660, 67.885],
+  ["M9", 143.660, 69.885],
+  ["M9", 143.660, 71.885],
+  ["M9", 143.660, 73.885],
+  ["M9", 143.660, 75.885],
+  ["M9", 137.660, 59.885],
+  ["M9", 137.660, 61.885],
+  ["M9", 137.660, 63.885],
+  ["M9", 137.660, 65.885],
+  ["M9", 137.660, 67.885],
+  ["M9", 137.660, 69.885],
+  ["M9", 137.660, 71.885],
+  ["M9", 137.660, 73.885],
+  ["M9", 137.660, 75.885],
+  ["M9", 149.418, 139.885],
+  ["M9", 149.418, 141.885],
+  ["M9", 149.418, 143.885],
+  ["M9", 149.418, 145.885],
+  ["M9", 149.418, 147.885],
+  ["M9", 149.418, 149.885],
+  ["M9", 149.418, 151.885],
+  ["M9", 149.418, 153.885],
+  ["M9", 149.418, 155.885],
+  ["M9", 143.660, 139.885],
+  ["M9", 143.660, 141.885],
+  ["M9", 143.660, 143.885],
+  ["M9", 143.660, 145.885],
+  ["M9", 143.660, 147.885],
+  ["M9", 143.660, 149.885],
+  ["M9", 143.660, 151.885],
+  ["M9", 143.660, 153.885],
+  ["M9", 143.660, 155.885],
+  ["M9", 137.660, 139.885],
+  ["M9", 137.660, 141.885],
+  ["M9", 137.660, 143.885],
+  ["M9", 137.660, 145.885],
+  ["M9", 137.660, 147.885],
+  ["M9", 137.660, 149.885],
+  ["M9", 137.660, 151.885],
+  ["M9", 137.660, 153.885],
+  ["M9", 137.660, 155.885],
+  ["M9", 185.660, 19.885],
+  ["M9", 185.660, 21.885],
+  ["M9", 185.660, 23.885],
+  ["M9", 185.660, 25.885],
+  ["M9", 185.660, 27.885],
+  ["M9", 185.660, 29.885],
+  ["M9", 185.660, 31.885],
+  ["M9", 185.660, 33.885],
+  ["M9", 185.660, 35.885],
+  ["M9", 179.660, 19.885],
+  ["M9", 179.660, 21.885],
+  ["M9", 179.660, 23.885],
+  ["M9", 179.660, 25.885],
+  ["M9", 179.660, 27.885],
+  ["M9", 179.660, 29.885],
+  ["M9", 179.660, 31.885],
+  ["M9", 179.660, 33.885],
+  ["M9", 179.660, 35.885],
+  ["M9", 174.418, 19.885],
+  ["M9", 174.418, 21.885],
+  ["M9", 174.418, 23.885],
+  ["M9", 174.418, 25.885],
+  ["M9", 174.418, 27.885],
+  ["M9", 174.418, 29.885],
+  ["M9", 174.418, 31.885],
+  ["M9", 174.418, 33.885],
+  ["M9", 174.418, 35.885],
+  ["M9", 185.660, 99.885],
+  ["M9", 185.660, 101.885],
+  ["M9", 185.660, 103.885],
+  ["M9", 185.660, 105.885],
+  ["M9", 185.660, 107.885],
+  ["M9", 185.660, 109.885],
+  ["M9", 185.660, 111.885],
+  ["M9", 185.660, 113.885],
+  ["M9", 185.660, 115.885],
+  ["M9", 179.660, 99.885],
+  ["M9", 179.660, 101.885],
+  ["M9", 179.660, 103.885],
+  ["M9", 179.660, 105.885],
+  ["M9", 179.660, 107.885],
+  ["M9", 179.660, 109.885],
+  ["M9", 179.660, 111.885],
+  ["M9", 179.660, 113.885],
+  ["M9", 179.660, 115.885],
+  ["M9", 174.418, 99.885],
+  ["M9", 174.418, 101.885],
+  ["M9", 174.418, 103.885],
+  ["M9", 174.418, 105.885],
+  ["M9", 174.418, 107.885],
+  ["M9", 174.418, 109.885],
+  ["M9", 174.418, 111.885],
+  ["M9", 174.418, 113.885],
+  ["M9", 174.418, 115.885],
+  ["M9", 227.660, 59.885],
+  ["M9", 227.660, 61.885],
+  ["M9", 227.660, 63.885],
+  ["M9", 227.660, 65.885],
+  ["M9", 227.660, 67.885],
+  ["M9", 227.660, 69.885],
+  ["M9", 227.660, 71.885],
+  ["M9", 227.660, 73.885],
+  ["M9", 227.660, 75.885],
+  ["M9", 221.660, 59.885],
+  ["M9", 221.660, 61.885],
+  ["M9", 221.660, 63.885],
+  ["M9", 221.660, 65.885],
+  ["M9", 221.660, 67.885],
+  ["M9", 221.660, 69.885],
+  ["M9", 221.660, 71.885],
+  ["M9", 221.660, 73.885],
+  ["M9", 221.660, 75.885],
+  ["M9", 215.660, 59.885],
+  ["M9", 215.660, 61.885],
+  ["M9", 215.660, 63.885],
+  ["M9", 215.660, 65.885],
+  ["M9", 215.660, 67.885],
+  ["M9", 215.660, 69.885],
+  ["M9", 215.660, 71.885],
+  ["M9", 215.660, 73.885],
+  ["M9", 215.660, 75.885],
+  ["M9", 227.660, 139.885],
+  ["M9", 227.660, 141.885],
+  ["M9", 227.660, 143.885],
+  ["M9", 227.660, 145.885],
+  ["M9", 227.660, 147.885],
+  ["M9", 227.660, 149.885],
+  ["M9", 227.660, 151.885],
+  ["M9", 227.660, 153.885],
+  ["M9", 227.660, 155.885],
+  ["M9", 221.660, 139.885],
+  ["M9", 221.660, 141.885],
+  ["M9", 221.660, 143.885],
+  ["M9", 221.660, 145.885],
+  ["M9", 221.660, 147.885],
+  ["M9", 221.660, 149.885],
+  ["M9", 221.660, 151.885],
+  ["M9", 221.660, 153.885],
+  ["M9", 221.660, 155.885],
+  ["M9", 215.660, 139.885],
+  ["M9", 215.660, 141.885],
+  ["M9", 215.660, 143.885],
+  ["M9", 215.660, 145.885],
+  ["M9", 215.660, 147.885],
+  ["M9", 215.660, 149.885],
+  ["M9", 215.660, 151.885],
+  ["M9", 215.660, 153.885],
+  ["M9", 215.660, 155.885]
 ]
 sources.VSS = [
-  ["M9", 27.760, 59.885],
-  ["M9", 27.760, 61.885],
-  ["M9", 27.760, 63.885],
-  ["M9", 27.760, 65.885],
-  ["M9", 27.760, 67.885],
-  ["M9", 27.760, 69.885],
-  ["M9", 27.760, 71.885],
-  ["M9", 27.760, 73.885],
-  ["M9", 27.760, 75.885],
-  ["M9", 16.960, 59.885],
-  ["M9", 16.960, 61.885],
-  ["M9", 16.960, 63.885],
-  ["M9", 16.960, 65.885],
-  ["M9", 16.960, 67.885],
-  ["M9", 16.960, 69.885],
-  ["M9", 16.960, 71.885],
-  ["M9", 16.960, 73.885],
-  ["M9", 16.960, 75.885],
-  ["M9", 27.760, 139.885],
-  ["M9", 27.760, 141.885],
-  ["M9", 27.760, 143.885],
-  ["M9", 27.760, 145.885],
-  ["M9", 27.760, 147.885],
-  ["M9", 27.760, 149.885],
-  ["M9", 27.760, 151.885],
-  ["M9", 27.760, 153.885],
-  ["M9", 27.760, 155.885],
-  ["M9", 16.960, 139.885],
-  ["M9", 16.960, 141.885],
-  ["M9", 16.960, 143.885],
-  ["M9", 16.960, 145.885],
-  ["M9", 16.960, 147.885],
-  ["M9", 16.960, 149.885],
-  ["M9", 16.960, 151.885],
-  ["M9", 16.960, 153.885],
-  ["M9", 16.960, 155.885],
-  ["M9", 69.468, 19.885],
-  ["M9", 69.468, 21.885],
-  ["M9", 69.468, 23.885],
-  ["M9", 69.468, 25.885],
-  ["M9", 69.468, 27.885],
-  ["M9", 69.468, 29.885],
-  ["M9", 69.468, 31.885],
-  ["M9", 69.468, 33.885],
-  ["M9", 69.468, 35.885],
-  ["M9", 60.160, 19.885],
-  ["M9", 60.160, 21.885],
-  ["M9", 60.160, 23.885],
-  ["M9", 60.160, 25.885],
-  ["M9", 60.160, 27.885],
-  ["M9", 60.160, 29.885],
-  ["M9", 60.160, 31.885],
-  ["M9", 60.160, 33.885],
-  ["M9", 60.160, 35.885],
-  ["M9", 69.468, 99.885],
-  ["M9", 69.468, 101.885],
-  ["M9", 69.468, 103.885],
-  ["M9", 69.468, 105.885],
-  ["M9", 69.468, 107.885],
-  ["M9", 69.468, 109.885],
-  ["M9", 69.468, 111.885],
-  ["M9", 69.468, 113.885],
-  ["M9", 69.468, 115.885],
-  ["M9", 60.160, 99.885],
-  ["M9", 60.160, 101.885],
-  ["M9", 60.160, 103.885],
-  ["M9", 60.160, 105.885],
-  ["M9", 60.160, 107.885],
-  ["M9", 60.160, 109.885],
-  ["M9", 60.160, 111.885],
-  ["M9", 60.160, 113.885],
-  ["M9", 60.160, 115.885],
-  ["M9", 103.360, 59.885],
-  ["M9", 103.360, 61.885],
-  ["M9", 103.360, 63.885],
-  ["M9", 103.360, 65.885],
-  ["M9", 103.360, 67.885],
-  ["M9", 103.360, 69.885],
-  ["M9", 103.360, 71.885],
-  ["M9", 103.360, 73.885],
-  ["M9", 103.360, 75.885],
-  ["M9", 94.468, 59.885],
-  ["M9", 94.468, 61.885],
-  ["M9", 94.468, 63.885],
-  ["M9", 94.468, 65.885],
-  ["M9", 94.468, 67.885],
-  ["M9", 94.468, 69.885],
-  ["M9", 94.468, 71.885],
-  ["M9", 94.468, 73.885],
-  ["M9", 94.468, 75.885],
-  ["M9", 103.360, 139.885],
-  ["M9", 103.360, 141.885],
-  ["M9", 103.360, 143.885],
-  ["M9", 103.360, 145.885],
-  ["M9", 103.360, 147.885],
-  ["M9", 103.360, 149.885],
-  ["M9", 103.360, 151.885],
-  ["M9", 103.360, 153.885],
-  ["M9", 103.360, 155.885],
-  ["M9", 94.468, 139.885],
-  ["M9", 94.468, 141.885],
-  ["M9", 94.468, 143.885],
-  ["M9", 94.468, 145.885],
-  ["M9", 94.468, 147.885],
-  ["M9", 94.468, 149.885],
-  ["M9", 94.468, 151.885],
-  ["M9", 94.468, 153.885],
-  ["M9", 94.468, 155.885],
-  ["M9", 146.560, 19.885],
-  ["M9", 146.560, 21.885],
-  ["M9", 146.560, 23.885],
-  ["M9", 146.560, 25.885],
-  ["M9", 146.560, 27.885],
-  ["M9", 146.560, 29.885],
-  ["M9", 146.560, 31.885],
-  ["M9", 146.560, 33.885],
-  ["M9", 146.560, 35.885],
-  ["M9", 136.067, 19.885],
-  ["M9", 136.067, 21.885],
-  ["M9", 136.067, 23.885],
-  ["M9", 136.067, 25.885],
-  ["M9", 136.067, 27.885],
-  ["M9", 136.067, 29.885],
-  ["M9", 136.067, 31.885],
-  ["M9", 136.067, 33.885],
-  ["M9", 136.067, 35.885],
-  ["M9", 146.560, 99.885],
-  ["M9", 146.560, 101.885],
-  ["M9", 146.560, 103.885],
-  ["M9", 146.560, 105.885],
-  ["M9", 146.560, 107.885],
-  ["M9", 146.560, 109.885],
-  ["M9", 146.560, 111.885],
-  ["M9", 146.560, 113.885],
-  ["M9", 146.560, 115.885],
-  ["M9", 136.067, 99.885],
-  ["M9", 136.067, 101.885],
-  ["M9", 136.067, 103.885],
-  ["M9", 136.067, 105.885],
-  ["M9", 136.067, 107.885],
-  ["M9", 136.067, 109.885],
-  ["M9", 136.067, 111.885],
-  ["M9", 136.067, 113.885],
-  ["M9", 136.067, 115.885],
-  ["M9", 188.868, 59.885],
-  ["M9", 188.868, 61.885],
-  ["M9", 188.868, 63.885],
-  ["M9", 188.868, 65.885],
-  ["M9", 188.868, 67.885],
-  ["M9", 188.868, 69.885],
-  ["M9", 188.868, 71.885],
-  ["M9", 188.868, 73.885],
-  ["M9", 188.868, 75.885],
-  ["M9", 178.960, 59.885],
-  ["M9", 178.960, 61.885],
-  ["M9", 178.960, 63.885],
-  ["M9", 178.960, 65.885],
-  ["M9", 178.960, 67.885],
-  ["M9", 178.960, 69.885],
-  ["M9", 178.960, 71.885],
-  ["M9", 178.960, 73.885],
-  ["M9", 178.960, 75.885],
-  ["M9", 188.868, 139.885],
-  ["M9", 188.868, 141.885],
-  ["M9", 188.868, 143.885],
-  ["M9", 188.868, 145.885],
-  ["M9", 188.868, 147.885],
-  ["M9", 188.868, 149.885],
-  ["M9", 188.868, 151.885],
-  ["M9", 188.868, 153.885],
-  ["M9", 188.868, 155.885],
-  ["M9", 178.960, 139.885],
-  ["M9", 178.960, 141.885],
-  ["M9", 178.960, 143.885],
-  ["M9", 178.960, 145.885],
-  ["M9", 178.960, 147.885],
-  ["M9", 178.960, 149.885],
-  ["M9", 178.960, 151.885],
-  ["M9", 178.960, 153.885],
-  ["M9", 178.960, 155.885],
-  ["M9", 222.160, 19.885],
-  ["M9", 222.160, 21.885],
-  ["M9", 222.160, 23.885],
-  ["M9", 222.160, 25.885],
-  ["M9", 222.160, 27.885],
-  ["M9", 222.160, 29.885],
-  ["M9", 222.160, 31.885],
-  ["M9", 222.160, 33.885],
-  ["M9", 222.160, 35.885],
-  ["M9", 222.160, 99.885],
-  ["M9", 222.160, 101.885],
-  ["M9", 222.160, 103.885],
-  ["M9", 222.160, 105.885],
-  ["M9", 222.160, 107.885],
-  ["M9", 222.160, 109.885],
-  ["M9", 222.160, 111.885],
-  ["M9", 222.160, 113.885],
-  ["M9", 222.160, 115.885]
+  ["M9", 26.660, 59.885],
+  ["M9", 26.660, 61.885],
+  ["M9", 26.660, 63.885],
+  ["M9", 26.660, 65.885],
+  ["M9", 26.660, 67.885],
+  ["M9", 26.660, 69.885],
+  ["M9", 26.660, 71.885],
+  ["M9", 26.660, 73.885],
+  ["M9", 26.660, 75.885],
+  ["M9", 20.660, 59.885],
+  ["M9", 20.660, 61.885],
+  ["M9", 20.660, 63.885],
+  ["M9", 20.660, 65.885],
+  ["M9", 20.660, 67.885],
+  ["M9", 20.660, 69.885],
+  ["M9", 20.660, 71.885],
+  ["M9", 20.660, 73.885],
+  ["M9", 20.660, 75.885],
+  ["M9", 14.917, 59.885],
+  ["M9", 14.917, 61.885],
+  ["M9", 14.917, 63.885],
+  ["M9", 14.917, 65.885],
+  ["M9", 14.917, 67.885],
+  ["M9", 14.917, 69.885],
+  ["M9", 14.917, 71.885],
+  ["M9", 14.917, 73.885],
+  ["M9", 14.917, 75.885],
+  ["M9", 26.660, 139.885],
+  ["M9", 26.660, 141.885],
+  ["M9", 26.660, 143.885],
+  ["M9", 26.660, 145.885],
+  ["M9", 26.660, 147.885],
+  ["M9", 26.660, 149.885],
+  ["M9", 26.660, 151.885],
+  ["M9", 26.660, 153.885],
+  ["M9", 26.660, 155.885],
+  ["M9", 20.660, 139.885],
+  ["M9", 20.660, 141.885],
+  ["M9", 20.660, 143.885],
+  ["M9", 20.660, 145.885],
+  ["M9", 20.660, 147.885],
+  ["M9", 20.660, 149.885],
+  ["M9", 20.660, 151.885],
+  ["M9", 20.660, 153.885],
+  ["M9", 20.660, 155.885],
+  ["M9", 14.917, 139.885],
+  ["M9", 14.917, 141.885],
+  ["M9", 14.917, 143.885],
+  ["M9", 14.917, 145.885],
+  ["M9", 14.917, 147.885],
+  ["M9", 14.917, 149.885],
+  ["M9", 14.917, 151.885],
+  ["M9", 14.917, 153.885],
+  ["M9", 14.917, 155.885],
+  ["M9", 68.660, 19.885],
+  ["M9", 68.660, 21.885],
+  ["M9", 68.660, 23.885],
+  ["M9", 68.660, 25.885],
+  ["M9", 68.660, 27.885],
+  ["M9", 68.660, 29.885],
+  ["M9", 68.660, 31.885],
+  ["M9", 68.660, 33.885],
+  ["M9", 68.660, 35.885],
+  ["M9", 62.660, 19.885],
+  ["M9", 62.660, 21.885],
+  ["M9", 62.660, 23.885],
+  ["M9", 62.660, 25.885],
+  ["M9", 62.660, 27.885],
+  ["M9", 62.660, 29.885],
+  ["M9", 62.660, 31.885],
+  ["M9", 62.660, 33.885],
+  ["M9", 62.660, 35.885],
+  ["M9", 56.660, 19.885],
+  ["M9", 56.660, 21.885],
+  ["M9", 56.660, 23.885],
+  ["M9", 56.660, 25.885],
+  ["M9", 56.660, 27.885],
+  ["M9", 56.660, 29.885],
+  ["M9", 56.660, 31.885],
+  ["M9", 56.660, 33.885],
+  ["M9", 56.660, 35.885],
+  ["M9", 68.660, 99.885],
+  ["M9", 68.660, 101.885],
+  ["M9", 68.660, 103.885],
+  ["M9", 68.660, 105.885],
+  ["M9", 68.660, 107.885],
+  ["M9", 68.660, 109.885],
+  ["M9", 68.660, 111.885],
+  ["M9", 68.660, 113.885],
+  ["M9", 68.660, 115.885],
+  ["M9", 62.660, 99.885],
+  ["M9", 62.660, 101.885],
+  ["M9", 62.660, 103.885],
+  ["M9", 62.660, 105.885],
+  ["M9", 62.660, 107.885],
+  ["M9", 62.660, 109.885],
+  ["M9", 62.660, 111.885],
+  ["M9", 62.660, 113.885],
+  ["M9", 62.660, 115.885],
+  ["M9", 56.660, 99.885],
+  ["M9", 56.660, 101.885],
+  ["M9", 56.660, 103.885],
+  ["M9", 56.660, 105.885],
+  ["M9", 56.660, 107.885],
+  ["M9", 56.660, 109.885],
+  ["M9", 56.660, 111.885],
+  ["M9", 56.660, 113.885],
+  ["M9", 56.660, 115.885],
+  ["M9", 109.917, 59.885],
+  ["M9", 109.917, 61.885],
+  ["M9", 109.917, 63.885],
+  ["M9", 109.917, 65.885],
+  ["M9", 109.917, 67.885],
+  ["M9", 109.917, 69.885],
+  ["M9", 109.917, 71.885],
+  ["M9", 109.917, 73.885],
+  ["M9", 109.917, 75.885],
+  ["M9", 104.660, 59.885],
+  ["M9", 104.660, 61.885],
+  ["M9", 104.660, 63.885],
+  ["M9", 104.660, 65.885],
+  ["M9", 104.660, 67.885],
+  ["M9", 104.660, 69.885],
+  ["M9", 104.660, 71.885],
+  ["M9", 104.660, 73.885],
+  ["M9", 104.660, 75.885],
+  ["M9", 98.660, 59.885],
+  ["M9", 98.660, 61.885],
+  ["M9", 98.660, 63.885],
+  ["M9", 98.660, 65.885],
+  ["M9", 98.660, 67.885],
+  ["M9", 98.660, 69.885],
+  ["M9", 98.660, 71.885],
+  ["M9", 98.660, 73.885],
+  ["M9", 98.660, 75.885],
+  ["M9", 109.917, 139.885],
+  ["M9", 109.917, 141.885],
+  ["M9", 109.917, 143.885],
+  ["M9", 109.917, 145.885],
+  ["M9", 109.917, 147.885],
+  ["M9", 109.917, 149.885],
+  ["M9", 109.917, 151.885],
+  ["M9", 109.917, 153.885],
+  ["M9", 109.917, 155.885],
+  ["M9", 104.660, 139.885],
+  ["M9", 104.660, 141.885],
+  ["M9", 104.660, 143.885],
+  ["M9", 104.660, 145.885],
+  ["M9", 104.660, 147.885],
+  ["M9", 104.660, 149.885],
+  ["M9", 104.660, 151.885],
+  ["M9", 104.660, 153.885],
+  ["M9", 104.660, 155.885],
+  ["M9", 98.660, 139.885],
+  ["M9", 98.660, 141.885],
+  ["M9", 98.660, 143.885],
+  ["M9", 98.660, 145.885],
+  ["M9", 98.660, 147.885],
+  ["M9", 98.660, 149.885],
+  ["M9", 98.660, 151.885],
+  ["M9", 98.660, 153.885],
+  ["M9", 98.660, 155.885],
+  ["M9", 146.660, 19.885],
+  ["M9", 146.660, 21.885],
+  ["M9", 146.660, 23.885],
+  ["M9", 146.660, 25.885],
+  ["M9", 146.660, 27.885],
+  ["M9", 146.660, 29.885],
+  ["M9", 146.660, 31.885],
+  ["M9", 146.660, 33.885],
+  ["M9", 146.660, 35.885],
+  ["M9", 140.660, 19.885],
+  ["M9", 140.660, 21.885],
+  ["M9", 140.660, 23.885],
+  ["M9", 140.660, 25.885],
+  ["M9", 140.660, 27.885],
+  ["M9", 140.660, 29.885],
+  ["M9", 140.660, 31.885],
+  ["M9", 140.660, 33.885],
+  ["M9", 140.660, 35.885],
+  ["M9", 134.918, 19.885],
+  ["M9", 134.918, 21.885],
+  ["M9", 134.918, 23.885],
+  ["M9", 134.918, 25.885],
+  ["M9", 134.918, 27.885],
+  ["M9", 134.918, 29.885],
+  ["M9", 134.918, 31.885],
+  ["M9", 134.918, 33.885],
+  ["M9", 134.918, 35.885],
+  ["M9", 146.660, 99.885],
+  ["M9", 146.660, 101.885],
+  ["M9", 146.660, 103.885],
+  ["M9", 146.660, 105.885],
+  ["M9", 146.660, 107.885],
+  ["M9", 146.660, 109.885],
+  ["M9", 146.660, 111.885],
+  ["M9", 146.660, 113.885],
+  ["M9", 146.660, 115.885],
+  ["M9", 140.660, 99.885],
+  ["M9", 140.660, 101.885],
+  ["M9", 140.660, 103.885],
+  ["M9", 140.660, 105.885],
+  ["M9", 140.660, 107.885],
+  ["M9", 140.660, 109.885],
+  ["M9", 140.660, 111.885],
+  ["M9", 140.660, 113.885],
+  ["M9", 140.660, 115.885],
+  ["M9", 134.918, 99.885],
+  ["M9", 134.918, 101.885],
+  ["M9", 134.918, 103.885],
+  ["M9", 134.918, 105.885],
+  ["M9", 134.918, 107.885],
+  ["M9", 134.918, 109.885],
+  ["M9", 134.918, 111.885],
+  ["M9", 134.918, 113.885],
+  ["M9", 134.918, 115.885],
+  ["M9", 188.660, 59.885],
+  ["M9", 188.660, 61.885],
+  ["M9", 188.660, 63.885],
+  ["M9", 188.660, 65.885],
+  ["M9", 188.660, 67.885],
+  ["M9", 188.660, 69.885],
+  ["M9", 188.660, 71.885],
+  ["M9", 188.660, 73.885],
+  ["M9", 188.660, 75.885],
+  ["M9", 182.660, 59.885],
+  ["M9", 182.660, 61.885],
+  ["M9", 182.660, 63.885],
+  ["M9", 182.660, 65.885],
+  ["M9", 182.660, 67.885],
+  ["M9", 182.660, 69.885],
+  ["M9", 182.660, 71.885],
+  ["M9", 182.660, 73.885],
+  ["M9", 182.660, 75.885],
+  ["M9", 176.660, 59.885],
+  ["M9", 176.660, 61.885],
+  ["M9", 176.660, 63.885],
+  ["M9", 176.660, 65.885],
+  ["M9", 176.660, 67.885],
+  ["M9", 176.660, 69.885],
+  ["M9", 176.660, 71.885],
+  ["M9", 176.660, 73.885],
+  ["M9", 176.660, 75.885],
+  ["M9", 188.660, 139.885],
+  ["M9", 188.660, 141.885],
+  ["M9", 188.660, 143.885],
+  ["M9", 188.660, 145.885],
+  ["M9", 188.660, 147.885],
+  ["M9", 188.660, 149.885],
+  ["M9", 188.660, 151.885],
+  ["M9", 188.660, 153.885],
+  ["M9", 188.660, 155.885],
+  ["M9", 182.660, 139.885],
+  ["M9", 182.660, 141.885],
+  ["M9", 182.660, 143.885],
+  ["M9", 182.660, 145.885],
+  ["M9", 182.660, 147.885],
+  ["M9", 182.660, 149.885],
+  ["M9", 182.660, 151.885],
+  ["M9", 182.660, 153.885],
+  ["M9", 182.660, 155.885],
+  ["M9", 176.660, 139.885],
+  ["M9", 176.660, 141.885],
+  ["M9", 176.660, 143.885],
+  ["M9", 176.660, 145.885],
+  ["M9", 176.660, 147.885],
+  ["M9", 176.660, 149.885],
+  ["M9", 176.660, 151.885],
+  ["M9", 176.660, 153.885],
+  ["M9", 176.660, 155.885],
+  ["M9", 229.918, 19.885],
+  ["M9", 229.918, 21.885],
+  ["M9", 229.918, 23.885],
+  ["M9", 229.918, 25.885],
+  ["M9", 229.918, 27.885],
+  ["M9", 229.918, 29.885],
+  ["M9", 229.918, 31.885],
+  ["M9", 229.918, 33.885],
+  ["M9", 229.918, 35.885],
+  ["M9", 224.660, 19.885],
+  ["M9", 224.660, 21.885],
+  ["M9", 224.660, 23.885],
+  ["M9", 224.660, 25.885],
+  ["M9", 224.660, 27.885],
+  ["M9", 224.660, 29.885],
+  ["M9", 224.660, 31.885],
+  ["M9", 224.660, 33.885],
+  ["M9", 224.660, 35.885],
+  ["M9", 218.660, 19.885],
+  ["M9", 218.660, 21.885],
+  ["M9", 218.660, 23.885],
+  ["M9", 218.660, 25.885],
+  ["M9", 218.660, 27.885],
+  ["M9", 218.660, 29.885],
+  ["M9", 218.660, 31.885],
+  ["M9", 218.660, 33.885],
+  ["M9", 218.660, 35.885],
+  ["M9", 229.918, 99.885],
+  ["M9", 229.918, 101.885],
+  ["M9", 229.918, 103.885],
+  ["M9", 229.918, 105.885],
+  ["M9", 229.918, 107.885],
+  ["M9", 229.918, 109.885],
+  ["M9", 229.918, 111.885],
+  ["M9", 229.918, 113.885],
+  ["M9", 229.918, 115.885],
+  ["M9", 224.660, 99.885],
+  ["M9", 224.660, 101.885],
+  ["M9", 224.660, 103.885],
+  ["M9", 224.660, 105.885],
+  ["M9", 224.660, 107.885],
+  ["M9", 224.660, 109.885],
+  ["M9", 224.660, 111.885],
+  ["M9", 224.660, 113.885],
+  ["M9", 224.660, 115.885],
+  ["M9", 218.660, 99.885],
+  ["M9", 218.660, 101.885],
+  ["M9", 218.660, 103.885],
+  ["M9", 218.660, 105.885],
+  ["M9", 218.660, 107.885],
+  ["M9", 218.660, 109.885],
+  ["M9", 218.660, 111.885],
+  ["M9", 218.660, 113.885],
+  ["M9", 218.660, 115.885]
 ]
 
 # SCAN
