@@ -9,40 +9,40 @@ It is one flat block, `manghen_zns`, on ASAP7 at 900 MHz under the long-life rul
 
 ## Targets and results
 
-Figures come from the whole sign-off run on the routed layout of commit c98d7f0 (RTL of commit 6587710), except where a row names another run.
+Figures come from the whole sign-off run (`make signoff`) at commit 935704f, whose RTL is that of commit a90a7d1, except where a row names another run.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow corner with aging derate | >= 0 ps | +26.4 ps | sign-off, c98d7f0 |
-| Hold slack, fast corner | >= 0 ps | +7.0 ps | sign-off, c98d7f0 |
-| Shift mode setup / hold | >= 0 ps | +950.7 / +7.0 ps | sign-off, c98d7f0 |
-| Data / clock maximum transition | 70 / 45 ps | electrical passes (clock slew 24.9 ps) | sign-off, c98d7f0 |
-| Clock skew, clk | | 36.7 ps, insertion 306.9 ps at SS | sign-off, c98d7f0 |
-| Map operations per 1,000 cycles | >= 500 | 500.0 | bench workload run, 1585241 |
-| Hit latency, command to dispatch | <= 7 cycles | 5 | bench workload run, 1585241 |
-| Cells at synthesis, planned 52,000 | <= 104,000 | 46,081 (WINDOW_DEPTH = 80) | synthesis, 6587710 |
-| SLVT share | <= 35% | 4.7% | own check, c98d7f0 |
-| Outline | 1.4:1 at 52% | 240.03 x 171.45 um, 52.00% | own floorplan check, c98d7f0 |
-| Clock wires above the final stage | M5 to M7 | all trunks on M5 to M7 | own clock-layer report, c98d7f0 |
-| Static IR drop per rail | <= 2% | 1.46% VDD, 1.59% VSS | own IR script, c98d7f0 (sign-off's stopped, see below) |
-| Router markers / DRC | none beyond a stock block's | 0 / 44 (M9 maximum width) | sign-off, c98d7f0 |
-| Line / branch coverage | >= 90% | 99.6% / 99.3% | sign-off function checks, 8fecd25 |
+| Setup slack, slow corner with aging derate | >= 0 ps | +27.8 ps | sign-off, 935704f |
+| Hold slack, fast corner | >= 0 ps | +7.1 ps | sign-off, 935704f |
+| Shift mode setup / hold | >= 0 ps | +955.8 / +7.1 ps | sign-off, 935704f |
+| Data / clock maximum transition | 70 / 45 ps | 66.4 / 26.1 ps | sign-off, 935704f |
+| Clock skew and insertion, clk | | 40.4 ps, 304.6 ps mean at SS | sign-off, 935704f |
+| Map operations per 1,000 cycles | >= 500 | 500.0 | sign-off bench, 935704f |
+| Hit latency, command to dispatch | <= 7 cycles | 5 | sign-off bench, 935704f |
+| Cells at synthesis, planned 52,000 | <= 104,000 | 46,096 (WINDOW_DEPTH = 80) | sign-off size, 935704f |
+| SLVT share | <= 35% | 2.59% | own check, 935704f |
+| Outline | 1.4:1 at 52% | 240.03 x 171.45 um, 52.01% | own floorplan check, 935704f |
+| Clock wires above the final stage | M5 to M7 | 810 of 814 trunks; 4 with 0.10 to 0.58 um on M4 | own clock-layer report, 935704f |
+| Static IR drop per rail | <= 2% | 1.47% VDD, 1.63% VSS | own IR script, 935704f (sign-off's stopped, see below) |
+| Router markers / DRC | none beyond a stock block's | 0 / 0 | sign-off, 935704f |
+| Line / branch coverage | >= 90% | 99.8% / 99.6% | sign-off, 935704f |
+| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | sign-off, 935704f |
 
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run ended in SIGNOFF FAIL, and `signoff/pending` lists every open item with its figure.
+The design is **not signed off**: the whole sign-off run at 935704f ended in SIGNOFF FAIL with 25 checks passed, power and IR open, and `signoff/pending` lists every open item with its figure.
 
-Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass in Verilator at 1585241), the protocol models, synthesis, the flow to GDS with 0 router markers, setup and hold in both modes at every corner, electrical, parasitics, routing, placement, grid, LVS, equivalence, clocks, SDC and exceptions in sign-off, and the own checks (scan shift through all 16 chains, four-state reset, SLVT share, clock layers, outline and utilization, clock tree, SDC derates).
+Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass, also on both gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, and in sign-off: lock, size, structure, placement, design, crossings, grid, equivalence, LVS, parasitics, electrical, slack in both modes at every corner, corners, RTL comparison, coverage, bench, gate-level simulation, macros, routing, DRC, mutants, exceptions, clocks, constrained, SDC, goals and record.
+The own checks pass apart from the clock-layer report: scan shift through all 16 chains, four-state reset, SLVT share, outline and utilization, clock tree skew, SDC derates.
 
 Open:
 
-- The flush run failed in the sign-off run on STATUS.IDLE during a flush. The RTL was fixed in a90a7d1; the whole sign-off, gate-level simulation, coverage and mutants have not been rerun since.
-- Structure (14 constant outputs and 95 unread inputs, reserved bits) and crossings (82 crossings without an entry) still need their listed reasons.
-- Sign-off's power and IR checks stop because the specification's macro power names `fakeregfile_64x64`, which WINDOW_DEPTH = 80 replaces by `fakeregfile_128x64`. Our own IR script stands in.
-- DRC: 44 markers where the M9 straps (4.4 um) exceed the 2.0 um maximum width.
-- `runs/signoff.csv` has no recorded run yet.
+- Sign-off's power and IR checks stop because the specification's macro power names `fakeregfile_64x64`, which WINDOW_DEPTH = 80 replaces by `fakeregfile_128x64`. Our own IR script stands in (1.47% VDD, 1.63% VSS).
+- Clock layers: 4 of 814 clock trunks, all behind the dispatch unit's clock gates, have 0.10 to 0.58 um of wire on M4 away from any pin. Routing them again inside the ECO did not clear them.
+- Three control mutants survive (zone allocator least-room close, register bridge read capture, map idle term). Probes that replay them beside the real logic over the whole bench saw no difference at any port or register, so we take them as unobservable, but no proof of equivalence was run.
 
 RTL freeze: declared at commit a90a7d1 with 46,081 cells and 8,103.7 um2 of standard cells at synthesis, 13,297.9 um2 of macros, and a core of 240.03 x 171.45 um at 52.00%. Later RTL changes need a reason from a report, a review or a failing test.
 
