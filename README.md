@@ -52,7 +52,7 @@ The block is flat, so no flat timing across a hierarchy is needed. Tool details 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `.ci/run`, as CI runs it (about 17 minutes on 4 threads) |
+| `make ci` | The test command: `.ci/run`, as CI runs it (about 7 minutes on 8 threads on the build machine) |
 | `make bench` | Builds the testbench in Verilator and runs its twelve runs |
 | `make synth`, `make place`, `make gds` | Synthesis, the flow through detailed placement, the flow to GDS |
 | `make signoff` | Rebuilds every stage from a clean checkout, runs the sign-off command whole and then every own check |
