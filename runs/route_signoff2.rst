@@ -30,7 +30,14 @@ The own clock-layer report fails on 4 of 814 trunks, all behind the dispatch uni
     FAIL clknet_0_u_map_pipe_u_dispatch__01507_       0.10 um outside M5 to M7
     FAIL u_map_pipe.u_dispatch._01518_                0.10 um outside M5 to M7
 
-Routing such trunks again inside the ECO, first and with M5 to M7 guides, for three rounds, left 4, 3, 2 and 2 jogged trunks, the last two with 1.44 and 1.34 um of M4. With a routing blockage on the jog's layer around each jog during its round, the counts of jogged pieces were 5, 6, 1 and 3. Neither converged, so neither step was kept. Stacks with pads 12 M6 tracks apart rather than 6 left one trunk with a 0.10 um jog on M4, beside an SRAM's supply straps, and slow-corner setup after the ECO fell from +24.8 to +13.0 ps, so that grid was not kept either.
+Routing such trunks again inside the ECO, first and with M5 to M7 guides, for three rounds, left 4, 3, 2 and 2 jogged trunks, the last two with 1.44 and 1.34 um of M4. With a routing blockage on the jog's layer around each jog during its round, the counts of jogged pieces were 5, 6, 1 and 3. Neither converged, so neither step was kept. Stacks with pads 12 M6 tracks apart rather than 6 in the core grid alone left one trunk with a 0.10 um jog on M4, beside an SRAM's supply straps.
+With the SRAM grid's stacks spread the same way, every trunk kept to M5 to M7, and a whole sign-off of that layout ended in SIGNOFF OPEN with 26 checks passed and only power and IR open (setup +29.8 ps, hold +6.3 ps).
+It was not kept, for two reasons: the own IR script read 1.66% on VDD and 1.82% on VSS, against 1.47% and 1.63%, and the new clock tree put nine pointer registers of the GC port 20 ps behind all others, so that the own skew check failed::
+
+    clk      registers late    15579     312.2     329.4     371.8      59.5
+    FAIL clk register skew 59.5 ps over the limit of 55.6 ps
+
+The late registers hang on a leaf three buffers below a BUFx16f leaf driver in the north strip, a branch the tree builder deepened there.
 The jogs lie inside the bands of M8 straps, where the M5 to M8 stacks put M6 and M7 pads on the M5 straps every 0.384 um. We traced the first.
 The jog of the first net lies at y = 107.004 um, on the M6 track of the pad at 106.997 to 107.051 um on the VDD strap at x = 133.011 um, so the router crossed the straps on M4 instead.
 Route-1 had passed this report with the same stacks, so the jogs come with the placement of the new netlist and the router's choices there, not with the M9 change, which touches no layer below M8.
