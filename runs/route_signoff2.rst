@@ -18,6 +18,7 @@ Sign-off ended in SIGNOFF FAIL with 25 checks passed, power and IR open::
             note: survivor 107 (control): rtl/zns_map_pipe.sv:563: '!sweep_busy && ...' stuck at 1
 
 The gate-level and record checks failed only on pending rows that no longer had a failure beneath them, and those rows were removed afterwards.
+The same layout, rebuilt at commit 000f8cb, then gave SIGNOFF OPEN with 26 checks passed and only power and IR open, with the same figures to the last digit.
 
 M9 straps of 2.0 um, the deck's maximum, need 1.0 um of spacing, since the LEF's spacing table asks for 1.0 um between wires over 1.0 um wide with 1.8 um of parallel run.
 The first 2.0 um mesh had 0.7 um and broke 88 spacing rules at the grid stage; at 1.0 um spacing and a 6.0 um pair pitch the grid stage is clean and DRC passes.

@@ -9,33 +9,33 @@ It is one flat block, `manghen_zns`, on ASAP7 at 900 MHz under the long-life rul
 
 ## Targets and results
 
-Figures come from the whole sign-off run (`make signoff`) at commit 935704f, whose RTL is that of commit a90a7d1, except where a row names another run.
+Figures come from the whole sign-off run (`make signoff`) at commit 000f8cb, whose RTL is that of commit a90a7d1 and whose layout equals that of commit 935704f, except where a row names another run.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow corner with aging derate | >= 0 ps | +27.8 ps | sign-off, 935704f |
-| Hold slack, fast corner | >= 0 ps | +7.1 ps | sign-off, 935704f |
-| Shift mode setup / hold | >= 0 ps | +955.8 / +7.1 ps | sign-off, 935704f |
-| Data / clock maximum transition | 70 / 45 ps | 66.4 / 26.1 ps | sign-off, 935704f |
-| Clock skew and insertion, clk | | 40.4 ps, 304.6 ps mean at SS | sign-off, 935704f |
-| Map operations per 1,000 cycles | >= 500 | 500.0 | sign-off bench, 935704f |
-| Hit latency, command to dispatch | <= 7 cycles | 5 | sign-off bench, 935704f |
-| Cells at synthesis, planned 52,000 | <= 104,000 | 46,096 (WINDOW_DEPTH = 80) | sign-off size, 935704f |
-| SLVT share | <= 35% | 2.59% | own check, 935704f |
-| Outline | 1.4:1 at 52% | 240.03 x 171.45 um, 52.01% | own floorplan check, 935704f |
-| Clock wires above the final stage | M5 to M7 | 810 of 814 trunks; 4 with 0.10 to 0.58 um on M4 | own clock-layer report, 935704f |
-| Static IR drop per rail | <= 2% | 1.47% VDD, 1.63% VSS | own IR script, 935704f (sign-off's stopped, see below) |
-| Router markers / DRC | none beyond a stock block's | 0 / 0 | sign-off, 935704f |
-| Line / branch coverage | >= 90% | 99.8% / 99.6% | sign-off, 935704f |
-| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | sign-off, 935704f |
+| Setup slack, slow corner with aging derate | >= 0 ps | +27.8 ps | sign-off, 000f8cb |
+| Hold slack, fast corner | >= 0 ps | +7.1 ps | sign-off, 000f8cb |
+| Shift mode setup / hold | >= 0 ps | +955.8 / +7.1 ps | sign-off, 000f8cb |
+| Data / clock maximum transition | 70 / 45 ps | 66.4 / 26.1 ps | sign-off, 000f8cb |
+| Clock skew and insertion, clk | | 40.4 ps, 304.6 ps mean at SS | sign-off, 000f8cb |
+| Map operations per 1,000 cycles | >= 500 | 500.0 | sign-off bench, 000f8cb |
+| Hit latency, command to dispatch | <= 7 cycles | 5 | sign-off bench, 000f8cb |
+| Cells at synthesis, planned 52,000 | <= 104,000 | 46,096 (WINDOW_DEPTH = 80) | sign-off size, 000f8cb |
+| SLVT share | <= 35% | 2.59% | own check, 000f8cb |
+| Outline | 1.4:1 at 52% | 240.03 x 171.45 um, 52.01% | own floorplan check, 000f8cb |
+| Clock wires above the final stage | M5 to M7 | 810 of 814 trunks; 4 with 0.10 to 0.58 um on M4 | own clock-layer report, 000f8cb |
+| Static IR drop per rail | <= 2% | 1.47% VDD, 1.63% VSS | own IR script, 000f8cb (sign-off's stopped, see below) |
+| Router markers / DRC | none beyond a stock block's | 0 / 0 | sign-off, 000f8cb |
+| Line / branch coverage | >= 90% | 99.8% / 99.6% | sign-off, 000f8cb |
+| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | sign-off, 000f8cb |
 
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run at 935704f ended in SIGNOFF FAIL with 25 checks passed, power and IR open, and `signoff/pending` lists every open item with its figure.
+The design is **not signed off**: the whole sign-off run at 000f8cb ended in SIGNOFF OPEN with 26 checks passed and power and IR open, and `signoff/pending` lists every open item with its figure.
 
-Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass, also on both gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, and in sign-off: lock, size, structure, placement, design, crossings, grid, equivalence, LVS, parasitics, electrical, slack in both modes at every corner, corners, RTL comparison, coverage, bench, gate-level simulation, macros, routing, DRC, mutants, exceptions, clocks, constrained, SDC, goals and record.
+Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass, also on both gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, and in sign-off: lock, size, structure, placement, design, crossings, grid, equivalence, LVS, parasitics, electrical, slack in both modes at every corner, corners, RTL comparison, coverage, bench, gate-level simulation, macros, routing, DRC, mutants, exceptions, clocks, constrained, SDC and goals. The record check was not applicable, since the run wrote runs/signoff.csv.
 The own checks pass apart from the clock-layer report: scan shift through all 16 chains, four-state reset, SLVT share, outline and utilization, clock tree skew, SDC derates.
 
 Open:
