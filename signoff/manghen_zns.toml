@@ -29,7 +29,6 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 [power]
-macro_mw = { fakeregfile_128x64 = 2.0 }
 # Feed points of the bumps over the M9 straps, written by scripts/ir_drop.tcl (make ir-drop):
 # 16 um pads on a 40 um grid, VDD and VSS alternating, one point every 2 um under each pad.
 sources.VDD = [
