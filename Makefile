@@ -14,6 +14,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include model/model.mk
 include tb/bench.mk
+include tools/bench.mk
 include ci.mk
 include signoff.mk
 

@@ -37,7 +37,7 @@ EQ_PLACED_DB ?= $(BUILD_DIR)/detail_place.odb
 EQ_PLACED_NETLIST ?= $(EQ_DIR)/placed.v
 EQ_ENV = SYNTH="$(SYNTH)" EQ="$(EQ)" EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S)
 
-eqcheck-synth: $(SYNTH_DIR)/synth.v
+equivalence-synth: $(SYNTH_DIR)/synth.v
 	$(EQ_ENV) tclsh tools/eqcheck.tcl synth $(EQ_DIR)/synth $< $(SYNTH_DIR) $(RTL_FILE_LIST)
 
 $(EQ_DIR)/placed.v: $(EQ_PLACED_DB) tools/placed_netlist.tcl
@@ -45,7 +45,8 @@ $(EQ_DIR)/placed.v: $(EQ_PLACED_DB) tools/placed_netlist.tcl
 	PLACED_DB=$< PLACED_NETLIST=$@ $(PNR) -no_init -no_splash -exit tools/placed_netlist.tcl > $(@D)/placed_netlist.log 2>&1 \
 	  || { tail -n 20 $(@D)/placed_netlist.log; exit 1; }
 
-eqcheck-placed: $(EQ_PLACED_NETLIST) $(SYNTH_DIR)/synth.v
+equivalence: $(EQ_PLACED_NETLIST) $(SYNTH_DIR)/synth.v
 	$(EQ_ENV) tclsh tools/eqcheck.tcl placed $(EQ_DIR)/placed $< $(SYNTH_DIR) $(RTL_FILE_LIST)
 
-.PHONY: eqcheck-synth eqcheck-placed
+.PHONY: equivalence-synth equivalence
+
