@@ -417,6 +417,14 @@ Input                 Less uncertainty  Loads
 
 The ready nets end at a few clock-gate enables and the valid flop, not at the data flops, so ``noc_req_ready`` fans out to the gates of four slices and the control group.
 
+Port budgets count from the mean clock arrival at the registers, so a port register clocked d ps from the mean moves its port path by d.
+A late launch takes d from an output's inside share, an early capture takes d from an input's, and a late capture takes d from the hold margin of an input whose outside delay can be 0.
+We hold the whole spread of every register of a clock, earliest to latest, to 5% of the period, 55.6 ps on ``clk``.
+Because the mean lies inside the spread, no port register is then more than 55.6 ps from it, which is the distance that sign-off allows port registers on ASAP7, wherever the mean falls.
+On the tightest share, the 361 ps of ``noc_req_ready``, 55.6 ps is 15%, and the other 305 ps must carry the ready net to the clock gates of four slices, so a larger spread would come out of that net's buffering.
+On hold, 55.6 ps of late capture on an input with 0 ps outside delay is covered by the input's own wire and buffers, which hold repair sizes against the 10 ps hold uncertainty on top.
+The limit is set here once and is not moved to pass a run. ``reg_clk`` gets 5% of its 10 ns, 500 ps.
+
 The compare cycle of a map slot has 1,081 ps (1,111 less 30).
 The macro access of 218 ps, derated 1.10 x 1.08, takes 259 ps.
 That leaves 822 ps for tag compare, way select and entry select into flops, and 772 ps for an update, whose merged data and write enable must meet the macro's 50 ps setup at the write edge.
@@ -438,6 +446,15 @@ fast, hold, unaged   1.05                    1.10                    0.95, SRAM 
 - Maximum transition is 70 ps on data nets and 45 ps on clock nets at every corner.
 - The SRAM's extra 5% stands in for the missing slow view.
 - The limits file can't state a late-only derate for one corner, so a project check holds the SDC to these values.
+
+Hold is checked at the fast corner unaged, as the long-life rules require, with 5% early derate on cells and nets, 10% on the SRAMs and 10 ps of hold uncertainty.
+Hold repair aims 5 ps beyond that, so the few picoseconds of slack left at sign-off lie on top of margins that already take the worst on-chip spread.
+We keep that setting and do not add more, for three reasons.
+The worst hold paths are short register-to-register connections inside the block, such as a scan input taken from the neighbouring flop's output, whose both ends hang on the same tree, so the top's routing can't move them.
+Aging only slows cells, so an aged fast corner would have more hold slack, not less.
+The SRAMs' typical-only views take 10% early derate at the fast corner, twice that of the cells, which covers their missing fast view.
+A larger hold margin would add delay buffers on every short path and take area and SLVT share from the setup paths, for a risk that these derates already cover.
+Paths through the block's ports are timed again at the top with the fast-corner timing model.
 
 Throughput
 ----------
