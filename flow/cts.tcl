@@ -6,7 +6,11 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# BUFx4 is left out of the tree. Routed, a branch of two BUFx4 stages in the crowded north
+# strip came out 20 ps later than the rest, past the 55.6 ps register spread, where the
+# estimates had balanced it.
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own and clocks them well ahead of the

@@ -17,6 +17,9 @@ foreach net [clock_trunks] {
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer M7 -first_nets $first_nets -verbose 1
 
+# TRUNK REROUTE
+set trunk_markers [reroute_trunks_off_clock_layers $report_dir/detail_route_trunks_drc.rpt]
+
 # Markers on supply nets are counted apart, since they come from the grid and not the router.
 set handle [open $report_dir/detail_route_drc.rpt]
 set markers 0
@@ -37,7 +40,7 @@ write_stage detail_route
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set report [open $report_dir/detail_route.rpt w]
 report_scenes $report
-report_line $report "router markers: $markers, of which on VDD or VSS: $supply_markers"
+report_line $report "router markers: $markers, of which on VDD or VSS: $supply_markers; after the trunk reroute: $trunk_markers"
 close $report
 report_clock_skew >> $report_dir/detail_route.rpt
 report_clock_latency >> $report_dir/detail_route.rpt

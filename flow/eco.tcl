@@ -89,6 +89,7 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 \
 set handle [open $report_dir/eco_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
+set trunk_markers [reroute_trunks_off_clock_layers $report_dir/eco_trunks_drc.rpt]
 
 # The database is written before extraction, which drops the router's patches.
 write_stage eco
@@ -97,7 +98,7 @@ write_stage eco
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_line $report "after the ECO: $touched cells new, resized or moved, [dict size $changed] nets routed again"
 report_scenes $report
-report_line $report "router markers: $markers"
+report_line $report "router markers: $markers, after the trunk reroute: $trunk_markers"
 close $report
 report_clock_skew >> $report_dir/eco.rpt
 report_clock_latency >> $report_dir/eco.rpt

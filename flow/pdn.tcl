@@ -7,9 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M1 and M2 rails under the rows, M5 straps down to the rails, and an M8/M9 mesh that carries
 # the current and ends in the block pins on M9. The kit's M8 and M9 are thin (0.4 ohm a
-# square), so the mesh is as wide as its rules allow: M8 at 1.8 um, the widest that a single
-# V7 cut may land on, and M9 at 2.0 um, the deck's maximum width, with the 1.0 um spacing that
-# wide wires need. M5 straps every 5.4 um keep the rails short, and the
+# square), so the mesh is wide: M8 at 1.8 um, the widest that a single V7 cut may land on,
+# and M9 at 2.0 um, the deck's maximum width, with the 1.0 um spacing that wide wires need.
+# M8 straps alternate every 3.2 um. With them twice as far apart, the reorder macros in the
+# south-east corner, which no VDD bump covers and which draw about 7 mW each at sign-off's
+# power, dropped 2.8% on VDD. M5 straps every 5.4 um keep the rails short, and the
 # set is centred in the core so that neither edge has a long run of rail beyond its last strap.
 set core [[ord::get_db_block] getCoreArea]
 set core_width [um [expr {[$core xMax] - [$core xMin]}]]
@@ -18,31 +20,32 @@ set strap_pair [expr {2 * 0.12 + 0.072}]
 set strap_count [expr {int(floor(($core_width - $strap_pair) / $strap_pitch)) + 1}]
 set strap_offset [expr {($core_width - ($strap_count - 1) * $strap_pitch - $strap_pair) / 2 + 0.06}]
 
-# The M8 pitch of 10.88 um is a whole number of M6 tracks, and the offset puts every M8 strap's
+# The M8 pitch of 6.4 um is a whole number of M6 tracks, and the offset puts every M8 strap's
 # centre on an M6 track, with VSS next to the south edge and VDD next to the north edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
   -offset [format %.3f $strap_offset]
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.64 -pitch 10.88 -offset 1.696
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.4 -pitch 6.4 -offset 1.696
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The M5 to M8 stack gives each cut its own pad on M6 and M7. The pads stand six M6 tracks
-# apart, centred on tracks, so that three tracks between two pads stay free even at the
-# doubled spacing of the clock trunks, which would otherwise drop to M4 to pass a stack.
-add_pdn_connect -grid core -layers {M5 M8} -split_cuts {M6 0.384 M7 0.384}
+# The M5 to M8 stack gives each cut its own pad on M6 and M7. The pads stand twelve M6 tracks
+# apart, centred on tracks. A clock trunk crossing an M5 strap pair inside an M8 band passes
+# between them on M6, and with pads six tracks apart four trunks dropped to M4 there instead.
+add_pdn_connect -grid core -layers {M5 M8} -split_cuts {M6 0.768 M7 0.768}
 # Default V8 arrays break the cut spacing of the rule deck.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# Every SRAM takes its own M5 straps across its M4 supply pins, at a pitch that gives even
-# the 8.4 um wide register files several of each net, and joins the mesh above.
+# Every SRAM takes its own M5 straps across its M4 supply pins and joins the mesh above. The
+# pitch of 1.08 um gives the 8.4 um wide register files seven or eight straps of each net,
+# twice as many stacks to carry their 10 mA as the sparser cuts would otherwise leave.
 define_pdn_grid -name sram -macro -cells $macro_cells -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -split_cuts {M6 0.384 M7 0.384}
+add_pdn_connect -grid sram -layers {M5 M8} -split_cuts {M6 0.768 M7 0.768}
 
 pdngen
 

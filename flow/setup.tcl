@@ -201,6 +201,99 @@ proc clock_trunks {} {
 # CLOCK DRIVER SIZING
 # Repairs of slew and load leave clock nets alone. A clock net whose slowest pin is over the
 # limit gets the next larger cell of its driver's kind, buffer or clock gate, for a few rounds.
+# Trunks with routed wire below M5 that is not pin access, where both ends of a piece lie
+# within 1.5 um of a pin of the net, as the clock layer report counts it.
+proc trunks_off_clock_layers {} {
+  set lowest [[[ord::get_db_tech] findLayer M5] getRoutingLevel]
+  set reach [expr {round(1.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set off {}
+  foreach net [clock_trunks] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set point {}
+    set found 0
+    while {!$found} {
+      set opcode [$decoder next]
+      if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+        set point {}
+      } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+        set next [lrange [$decoder getPoint] 0 1]
+        if {[llength $point] == 2 && $next ne $point && [$layer getRoutingLevel] < $lowest} {
+          set ends_at_pins 1
+          foreach end [list $point $next] {
+            lassign $end x y
+            set near 0
+            foreach box $pins {
+              lassign $box x0 y0 x1 y1
+              if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set near 1
+                break
+              }
+            }
+            set ends_at_pins [expr {$ends_at_pins && $near}]
+          }
+          set found [expr {!$ends_at_pins}]
+        }
+        set point $next
+      } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+        set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+    }
+    odb::delete_dbWireDecoder $decoder
+    if {$found} {
+      lappend off $net
+    }
+  }
+  return $off
+}
+
+# Reroutes such trunks on their own against the finished signal wires, for two rounds at
+# most, and returns the router's markers of the last round, written to DRC_FILE. A trunk
+# drops to M4 where two of its own M6 pieces meet on neighbouring tracks among other trunks,
+# because their cuts to M5 would stand too close. It is routed again without the doubled
+# spacing of the trunk rule, which leaves the router room to join them on M5.
+proc reroute_trunks_off_clock_layers {drc_file} {
+  set markers 0
+  for {set round 1} {$round <= 2} {incr round} {
+    set off_layers [trunks_off_clock_layers]
+    puts "trunk reroute round $round: [llength $off_layers] trunks below M5"
+    if {[llength $off_layers] == 0} {
+      break
+    }
+    global_route -start_incremental
+    foreach net $off_layers {
+      $net setNonDefaultRule NULL
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 \
+      -first_nets [lmap net $off_layers {$net getName}] -verbose 1
+    set handle [open $drc_file]
+    set markers [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+  }
+  return $markers
+}
+
 proc upsize_clock_drivers {limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
