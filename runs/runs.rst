@@ -14,6 +14,7 @@ place-1    9b3784e  detailed placement  -176      -28,868   n/a          n/a    
 place-2    5b5e0d3  detailed placement  +53       0         n/a          n/a       n/a      24,667    65,110    `Placement with RVT repair buffers`_
 route-1    c98d7f0  sign-off, GDS       +26       0         +7.0         4 edges   44       26,467    90,185    `First whole sign-off`_
 route-2    935704f  sign-off, GDS       +28       0         +7.1         5 edges   0        26,320    84,357    `Second whole sign-off`_
+route-3    deb5e22  sign-off, GDS       +30       0         +7.1         5 edges   0        26,214    83,474    `Closure of power, IR and clock layers`_
 =========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
 
 An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets unbuffered.
@@ -22,3 +23,4 @@ An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets un
 .. include:: place_rvt.rst
 .. include:: route_signoff.rst
 .. include:: route_signoff2.rst
+.. include:: route_closure.rst

@@ -5,44 +5,44 @@ It presents conventional LBA volumes to the host and writes the zoned backends o
 Host commands enter on the west edge, writes leave as zone appends on the east edge and their completions return there out of order, and a four-way forward map cache of 22 SRAM macros turns a line key into physical entries.
 It is one flat block, `manghen_zns`, on ASAP7 at 900 MHz under the long-life rules, built from SystemVerilog RTL to GDS by the scripts in this repository.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off run (`make signoff`) at commit 000f8cb, whose RTL is that of commit a90a7d1 and whose layout equals that of commit 935704f, except where a row names another run.
+Figures come from the whole sign-off run (`make signoff`) of the layout of commit deb5e22, whose RTL is that of commit a90a7d1, except where a row names another run.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, slow corner with aging derate | >= 0 ps | +27.8 ps | sign-off, 000f8cb |
-| Hold slack, fast corner | >= 0 ps | +7.1 ps | sign-off, 000f8cb |
-| Shift mode setup / hold | >= 0 ps | +955.8 / +7.1 ps | sign-off, 000f8cb |
-| Data / clock maximum transition | 70 / 45 ps | 66.4 / 26.1 ps | sign-off, 000f8cb |
-| Clock skew and insertion, clk | | 40.4 ps, 304.6 ps mean at SS | sign-off, 000f8cb |
-| Map operations per 1,000 cycles | >= 500 | 500.0 | sign-off bench, 000f8cb |
-| Hit latency, command to dispatch | <= 7 cycles | 5 | sign-off bench, 000f8cb |
-| Cells at synthesis, planned 52,000 | <= 104,000 | 46,096 (WINDOW_DEPTH = 80) | sign-off size, 000f8cb |
-| SLVT share | <= 35% | 2.59% | own check, 000f8cb |
-| Outline | 1.4:1 at 52% | 240.03 x 171.45 um, 52.01% | own floorplan check, 000f8cb |
-| Clock wires above the final stage | M5 to M7 | 810 of 814 trunks; 4 with 0.10 to 0.58 um on M4 | own clock-layer report, 000f8cb |
-| Static IR drop per rail | <= 2% | 1.47% VDD, 1.63% VSS | own IR script, 000f8cb (sign-off's stopped, see below) |
-| Router markers / DRC | none beyond a stock block's | 0 / 0 | sign-off, 000f8cb |
-| Line / branch coverage | >= 90% | 99.8% / 99.6% | sign-off, 000f8cb |
-| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | sign-off, 000f8cb |
-
+| Setup slack, slow corner with aging derate | >= 0 ps | +29.8 ps | sign-off, deb5e22 |
+| Hold slack, fast corner | >= 0 ps | +7.1 ps | sign-off, deb5e22 |
+| Shift mode setup / hold | >= 0 ps | +953.1 / +7.1 ps | sign-off, deb5e22 |
+| Data / clock maximum transition | 70 / 45 ps | 66.4 / 27.3 ps | sign-off, deb5e22 |
+| Clock skew and insertion, clk | | 40.1 ps, 281.3 ps mean at SS | sign-off, deb5e22 |
+| Register spread, clk, SS / FF | <= 55.6 ps | 41.8 / 39.5 ps | own clock tree check, deb5e22 |
+| Map operations per 1,000 cycles | >= 500 | 500.0 | sign-off bench, deb5e22 |
+| Hit latency, command to dispatch | <= 7 cycles | 5 | sign-off bench, deb5e22 |
+| Cells at synthesis, planned 52,000 | <= 104,000 | 46,096 (WINDOW_DEPTH = 80) | sign-off size, deb5e22 |
+| SLVT share | <= 35% | 7.06% | own check, deb5e22 |
+| Outline | 1.4:1 at 52% | 240.03 x 171.45 um, 52.01% | own floorplan check, deb5e22 |
+| Die area (frozen) | 42,500 to 43,000 um2 | 42,949.4 um2 | sign-off goals, deb5e22 |
+| Clock wires above the final stage | M5 to M7 | 749 of 749 trunks | own clock-layer report, deb5e22 |
+| Static IR drop per rail | <= 2% | 1.80% VDD, 1.19% VSS at 146.1 mW | sign-off, deb5e22 |
+| Router markers / DRC | none beyond a stock block's | 0 / 0 | sign-off, deb5e22 |
+| Line / branch coverage | >= 90% | 99.8% / 99.6% | sign-off, deb5e22 |
+| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | sign-off, deb5e22 |
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run at 000f8cb ended in SIGNOFF OPEN with 26 checks passed and power and IR open, and `signoff/pending` lists every open item with its figure.
+The design is **signed off** at the layout of commit deb5e22: the whole sign-off run gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), every own check passed, and `signoff/pending` holds no item.
+The run is recorded in `runs/route_closure.rst`, and its figures are in `runs/signoff.csv`.
 
-Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass, also on both gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, and in sign-off: lock, size, structure, placement, design, crossings, grid, equivalence, LVS, parasitics, electrical, slack in both modes at every corner, corners, RTL comparison, coverage, bench, gate-level simulation, macros, routing, DRC, mutants, exceptions, clocks, constrained, SDC and goals. The record check was not applicable, since the run wrote runs/signoff.csv.
-The own checks pass apart from the clock-layer report: scan shift through all 16 chains, four-state reset, SLVT share, outline and utilization, clock tree skew, SDC derates.
+Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass, also on both gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, every sign-off check, and the own checks: scan shift through all 16 chains, four-state reset, SLVT share, outline and utilization, register spread, SDC derates, clock layers and IR drop.
 
 Open:
 
-- Sign-off's power and IR checks stop because the specification's macro power names `fakeregfile_64x64`, which WINDOW_DEPTH = 80 replaces by `fakeregfile_128x64`. Our own IR script stands in (1.47% VDD, 1.63% VSS).
-- Clock layers: 4 of 814 clock trunks, all behind the dispatch unit's clock gates, have 0.10 to 0.58 um of wire on M4 away from any pin. Routing them again inside the ECO did not clear them.
-- Three control mutants survive (zone allocator least-room close, register bridge read capture, map idle term). Probes that replay them beside the real logic over the whole bench saw no difference at any port or register, so we take them as unobservable, but no proof of equivalence was run.
+- Three control mutants survive (zone allocator least-room close, register bridge read capture, map idle term). The mutation check passes with them, but they have neither a test that catches them nor a proof that they change no output.
+- Sign-off's IR check takes each macro's Liberty power for the workload and adds the specification's macro power to it, so the register files draw 7.0 mW and the data macros 6.6 mW, against the 2 and 4 mW that the specification names for IR analysis. The grid meets 2% at the higher figure; our own IR script, at the specification's figures, reads 1.56% VDD and 1.43% VSS.
 
 RTL freeze: declared at commit a90a7d1 with 46,081 cells and 8,103.7 um2 of standard cells at synthesis, 13,297.9 um2 of macros, and a core of 240.03 x 171.45 um at 52.00%. Later RTL changes need a reason from a report, a review or a failing test.
 
