@@ -98,7 +98,21 @@ Timing and power at the boundary
 
 - The port budgets are those of MANGHEN-ZNS plan, Timing budgets, with a ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output.
 - On ``noc_req_``, ``app_``, ``disp_`` and ``gc_`` the incoming ready loads the next beat in the same cycle, so it must arrive within its budget like any data input.
-- The static IR drop of 2% on each rail is the block's own share, measured from its M8 and M9 grid. The drop of the tile's grid adds to it and must fit the tile's share.
+
+Supply
+------
+
+The block's grid ends in M9 straps, 2.0 um wide every 6.0 um, VDD and VSS alternating, and the tile feeds them from above.
+The block's IR figures assume that the tile provides the following feed points, and the tile must provide them or better:
+
+- Bumps or pads of 16 um on a 40 um grid, centred on the die, six columns by four rows.
+- VDD and VSS alternating like a checkerboard, so that each pad has pads of the other net on its four sides.
+- Each pad joined to every M9 strap of its net that it covers, over the pad's whole length.
+
+With ideal supplies at these points the block drops 1.80% on VDD and 1.19% on VSS at 146.1 mW (sign-off, layout of commit deb5e22).
+That power takes each SRAM's Liberty power for the workload's activity plus 4 mW for each 256x64 macro and 2 mW for each of the others, so it lies above the specification's figures for IR analysis.
+The worst VDD drop is at the two reorder macros in the south-east corner, which sit under a VSS pad.
+The block's share of the 2% rule is therefore 1.8% on VDD, and the drop from the tile's supply to these feed points must stay within what is left of the tile's budget.
 
 Hand-off views
 --------------
