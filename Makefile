@@ -17,6 +17,7 @@ include tb/bench.mk
 include tools/bench.mk
 include ci.mk
 include signoff.mk
+include handoff.mk
 
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 

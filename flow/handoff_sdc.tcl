@@ -14,7 +14,7 @@ foreach cell $macro_cells {
 }
 read_def $::env(HANDOFF_DEF)
 read_handoff_libraries $corner
-read_spef $::env(HANDOFF_SPEF)
+read_spef $handoff_dir/${design}_$corner.spef
 
 # PROJECT CONSTRAINTS
 # Read as sign-off reads them: the tree is built and every clock propagated.
@@ -87,20 +87,37 @@ proc port_delays {clock budget direction} {
   return [list [expr {$budget + $sign * $::late($clock)}] [expr {$sign * $::early($clock)}]]
 }
 
-# BUDGET GUARD
-# Every port must carry exactly the budget and clock that the project constraints give it.
+# GUARDS
+# Every clock must have the period and uncertainty, and every port exactly the budget and
+# clock, that the project constraints give it.
 proc ps {value} {
   return [format %.1f $value]
 }
 set project [dict create]
+set clocks [dict create]
 set handle [open $project_sdc]
 foreach line [split [read $handle] \n] {
-  if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$} \
+  if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> clock period]} {
+    dict set clocks $clock period [ps $period]
+  } elseif {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> side value clock]} {
+    dict set clocks $clock $side [ps $value]
+  } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$} \
          $line -> direction value clock side port]} {
     dict set project $port $side [list $clock [ps $value]]
   }
 }
 close $handle
+if {[lsort [dict keys $clocks]] ne {clk reg_clk}} {
+  error "the project constraints define the clocks [dict keys $clocks]"
+}
+foreach {clock period} [list clk $core_period reg_clk $register_period] {
+  foreach {key value} [list period [ps $period] setup 30.0 hold 10.0] {
+    set theirs [expr {[dict exists $clocks $clock $key] ? [dict get $clocks $clock $key] : "none"}]
+    if {$theirs ne $value} {
+      error "$clock: $key $theirs in the project constraints, $value here"
+    }
+  }
+}
 set covered [dict create]
 foreach {label clock budget direction ports} $groups {
   foreach port [subst $ports] {
@@ -197,13 +214,13 @@ put "set_max_transition -clock_path 45 \[get_clocks {clk reg_clk}\]"
 put ""
 put "# PORT BUDGETS"
 put "# Budgets count from the clock arrival at the registers of the built tree, measured at"
-put "# $corner on this layout. The mean arrival of clk is [ps $mean(clk)] ps, and the register nearest"
-put "# it, $reference(clk), sees the clock late at [ps $late(clk)] ps"
-put "# and early at [ps $early(clk)] ps. The mean arrival of reg_clk is [ps $mean(reg_clk)] ps, and the register"
-put "# nearest it, $reference(reg_clk), sees the clock late at"
-put "# [ps $late(reg_clk)] ps and early at [ps $early(reg_clk)] ps. Each -max delay below is the budget counted from"
-put "# the late arrival, and each -min delay a zero budget counted from the early arrival"
-put "# (added for inputs, subtracted for outputs)."
+put "# $corner on this layout. Each -max delay is the budget counted from the late arrival at"
+put "# the register nearest the mean arrival, and each -min delay a zero budget counted from"
+put "# its early arrival, added for inputs and subtracted for outputs."
+foreach clock {clk reg_clk} {
+  put [format "#   %-8s mean %s ps, late %s ps, early %s ps at %s" $clock [ps $mean($clock)] [ps $late($clock)] \
+         [ps $early($clock)] $reference($clock)]
+}
 foreach {label clock budget direction ports} $groups {
   if {$label ne ""} {
     put ""

@@ -3,23 +3,10 @@ read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# NETLISTS
-# Filler cells hold no logic and are left out, as in the final netlist of the flow.
-set filler_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_SPACER"} {
-      lappend filler_cells [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $filler_cells $handoff_dir/$design.v
-write_verilog -include_pwr_gnd -remove_cells $filler_cells $handoff_dir/${design}_pg.v
-
 # ABSTRACT
 # Signal pins as placed on the edges. The supply mesh's straps on M8 and M9 are the supply
-# pins, because the chip's grid lands on them. M1 to M7 carry the block's own wiring and
-# are blocked over the whole outline.
+# pins, where the tile's grid lands. M1 to M7 carry the block's own wiring and are blocked
+# over the whole outline.
 set die [$block getDieArea]
 set x0 [$die xMin]
 set y0 [$die yMin]
@@ -88,3 +75,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 puts $lef "  END"
 puts $lef "END $design\n\nEND LIBRARY"
 close $lef
+
+# NETLISTS
+# Filler cells hold no logic and are left out, as in the final netlist of the flow.
+set filler_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend filler_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $filler_cells $handoff_dir/$design.v
+write_verilog -include_pwr_gnd -remove_cells $filler_cells $handoff_dir/${design}_pg.v
