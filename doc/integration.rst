@@ -93,6 +93,30 @@ Clocks and resets
 - After a core reset ends, the tag sweep keeps the receiving ports' ready low and the sending ports idle for 256 ``clk`` cycles.
 - ``scan_en`` is low in functional operation.
 
+Scan
+----
+
+The block has 16 scan chains, stitched by location after placement.
+Chains 0 to 14 run on ``clk`` and chain 15 on ``reg_clk``, so no chain crosses a clock domain.
+
+=======  ===========  ==========================================
+Chain    Clock        Flops (layout of commit deb5e22)
+=======  ===========  ==========================================
+0 to 14  ``clk``      1,038 or 1,039 each, 15,578 in all
+15       ``reg_clk``  90
+=======  ===========  ==========================================
+
+- ``scan_en`` high selects shift and holds every clock gate open. Both clocks then run at 100 MHz, and every port has 40% of the period outside the block.
+- The scan flops have only an inverted output, so each flop inverts the bit that it passes on. A chain with an odd number of flops gives out the complement of what went in.
+- The chain lengths follow the placement, so the tester takes them from the netlist of the release, not from this table.
+
+Clock layers
+------------
+
+Every clock wire of the block above the final buffer stage lies on M5 to M7, apart from pin access, as the clock-layer report of the hand-off shows.
+The same rule holds for the tile's clock tree up to the block's ``clk`` and ``reg_clk`` pins.
+The block's LEF blocks M1 to M7 over its whole area, so the tile routes no signal across the block.
+
 Timing and power at the boundary
 --------------------------------
 
@@ -117,16 +141,39 @@ The block's share of the 2% rule is therefore 1.8% on VDD, and the drop from the
 Hand-off views
 --------------
 
-===========================  ===============================================================
-View                         Content
-===========================  ===============================================================
-GDS                          layout with the macros merged
-LEF                          abstract, pins on their edges, M8 and M9 power
-Liberty                      aged slow corner with the long-life derates
-SDC                          clocks, modes ``func`` and ``shift``, port budgets, bridge bound
-clock-layer report           clock nets above the final stage, from the routed database
-netlist                      routed netlist with scan
-SPEF                         parasitics of the routed block
-===========================  ===============================================================
+``make handoff`` writes the views into ``build/handoff/`` from the routed database that ``make signoff`` judges.
+None of them is kept in the repository.
 
-The SRAM macros have a typical view only. Every figure in these views that rests on it, the Liberty arcs through the macros among them, is an estimate.
+===============================  ==============================================================================================================================
+File                             Content
+===============================  ==============================================================================================================================
+``manghen_zns.gds``              merged layout, the one that sign-off's DRC and LVS read; the SRAMs are empty cells
+``manghen_zns.lef``              abstract: outline, signal pins on their edges, M1 to M7 blocked over the whole block, VDD and VSS pins on the M8 and M9 straps
+``manghen_zns_SS.lib``           timing model at SS, 0.63 V, 100 C, mode ``func``
+``manghen_zns_FF.lib``           timing model at FF, unaged, mode ``func``, for hold
+``manghen_zns.v``                routed netlist with the scan chains
+``manghen_zns_pg.v``             the same netlist with supply connections
+``manghen_zns_SS.spef``          parasitics of the routed block, SS
+``manghen_zns_FF.spef``          parasitics of the routed block, FF (the kit's rules hold one set of values, so both files are equal)
+``manghen_zns_MODE_CORNER.sdc``  constraints of mode ``func`` or ``shift`` at SS or FF
+``clock_layers.rpt``             clock wire above the final stage by layer, from the routed database
+===============================  ==============================================================================================================================
+
+- Each SDC stands alone, in ps and fF. It defines both clocks, the derates of its corner with their reasons, the port delays as numbers and the exceptions of the crossing and the resets with their reasons.
+  The port delays count from the clock arrival at the registers of the built tree at that corner, which the file's comments give, so that a port budget means the same as at sign-off.
+- The long-life rules are applied by corner, and an SDC can't set a derate for one corner alone, so there is one SDC for each mode and corner.
+- The SS model's arcs carry no derate. A top that reads it must apply the SS SDC's derates to the whole chip, the block's instance included, or the block's outputs come out 53 to 82 ps early. With them, the model's port slacks lie within 1 ps above and 6 ps below those of the flat block.
+- The FF model is for hold and takes no aging.
+- Resets have no timing arcs in the models. They enter synchronizers, and their bound inside the block ignores clock latency.
+
+The SRAM macros have a typical view only. Every figure in these views that rests on it, the model arcs through the macros among them, is an estimate.
+
+Three checks hold the views to the layout, each with a planted-fault twin that must fail:
+
+==============================  ======================================================================================================================================================================
+Check                           Holds
+==============================  ======================================================================================================================================================================
+``make check-handoff-sdc``      each SDC, read alone on the netlist and SPEF, gives sign-off's worst setup and hold slack within 0.5 ps, with no unmatched name and no unconstrained endpoint
+``make check-handoff-liberty``  each model, in a one-instance wrapper with the SDC's port delays, gives the flat block's port slacks within +1 / -8 ps, and its pins equal the LEF's and the netlist's
+``make check-handoff-lef``      the LEF's outline equals the die and every pin lies on the edge that the floorplan assigns
+==============================  ======================================================================================================================================================================

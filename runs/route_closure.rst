@@ -16,18 +16,18 @@ The bump checkerboard puts a VSS bump over them and the nearest VDD bumps 30 to 
 VSS, with its bump overhead, dropped 1.80%.
 
 We judged grid changes at the grid stage, where the macros are placed and draw almost all of the power, with our IR script set to sign-off's macro power.
-That script reads about 1.3 times sign-off's drop, with the worst point in the same place, so it served to rank the changes.
+On the route-2 layout that script read 1.4 times sign-off's drop on VDD and 1.3 times on VSS, with the worst point in the same place, so it served to rank the changes.
 
-===========================================================  ===========  ===========
-Grid at the grid stage, own script at sign-off's macro power  VDD          VSS
-===========================================================  ===========  ===========
-route-2: M8 every 5.44 um, stack pads 6 M6 tracks apart       24.6 mV      15.0 mV
-stack pads 12 tracks apart                                   30.9 mV      19.0 mV
-M8 every 3.2 um                                              13.0 mV      9.2 mV
-M8 every 3.2 um, pads 12 tracks apart                        16.9 mV      13.0 mV
-pads 12 tracks apart, SRAM straps every 1.08 um              22.5 mV      11.4 mV
-M8 every 3.2 um, pads 12 tracks apart, SRAM straps 1.08 um   13.3 mV      7.8 mV
-===========================================================  ===========  ===========
+==========================================================  =======  =======
+Grid, at the grid stage                                     VDD      VSS
+==========================================================  =======  =======
+route-2: M8 every 5.44 um, stack pads 6 M6 tracks apart     24.6 mV  15.0 mV
+stack pads 12 tracks apart                                  30.9 mV  19.0 mV
+M8 every 3.2 um                                             13.0 mV  9.2 mV
+M8 every 3.2 um, pads 12 tracks apart                       16.9 mV  13.0 mV
+pads 12 tracks apart, SRAM straps every 1.08 um             22.5 mV  11.4 mV
+M8 every 3.2 um, pads 12 tracks apart, SRAM straps 1.08 um  13.3 mV  7.8 mV
+==========================================================  =======  =======
 
 The stacks matter as much as the mesh: spreading their pads alone raised the drop by a quarter.
 Denser M8 gives each macro more stacks and the current more parallel M9 straps, and denser SRAM straps give each register file twice the stacks again.
