@@ -142,6 +142,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed database that ``make signoff`` judges.
+Release 1.0 is commit 745e779, and its views are those that ``make handoff`` builds from a clean checkout of it.
 None of them is kept in the repository.
 
 ===============================  ==============================================================================================================================

@@ -15,6 +15,7 @@ place-2    5b5e0d3  detailed placement  +53       0         n/a          n/a    
 route-1    c98d7f0  sign-off, GDS       +26       0         +7.0         4 edges   44       26,467    90,185    `First whole sign-off`_
 route-2    935704f  sign-off, GDS       +28       0         +7.1         5 edges   0        26,320    84,357    `Second whole sign-off`_
 route-3    deb5e22  sign-off, GDS       +30       0         +7.1         5 edges   0        26,214    83,474    `Closure of power, IR and clock layers`_
+release    745e779  release, hand-off   +30       0         +7.1         5 edges   0        26,214    83,474    `Release 1.0`_
 =========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
 
 An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets unbuffered.
@@ -24,3 +25,4 @@ An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets un
 .. include:: route_signoff.rst
 .. include:: route_signoff2.rst
 .. include:: route_closure.rst
+.. include:: release.rst
