@@ -50,3 +50,21 @@ equivalence: $(EQ_PLACED_NETLIST) $(SYNTH_DIR)/synth.v
 
 .PHONY: equivalence-synth equivalence
 
+# MUTANT PROOFS
+# Mutants that the testbench cannot catch because no port shows them are proved equal to the
+# RTL, and a mutant that the testbench catches has to fail the same proof.
+MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
+MUTANT_PROOFS ?= 92 107
+MUTANT_CONTROLS ?= 2
+
+mutant-proofs:
+	@failed=0; \
+	for mutant in $(MUTANT_PROOFS); do \
+	  python3 tools/mutant_proof.py $$mutant $(MUTANT_PROOF_DIR)/$$mutant || failed=$$((failed + 1)); \
+	done; \
+	for mutant in $(MUTANT_CONTROLS); do \
+	  python3 tools/mutant_proof.py $$mutant $(MUTANT_PROOF_DIR)/control_$$mutant --expect fail || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "$$failed mutant proofs did not end as expected, logs in $(MUTANT_PROOF_DIR)"; exit 1; }
+
+.PHONY: mutant-proofs
