@@ -26,3 +26,4 @@ An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets un
 .. include:: route_signoff2.rst
 .. include:: route_closure.rst
 .. include:: release.rst
+.. include:: mutants.rst
