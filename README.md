@@ -43,7 +43,7 @@ Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass,
 
 Open:
 
-- Three control mutants survive (zone allocator least-room close, register bridge read capture, map idle term). The mutation check passes with them, but they have neither a test that catches them nor a proof that they change no output.
+- Three control mutants survive the mutation check, which passes with them. Two are proved equal to the RTL by `make mutant-proofs` (zone allocator least-room close, map idle term). The third, the register bridge's early read-data load, shows only with `reg_clk` stopped through two core resets, which the integration notes forbid; it has neither a catching test nor a proof (`runs/mutants.rst`).
 - Sign-off's IR check takes each macro's Liberty power for the workload and adds the specification's macro power to it, so the register files draw 7.0 mW and the data macros 6.6 mW, against the 2 and 4 mW that the specification names for IR analysis. The grid meets 2% at the higher figure; our own IR script, at the specification's figures, reads 1.56% VDD and 1.43% VSS.
 
 RTL freeze: declared at commit a90a7d1 with 46,081 cells and 8,103.7 um2 of standard cells at synthesis, 13,297.9 um2 of macros, and a core of 240.03 x 171.45 um at 52.00%. Later RTL changes need a reason from a report, a review or a failing test.
@@ -60,6 +60,7 @@ The block is flat, so no flat timing across a hierarchy is needed. Tool details 
 | `make signoff` | Rebuilds every stage from a clean checkout, runs the sign-off command whole and then every own check |
 | `make handoff` | Writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode and corner, clock-layer report) into `build/handoff/` |
 | `make check-handoff-sdc`, `-liberty`, `-lef` | Hold the hand-off views to the sign-off run and the floorplan |
+| `make mutant-proofs` | Proves the surviving mutants 92 and 107 equal to the RTL, and sees the proof fail on a caught mutant (about 45 minutes) |
 | `make model` | Runs the two Murphi protocol models (needs the Debian package `rumur`) |
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off.
