@@ -73,7 +73,8 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/final.def $(HANDOFF_SPEFS) $(HANDOF
 	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 
 # Timing models of mode func, one session for each corner: with both corners loaded, the
-# fast model would take the slow clock-to-output times.
+# fast model would take the slow clock-to-output times. Each model carries its corner's
+# derates in its arcs, so the top applies no derate to the block's instance.
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/$(DESIGN)_func_%.sdc \
     $(HANDOFF_SEQ_LIBS) flow/handoff_model.tcl flow/handoff_setup.tcl
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(HANDOFF_PNR) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
@@ -86,9 +87,9 @@ $(HANDOFF_DIR)/clock_layers.rpt: $(BUILD_DIR)/final.odb scripts/clock_layers.tcl
 	grep -v "^read\|generated-by" $(HANDOFF_WORK)/clock_layers.log > $@
 
 # LIBERTY CHECK
-# At each corner, the flat block's worst port slacks are taken first, and then the model's
-# in a one-instance wrapper under the same constraints. The pin lists of model, abstract
-# and netlists must agree.
+# At each corner, the flat block's port slacks are taken first, with the derates of the
+# constraints, and then the model's in a one-instance wrapper under the same constraints,
+# with no derate on the instance. The pin lists of model, abstract and netlists must agree.
 HANDOFF_LIBERTY_INPUTS = $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
   $(HANDOFF_SDCS) $(HANDOFF_SEQ_LIBS)
 handoff_liberty = $(HANDOFF_ENV) $(4) HANDOFF_CORNER=$(1) HANDOFF_STAGE=$(2) HANDOFF_MODEL=$(3) \

@@ -1,8 +1,10 @@
-# The model may promise at most 1 ps more slack than the flat block, and lose at most 8 ps.
-# Its arcs are tables over the slews and loads at its pins, where the flat block sees each
-# port's own wire, so a little interpolation is expected either way. Its clock-to-output
-# arcs are written without derates, so the top's derates fall on each whole arc, and at SS
-# that leaves the model about 3 to 6 ps pessimistic on outputs.
+# No port may show more than 1 ps more slack on the model than on the flat block, since the
+# top would then close on slack that the block lacks. The worst slack of each port group may
+# be up to 8 ps lower on the model. Its arcs are tables over the slews and loads at its pins,
+# where the flat block sees each port's own wire, and its derates are scaled into library
+# tables, which the delay calculation carries a little beyond the factor (0.45% on the path
+# to gc_valid at SS). A model without the derates in its arcs gains up to 80 ps on the
+# outputs at SS and up to 19 ps at FF.
 set optimism_ps 1.0
 set pessimism_ps 8.0
 
@@ -45,17 +47,22 @@ set groups {
   scan_out {[get_ports scan_out*]}
 }
 
-# Worst slack of each group and check, as {group check slack_ps}.
+# Worst setup and hold slack of each port of the groups, as {group port check slack_ps}.
+# A port bit that no pin is connected to has no slack, though the timer gives one.
 proc port_slacks {} {
   set slacks {}
   foreach {group ports} $::groups {
-    set through [expr {[string match *_in $group] ? "-from" : "-to"}]
-    foreach {side check} {max setup min hold} {
-      set paths [find_timing_paths $through [subst $ports] -path_delay $side -group_path_count 1 -sort_by_slack]
-      if {[llength $paths] == 0} {
-        lappend slacks [list $group $check none]
-      } else {
-        lappend slacks [list $group $check [format %.2f [get_property [lindex $paths 0] slack]]]
+    foreach port [subst $ports] {
+      set net [get_nets -quiet [get_full_name $port]]
+      set connected [expr {[llength $net] && [llength [get_pins -quiet -of_objects $net]]}]
+      foreach {property check} {slack_max setup slack_min hold} {
+        set slack [get_property $port $property]
+        if {!$connected || ![string is double -strict $slack] || abs($slack) > 1e6} {
+          set slack none
+        } else {
+          set slack [format %.2f $slack]
+        }
+        lappend slacks [list $group [get_full_name $port] $check $slack]
       }
     }
   }
@@ -71,12 +78,11 @@ if {$stage eq "flat"} {
   read_sdc $sdc_file
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+  set rows [port_slacks]
   set handle [open $table w]
-  foreach row [port_slacks] {
-    puts $handle $row
-    puts [format "flat %-9s %-6s %9s ps" {*}$row]
-  }
+  puts $handle [join $rows \n]
   close $handle
+  puts "flat $corner: [llength $rows] port slacks in $table"
   exit 0
 }
 
@@ -196,7 +202,7 @@ link_design ${design}_wrapper
 
 # The exceptions name registers inside the block, which the model no longer has, and so
 # does the SRAMs' derate. They are left out of the wrapper's reading. The design-wide
-# derates stay, as at the top.
+# derates stay for the top's own cells, as at the top.
 foreach command {set_max_delay set_false_path get_pins get_lib_cells set_timing_derate} {
   rename $command handoff_$command
 }
@@ -209,26 +215,83 @@ proc set_timing_derate {args} {
   }
 }
 read_sdc $sdc_file
+foreach command {set_max_delay set_false_path get_pins get_lib_cells set_timing_derate} {
+  rename $command {}
+  rename handoff_$command $command
+}
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
+# The model's arcs carry the block's derates, so its instance is set to 1.
+foreach side {-early -late} {
+  set_timing_derate $side -cell_delay 1.0 [get_cells u_block]
+}
+
 # SLACK
+# A port's gap is its slack on the model less that on the flat block. Each group, and the
+# block as a whole, compares its worst slack on the model with that on the flat block, and
+# no port may gain more than the optimism allowed.
 set flat [dict create]
 foreach row [split [string trim [read_text $table]] \n] {
-  lassign $row group check slack
-  dict set flat $group $check $slack
+  lassign $row group port check slack
+  dict set flat $port $check $slack
 }
-foreach row [port_slacks] {
-  lassign $row group check slack
-  set reference [dict get $flat $group $check]
-  if {$slack eq "none" || $reference eq "none"} {
-    verdict "slack $corner $group $check" [expr {$slack eq $reference}] "model $slack, flat $reference"
+set rows [port_slacks]
+if {[llength $rows] != [dict size $flat] * 2} {
+  verdict "ports $corner" 0 "[llength $rows] slacks on the model, [expr {[dict size $flat] * 2}] on the flat block"
+}
+
+# Keeps the lowest value of each key in the array named, or the highest in "high".
+proc keep {name key value port} {
+  upvar #0 $name extreme
+  if {![info exists extreme($key)]} {
+    set extreme($key) [list $value $port]
+  } elseif {$name eq "high" ? $value > [lindex $extreme($key) 0] : $value < [lindex $extreme($key) 0]} {
+    set extreme($key) [list $value $port]
+  }
+}
+
+foreach row $rows {
+  lassign $row group port check slack
+  set reference [expr {[dict exists $flat $port $check] ? [dict get $flat $port $check] : "missing"}]
+  if {$slack eq "none" || $reference eq "none" || $reference eq "missing"} {
+    if {$slack ne $reference} {
+      verdict "slack $corner $port $check" 0 "model $slack, flat $reference"
+    }
     continue
   }
   set gap [expr {$slack - $reference}]
-  verdict "slack $corner $group $check" [expr {$gap <= $optimism_ps && -$gap <= $pessimism_ps}] \
-    [format "model %.2f ps, flat %.2f ps, %+.2f ps (allowed %+.1f to %+.1f ps)" $slack $reference $gap \
-       -$pessimism_ps $optimism_ps]
+  foreach key [list "$group $check" $check] {
+    keep model_worst $key $slack $port
+    keep flat_worst $key $reference $port
+    keep low $key $gap $port
+    keep high $key $gap $port
+  }
+}
+
+proc compare {rule key} {
+  if {![info exists ::model_worst($key)]} {
+    verdict $rule 0 "no port with a slack on both sides"
+    return
+  }
+  lassign $::model_worst($key) model model_port
+  lassign $::flat_worst($key) reference flat_port
+  lassign $::low($key) low low_port
+  lassign $::high($key) high high_port
+  set gap [expr {$model - $reference}]
+  verdict $rule [expr {$gap <= $::optimism_ps && -$gap <= $::pessimism_ps && $high <= $::optimism_ps}] \
+    [format "worst model %.2f ps (%s), flat %.2f ps (%s), %+.2f ps; ports %+.2f (%s) to %+.2f ps (%s);\
+             allowed %+.1f to %+.1f ps" $model $model_port $reference $flat_port $gap $low $low_port $high $high_port \
+       -$::pessimism_ps $::optimism_ps]
+}
+
+foreach {group ports} $groups {
+  foreach check {setup hold} {
+    compare "slack $corner $group $check" "$group $check"
+  }
+}
+foreach check {setup hold} {
+  compare "ports $corner $check" $check
 }
 
 puts "check_handoff_liberty $corner: $failures failures"
