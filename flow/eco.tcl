@@ -30,9 +30,9 @@ global_route -start_incremental
 # clock nets, which it does not touch itself.
 repair_design_with_scan_enable -slew_margin 15
 upsize_clock_drivers 40
-repair_timing -setup
+repair_timing -setup -setup_margin 40
 repair_design_with_scan_enable -slew_margin 15
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 
 # LEGALIZE
 # Only new and resized cells may move: every other placed cell is locked while the rows are

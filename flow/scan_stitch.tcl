@@ -6,46 +6,6 @@ set db [ord::get_db]
 set chain_count 16
 set chain_buffer BUFx2_ASAP7_75t_L
 
-# Cell whose output drives the net, or the port that drives it, through buffers and
-# inverters. Clock gates count as buffers of their clock when looking for a clock root.
-proc net_source {net {through_gates 0}} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return {}
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {$through_gates && [string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      return [list inst $inst]
-    }
-  }
-  return {}
-}
-
-proc port_domain {port} {
-  if {$port in {rst_n por_n reg_rst_n}} {
-    return async
-  } elseif {[string match reg_* $port]} {
-    return reg_clk
-  }
-  return clk
-}
-
 # DOMAINS
 set flops {}
 set domain [dict create]
@@ -60,22 +20,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A synchronizer's first stage takes its D from another domain, straight from a port or a
-# flop. It may lead only into its second stage, so it never ends a chain.
-set first_stages [dict create]
-foreach inst $flops {
-  lassign [net_source [[$inst findITerm D] getNet]] kind source
-  if {$kind eq "port"} {
-    set source_domain [port_domain $source]
-  } elseif {$kind eq "inst" && [dict exists $domain $source]} {
-    set source_domain [dict get $domain $source]
-  } else {
-    continue
-  }
-  if {$source_domain ne [dict get $domain $inst]} {
-    dict set first_stages $inst 1
-  }
-}
+set first_stages [synchronizer_first_stages $flops $domain]
 
 # ORDER BY LOCATION
 # Flops are walked in a serpentine over horizontal bands and the walk is cut into chains of

@@ -31,8 +31,10 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 # Scan flops and clock gates stay free for sizing, since every flop is a scan flop by now.
 # RVT is barred: at SS its buffers cost 45 to 65 ps a stage, and repairs placed them on
-# paths into the SRAM write data. Flops and clock gates keep to LVT.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+# paths into the SRAM write data. Flops and clock gates keep to LVT. The DC clock gates ask
+# 75 to 85 ps of enable setup at SS against 45 ps for the others, and noc_req_ready reaches
+# its clock gates on the tightest input path, so they are barred too.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R SDFH*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ICG*DC_ASAP7*}
 
 proc read_libraries {} {
   foreach file $::liberty_files {
@@ -275,7 +277,7 @@ proc reroute_trunks_off_clock_layers {drc_file} {
   set markers 0
   for {set round 1} {$round <= 2} {incr round} {
     set off_layers [trunks_off_clock_layers]
-    puts "trunk reroute round $round: [llength $off_layers] trunks below M5"
+    puts "trunk reroute round $round: [llength $off_layers] trunks below M5 [lmap net $off_layers {$net getName}]"
     if {[llength $off_layers] == 0} {
       break
     }
@@ -378,4 +380,65 @@ proc repair_design_with_scan_enable {args} {
   hold_scan_enable 0
   repair_design {*}$args
   hold_scan_enable 1
+}
+
+# SCAN CHAINS
+# Cell whose output drives the net, or the port that drives it, through buffers and
+# inverters. Clock gates count as buffers of their clock when looking for a clock root.
+proc net_source {net {through_gates 0}} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$through_gates && [string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list inst $inst]
+    }
+  }
+  return {}
+}
+
+proc port_domain {port} {
+  if {$port in {rst_n por_n reg_rst_n}} {
+    return async
+  } elseif {[string match reg_* $port]} {
+    return reg_clk
+  }
+  return clk
+}
+
+# A synchronizer's first stage takes its D from another domain, straight from a port or a
+# flop. It may lead only into its second stage, so it never ends a chain.
+proc synchronizer_first_stages {flops domain} {
+  set first_stages [dict create]
+  foreach inst $flops {
+    lassign [net_source [[$inst findITerm D] getNet]] kind source
+    if {$kind eq "port"} {
+      set source_domain [port_domain $source]
+    } elseif {$kind eq "inst" && [dict exists $domain $source]} {
+      set source_domain [dict get $domain $source]
+    } else {
+      continue
+    }
+    if {$source_domain ne [dict get $domain $inst]} {
+      dict set first_stages $inst 1
+    }
+  }
+  return $first_stages
 }
