@@ -7,12 +7,12 @@ OWN_DIR := build/own_checks
 PYTHON ?= python3
 
 .PHONY: signoff check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
-  check-clock-tree check-clock-tree-bad
+  check-clock-tree check-clock-tree-bad hold-buffers hold-buffers-bad
 
 # SCAN SHIFT
 # Chains are traced in the netlist and checked against the lengths that stitching reported.
 SCAN_NETLIST ?= $(BUILD_DIR)/place/placed.v
-SCAN_STITCH_REPORT ?= $(BUILD_DIR)/reports/scan_stitch.rpt
+SCAN_STITCH_REPORT ?= $(BUILD_DIR)/reports/scan_order.rpt
 SCAN_RUN = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --simulator "$(SIM_NETLIST)" \
   --platform $(PLATFORM_DIR)
 
@@ -100,6 +100,23 @@ check-clock-tree-bad:
 	@grep -q '^FAIL clk register skew' $(OWN_DIR)/clock_tree/bad.log || { tail -n 5 $(OWN_DIR)/clock_tree/bad.log; exit 1; }
 	@echo "clock tree check rejected a limit of 1 ps: $$(grep '^FAIL clk' $(OWN_DIR)/clock_tree/bad.log)"
 
+# HOLD BUFFERS
+# Hold-repair buffers of the final netlist, by cell and by the pins that they drive. The
+# second target gives the count a netlist cut short, which it must refuse.
+HOLD_NETLIST ?= $(BUILD_DIR)/final.v
+
+hold-buffers:
+	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST)
+
+hold-buffers-bad:
+	@mkdir -p $(OWN_DIR)/hold_buffers
+	@head -c 200000 $(HOLD_NETLIST) > $(OWN_DIR)/hold_buffers/cut.v
+	@if $(PYTHON) scripts/hold_buffers.py $(OWN_DIR)/hold_buffers/cut.v > $(OWN_DIR)/hold_buffers/bad.log 2>&1; then \
+	  echo "hold buffer count read a netlist cut short"; exit 1; \
+	fi
+	@grep -q '^FAIL' $(OWN_DIR)/hold_buffers/bad.log || { tail -n 5 $(OWN_DIR)/hold_buffers/bad.log; exit 1; }
+	@echo "hold buffer count refused the cut netlist: $$(grep '^FAIL' $(OWN_DIR)/hold_buffers/bad.log)"
+
 # SIGN-OFF
 # Every stage is built from the sources, the sign-off command runs whole, and then every own
 # check runs, the scan shift on the final netlist. A failure does not stop the rest, and the
@@ -108,7 +125,8 @@ check-clock-tree-bad:
 # figures to runs/signoff.csv, to be committed with the layout they come from.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree
+SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop \
+  hold-buffers
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST)
 	@mkdir -p $(OWN_DIR)/signoff
