@@ -28,10 +28,20 @@ MACRO_WRAPPERS = {
                        for way in range(4) for part in range(4)],
 }
 
+# Units inside the map pipeline, cut only where an entry names them
+SUBUNITS = {
+    'zns_noc_if': 'u_map_pipe.u_noc_if',
+    'zns_dispatch': 'u_map_pipe.u_dispatch',
+    'zns_gc_port': 'u_map_pipe.u_gc_port',
+}
+
 # MUTANTS
 # Each entry gives the change as the sign-off draws it, the units kept whole (the others are
 # cut at their pins), the registers that may differ and the invariants that bound them.
-# G. and M. stand for the design and the mutant.
+# G. and M. stand for the design and the mutant. An entry with a reg_clk period is proved only
+# for clocks in which every cycle of reg_clk, from rising edge to rising edge, holds at least
+# and at most that many rising edges of clk. An observer keeps a design signal as it was before
+# the last rising edge of a clock, for invariants that need it.
 MUTANTS = {
     '92': {
         'change': ('zns_zone_alloc.sv', 278,
@@ -89,11 +99,84 @@ MUTANTS = {
             '(G.u_regs.settle_count == M.u_regs.settle_count) || (G.u_regs.flush_state != 3\'d1)',
         ],
     },
+    '95': {
+        'change': ('zns_reg_bridge.sv', 174,
+                   'busy && acc_done',
+                   "busy && 1'b1"),
+        'keep': ['zns_reg_bridge', 'zns_regs', 'zns_map_pipe'],
+        'cut': ['zns_noc_if', 'zns_dispatch', 'zns_gc_port'],
+        'reg_clk_period': (7, 11),
+        'observers': [('reg_clk', 'request_before', 'G.u_reg_bridge.req_level')],
+        'apart': ['u_reg_bridge.core_rdata'],
+        'invariants': [
+            # nothing moves before the second reg_clk edge, under the power-on reset
+            'rose_twice || (!G.u_reg_por_sync.stage2 && !G.u_reg_por_sync.stage3 && '
+            '(rose || !G.u_reg_por_sync.stage1) && !G.u_reg_bridge.req_level && '
+            '!G.u_reg_bridge.u_req_sync.stage1 && !G.u_reg_bridge.u_req_sync.stage2 && '
+            '!G.u_reg_bridge.busy && !G.u_reg_bridge.acc_valid && !G.u_regs.acc_done && '
+            '!G.u_reg_bridge.done_level && !G.u_reg_bridge.u_done_sync.stage1 && !G.u_reg_bridge.u_done_sync.stage2)',
+            # every level of the request lasts a reg_clk cycle, so the core sees each one
+            '!(G.u_reg_bridge.u_req_sync.stage1 != G.u_reg_bridge.req_level) || '
+            '((request_before != G.u_reg_bridge.req_level) && (clk_edges_since <= 1))',
+            '!(G.u_reg_bridge.u_req_sync.stage2 != G.u_reg_bridge.u_req_sync.stage1) || '
+            '((G.u_reg_bridge.req_level == G.u_reg_bridge.u_req_sync.stage1) && '
+            '(request_before != G.u_reg_bridge.req_level) && (clk_edges_since <= 2))',
+            # one access at a time
+            '!G.u_reg_bridge.busy || !G.u_reg_bridge.done_level',
+            '!G.u_reg_bridge.acc_valid || (G.u_reg_bridge.busy && !G.u_regs.acc_done)',
+            '!G.u_regs.acc_done || G.u_reg_bridge.busy',
+            '!G.u_reg_bridge.busy || G.u_reg_bridge.acc_valid || G.u_regs.acc_done',
+            '!G.u_map_pipe.sweep_busy || (!G.u_reg_bridge.busy && !G.u_reg_bridge.acc_valid && '
+            '!G.u_reg_bridge.done_level)',
+            # request behind an access
+            '!(G.u_reg_bridge.busy || G.u_reg_bridge.done_level) || '
+            '((!G.u_reg_bridge.req_level || G.u_reg_bridge.u_req_sync.stage1) && '
+            '(!G.u_reg_bridge.u_req_sync.stage1 || G.u_reg_bridge.u_req_sync.stage2))',
+            '!(G.u_reg_bridge.acc_valid && !G.u_reg_bridge.req_level && !G.u_reg_bridge.u_req_sync.stage1 && '
+            '!G.u_reg_bridge.u_req_sync.stage2) || (request_before && clk_edges_since <= 3)',
+            '!(G.u_regs.acc_done && !G.u_reg_bridge.req_level && !G.u_reg_bridge.u_req_sync.stage1 && '
+            '!G.u_reg_bridge.u_req_sync.stage2) || (request_before && clk_edges_since <= 4)',
+            '!(G.u_reg_bridge.done_level && !G.u_reg_bridge.req_level && !G.u_reg_bridge.u_req_sync.stage1 && '
+            '!G.u_reg_bridge.u_req_sync.stage2) || (request_before && clk_edges_since <= 5)',
+            # acknowledge synchronizer
+            '!G.u_reg_bridge.busy || (!G.u_reg_bridge.u_done_sync.stage1 && !G.u_reg_bridge.u_done_sync.stage2)',
+            '!(G.u_reg_bridge.req_level || G.u_reg_bridge.u_req_sync.stage1 || G.u_reg_bridge.u_req_sync.stage2) || '
+            'G.u_reg_bridge.done_level || G.core_hold || '
+            '(!G.u_reg_bridge.u_done_sync.stage1 && !G.u_reg_bridge.u_done_sync.stage2)',
+            '!(G.u_reg_bridge.u_done_sync.stage2 && !G.u_reg_bridge.u_done_sync.stage1) || '
+            '!G.u_reg_bridge.done_level',
+            '!(G.u_reg_bridge.req_level && G.u_reg_bridge.u_done_sync.stage2) || G.core_hold || '
+            '(G.u_reg_bridge.u_done_sync.stage1 && G.u_reg_bridge.done_level)',
+            '!(request_before && !G.u_reg_bridge.req_level && !G.u_reg_bridge.u_done_sync.stage2 && '
+            '!G.u_reg_bridge.por_wait) || G.core_rst || '
+            '(G.u_map_pipe.sweep_busy && (G.u_map_pipe.sweep_count <= clk_edges_since + 30))',
+            '!(G.u_reg_bridge.u_done_sync.stage1 && !G.u_reg_bridge.u_done_sync.stage2 && '
+            '!G.u_reg_bridge.done_level && !G.core_hold) || G.u_reg_bridge.por_wait',
+            # an acknowledge dropped by a core reset leaves the synchronizer early in the sweep
+            '!(G.u_reg_bridge.u_done_sync.stage1 && !G.u_reg_bridge.done_level && G.u_map_pipe.sweep_busy && '
+            '!G.core_rst) || (G.u_map_pipe.sweep_count <= clk_edges_since + 1)',
+            '!(G.u_reg_bridge.u_done_sync.stage2 && !G.u_reg_bridge.done_level && G.u_map_pipe.sweep_busy && '
+            '!G.core_rst) || (G.u_map_pipe.sweep_count <= clk_edges_since + 13)',
+            # early read data, never taken
+            '(G.u_reg_bridge.core_rdata == M.u_reg_bridge.core_rdata) || (!G.u_reg_bridge.done_level && '
+            '!G.u_reg_bridge.u_done_sync.stage1 && !G.u_reg_bridge.u_done_sync.stage2)',
+        ],
+    },
     '2': {
         'change': ('zns_zone_alloc.sv', 290,
                    'if (!scan_active && !scan_done) begin',
                    "if (!scan_active && 1'b0) begin"),
         'keep': ['zns_zone_alloc', 'zns_regs'],
+        'apart': [],
+        'invariants': [],
+    },
+    '4': {
+        'change': ('zns_reg_bridge.sv', 60,
+                   'held_write <= reg_write;',
+                   "held_write <= 1'b0;"),
+        'keep': ['zns_reg_bridge', 'zns_regs', 'zns_map_pipe'],
+        'cut': ['zns_noc_if', 'zns_dispatch', 'zns_gc_port'],
+        'reg_clk_period': (7, 11),
         'apart': [],
         'invariants': [],
     },
@@ -141,6 +224,14 @@ def rename_modules(text, modules):
     return pattern.sub(lambda match: match.group(1) + '_m', text)
 
 
+def instances(module):
+    if module in UNITS:
+        return [UNITS[module]]
+    if module in SUBUNITS:
+        return [SUBUNITS[module]]
+    return MACRO_WRAPPERS[module]
+
+
 # SOURCES
 def write_sources(work, mutant, spec):
     sources = read_list(os.path.join(ROOT, 'rtl', 'files.f'))
@@ -151,7 +242,7 @@ def write_sources(work, mutant, spec):
             modules[match.group(1)] = path
     cut = [unit for unit in UNITS if unit not in spec['keep']]
     if 'zns_map_pipe' in spec['keep']:
-        cut += list(MACRO_WRAPPERS)
+        cut += list(MACRO_WRAPPERS) + spec.get('cut', [])
 
     file_name, line_number, old, new = spec['change']
     lines = texts['rtl/' + file_name].split('\n')
@@ -192,13 +283,38 @@ def write_sources(work, mutant, spec):
     boxes = []
     for module in cut:
         for direction, name in ports(texts[modules[module]], module):
-            for path in ([UNITS[module]] if module in UNITS else MACRO_WRAPPERS[module]):
+            for path in instances(module):
                 boxes.append((direction, path + '.' + name))
     return written, boxes, texts[modules['manghen_zns']]
 
 
 # HARNESS
-def write_harness(work, top_text, boxes, checks):
+# The rising clk edges in each reg_clk cycle are counted from snapshots taken on the rising
+# reg_clk edges, so the count needs no clock of its own. A clk edge in the same step as a
+# reg_clk edge counts in the cycle that this edge begins. The shortest cycle is checked only
+# from the second reg_clk edge on, because the cycle before the first edge has no start.
+def clock_rule():
+    return ['',
+            '  // CLOCK RULE',
+            '  logic [5:0] clk_edges, edges_at_rise, edges_at_last_rise;',
+            '  logic [5:0] clk_edges_since, last_period;',
+            '  logic rose, rose_twice;',
+            '',
+            '  always_ff @(posedge clk)',
+            "    clk_edges <= clk_edges + 6'd1;",
+            '',
+            '  always_ff @(posedge reg_clk) begin',
+            '    edges_at_rise <= clk_edges;',
+            '    edges_at_last_rise <= edges_at_rise;',
+            "    rose <= 1'b1;",
+            '    rose_twice <= rose_twice | rose;',
+            '  end',
+            '',
+            '  assign clk_edges_since = clk_edges - edges_at_rise;',
+            '  assign last_period = edges_at_rise - edges_at_last_rise;']
+
+
+def write_harness(work, top_text, boxes, checks, period=None, dropped=(), observers=()):
     top_ports = ports(top_text, 'manghen_zns')
     lines = ['module mutant_proof (']
     inputs = [name for direction, name in top_ports if direction == 'input']
@@ -219,10 +335,19 @@ def write_harness(work, top_text, boxes, checks):
         lines.append('  %s %s (' % (module, side))
         lines.append(',\n'.join(connections))
         lines.append('  );')
+    if period is not None:
+        lines += clock_rule()
+    for clock, name, value in observers:
+        lines += ['', '  logic %s;' % name, '', '  always_ff @(posedge %s)' % clock,
+                  '    %s <= %s;' % (name, value.replace('G.', 'original.'))]
     lines.append('')
     lines.append('  // PROOF')
     lines.append('  always @* begin')
     lines.append("    assume (scan_en == 1'b0);")
+    if period is not None and 'longest' not in dropped:
+        lines.append("    assume (clk_edges_since <= 6'd%d);" % period[1])
+    if period is not None and 'shortest' not in dropped:
+        lines.append("    assume (!rose_twice || (last_period >= 6'd%d));" % period[0])
     for direction, name in top_ports:
         if direction == 'output':
             lines.append('    assert (original_%s == mutant_%s);' % (name, name))
@@ -290,6 +415,9 @@ def main():
     parser.add_argument('--expect', choices=['pass', 'fail'], default='pass')
     parser.add_argument('--depth', type=int, default=4)
     parser.add_argument('--timeout', type=int, default=7200)
+    parser.add_argument('--free-clocks', action='store_true', help='drop the clock rule of the entry')
+    parser.add_argument('--stopping-clock', action='store_true',
+                        help='drop only the longest reg_clk cycle, so that reg_clk may stop')
     arguments = parser.parse_args()
     spec = MUTANTS[arguments.mutant]
     work = os.path.abspath(arguments.work)
@@ -298,7 +426,9 @@ def main():
 
     # HARNESS AND REGISTER LIST
     sources, boxes, top_text = write_sources(work, arguments.mutant, spec)
-    write_harness(work, top_text, boxes, [])
+    dropped = ['longest', 'shortest'] if arguments.free_clocks else ['longest'] if arguments.stopping_clock else []
+    clocks = (spec.get('reg_clk_period'), dropped, spec.get('observers', ()))
+    write_harness(work, top_text, boxes, [], *clocks)
     found, memories = registers(work, sources)
 
     # CHECKS
@@ -313,7 +443,7 @@ def main():
     paired = len(checks)
     for invariant in spec['invariants']:
         checks.append(invariant.replace('G.', 'original.').replace('M.', 'mutant.'))
-    write_harness(work, top_text, boxes, checks)
+    write_harness(work, top_text, boxes, checks, *clocks)
     print('mutant %s: %d registers paired, %d apart, %d invariants, %d box pins' %
           (arguments.mutant, paired, len(spec['apart']), len(spec['invariants']), len(boxes)))
 
