@@ -87,6 +87,7 @@ Clocks and resets
 
 - ``clk`` runs at 900 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other, both entering on the south edge. In scan shift both run at 100 MHz.
 - Every register in the block uses a synchronous reset, so both clocks must run while any reset is asserted.
+- If ``reg_clk`` stops while the core is reset, a register read can return the data of an earlier read. The acknowledge of a read that completed just before the reset stays in the register port's synchronizer and is taken by a later read. With ``reg_clk`` stopped across two core resets, the third read of ``STATUS`` returned the value of the first (``0x00000040``). Running both clocks through every reset rules this out.
 - Each reset is synchronized inside by three flops and takes up to three cycles of its clock to act and to release.
 - ``rst_n`` must stay low for at least four ``clk`` cycles (4.4 ns) and ``reg_rst_n`` for at least four ``reg_clk`` cycles (40 ns).
 - ``por_n`` is synchronized in both domains, so it must stay low for at least four ``reg_clk`` cycles. At power-on it is asserted together with ``rst_n`` and ``reg_rst_n``.

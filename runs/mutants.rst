@@ -3,17 +3,20 @@ Mutation survivors 92, 95 and 107
 
 The sign-off mutation check left three control mutants alive, and none of them shows at the
 ports with the clocks of the interface document.
-We proved two of them equal to the RTL and left the third open, because it does show once
-``reg_clk`` stops for longer than two core resets.
+We proved all three equal to the RTL.
+Mutant 95 does show once ``reg_clk`` stops for longer than two core resets, so its proof holds
+the two clocks to the ratio that the interface gives.
 The testbench is unchanged.
 
 ======  ==========================  =====================================================  ==========
 Mutant  Place                       Change                                                 Outcome
 ======  ==========================  =====================================================  ==========
 92      ``zns_zone_alloc.sv:278``   ``least_close`` stuck at 0 in the reset of the search  proved
-95      ``zns_reg_bridge.sv:174``   ``acc_done`` stuck at 1 in the load of ``core_rdata``  open
+95      ``zns_reg_bridge.sv:174``   ``acc_done`` stuck at 1 in the load of ``core_rdata``  proved [1]_
 107     ``zns_map_pipe.sv:563``     first five terms of ``map_idle`` stuck at 1            proved
 ======  ==========================  =====================================================  ==========
+
+.. [1] Under the clock ratio of the interface, see Mutant 95 under the clock rule.
 
 What the mutants change
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -45,8 +48,10 @@ The design then returns the STATUS of the first read (``0x00000040``) and the mu
 read cut short (``0x00000050``), both with ``reg_ack`` high.
 This needs the old acknowledge to survive two tag sweeps, over 512 core cycles, while at 100 MHz
 against 900 MHz it is taken within four ``reg_clk`` cycles of the first reset.
-The interface document gives ``reg_clk`` at 100 MHz, and the integration notes require both clocks to run while any reset is asserted, which the case above breaks, so we added no testbench case.
-The mutant stays a survivor, listed in the README, with neither a catching case nor a proof.
+The interface document gives ``reg_clk`` at 100 MHz, and the integration notes require both
+clocks to run while any reset is asserted, which the case above breaks, so we added no testbench
+case and proved the mutant equal under that clock rule instead.
+The mutant stays a survivor of the sign-off, which does not read the proofs.
 
 Proofs
 ~~~~~~
@@ -60,26 +65,114 @@ both copies share, and each input is compared.
 The map macros are cut at their wrappers in the same way.
 Both copies start from all zeros, every input changes freely at every step, ``clk`` and
 ``reg_clk`` included, and ``scan_en`` is held low as the sign-off holds it.
+Only the proofs of mutant 95 and its control hold the clocks to a rule, given below.
 In every step the harness asserts that all top outputs and cut inputs agree, that every
 register except those named by the mutant's entry agrees with its twin, and the mutant's
 invariants.
 SymbiYosys proves the assertions by k-induction at depth 4 with Yices, and the whole target took
-41 minutes on one thread.
+45 minutes on one thread.
 
-=====  ============================  =========  ==========  ===============================  ======
-Proof  Units kept whole              Registers  Invariants  Result                           Time
-=====  ============================  =========  ==========  ===============================  ======
-92     zone_alloc, regs              456        7           pass                             7 min
-107    map_pipe, regs, reg_bridge    1,036      13          pass                             35 min
-2      zone_alloc, regs              459        0           fail at step 1 on ``best_room``  8 s
-=====  ============================  =========  ==========  ===============================  ======
+=====  ==============================  =========  ==========  ================================  ======
+Proof  Units kept whole                Registers  Invariants  Result                            Time
+=====  ==============================  =========  ==========  ================================  ======
+92     zone_alloc, regs                456        7           pass                              7 min
+107    map_pipe, regs, reg_bridge      1,036      13          pass                              35 min
+95     reg_bridge, regs, map_pipe [2]  835        21          pass                              5 min
+2      zone_alloc, regs                459        0           fail at step 1 on ``best_room``   8 s
+4      reg_bridge, regs, map_pipe [2]  836        0           fail at step 1 on ``held_write``  20 s
+=====  ==============================  =========  ==========  ================================  ======
+
+.. [2] With the NoC interface, the dispatch port and the GC port inside the map pipeline cut at
+   their pins.
 
 Mutant 2 (``'!scan_done'`` stuck at 0 in the logic of ``best_index``) is caught by
 ``test=zones`` and serves as the control, and its proof fails in the base case.
 The equivalence checker's sequential mode was tried first and ended without an answer, both on
 the whole top and with the other units cut, so the proofs run in SymbiYosys.
-Mutant 95 has no proof, because with free clocks it is not equal to the RTL.
-A proof of it would have to bound the clock ratio, and we did not try one.
+Mutant 4 (the value after ``if (!req_level && !start) begin`` stuck at 0 in the logic of
+``held_write``, drawn at line 59, with the assignment on line 60) is caught by ``test=fifo`` and
+serves as the control of mutant 95, under the same clock rule.
+
+Mutant 95 under the clock rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_clk`` runs at 100 MHz and ``clk`` at 900 MHz, so one ``reg_clk`` cycle spans nine ``clk``
+cycles.
+Between two rising edges of ``reg_clk`` there are nine rising edges of ``clk``, or eight or ten
+where the edges of the two clocks drift past each other.
+We allow 7 to 11, one more each way.
+Only the rising edge of ``reg_clk`` is bounded, because the register side uses no falling edge,
+so the duty cycle is free.
+The integration notes require both clocks to run while any reset is asserted.
+The cycle rule holds at all times, so it keeps ``reg_clk`` running whenever ``clk`` runs, through
+every reset. ``clk`` itself may stop at any time, and ``reg_clk`` then stops with it.
+The resets, the register port and all other inputs change freely, and no reset pulse width is
+assumed.
+
+The harness counts the rising ``clk`` edges and takes a copy of the count at each rising
+``reg_clk`` edge.
+In every step it assumes:
+
+- at most 11 rising ``clk`` edges since the last rising ``reg_clk`` edge,
+- at least 7 in the last whole ``reg_clk`` cycle, from the second rising edge of ``reg_clk`` on.
+
+A ``clk`` edge in the same step as a ``reg_clk`` edge counts in the cycle that begins there.
+
+The proof keeps the bridge, the register file and the map pipeline, because the tag sweep after
+each core reset is what keeps an old acknowledge apart from the next access.
+Only ``core_rdata`` may differ between the copies.
+The 21 invariants say, in short:
+
+- Nothing moves before the second rising edge of ``reg_clk``, under the power-on reset.
+- Every level of the request lasts a ``reg_clk`` cycle, so the core samples each one. A harness
+  register keeps ``req_level`` from before the last rising edge of ``reg_clk`` for these.
+- The core runs one access at a time, each on a request that it saw rise once.
+- The acknowledge synchronizer holds no old acknowledge while an access runs or a request waits.
+- An acknowledge that a core reset drops leaves the synchronizer within about two ``reg_clk``
+  cycles, early in the 256-cycle sweep.
+- The early read data of the mutant stands only while no acknowledge is on its way.
+
+Before trusting the pass we ran the same proof with the clock rule taken away, once whole and
+once with only the longest cycle dropped, so that ``reg_clk`` may stop.
+
+==================================================  ========================  ==============================================  ======
+Run                                                 Clock rule                Result                                          Time
+==================================================  ========================  ==============================================  ======
+``make mutant-proofs``                              7 to 11                   pass                                            5 min
+``mutant_proof.py 95 DIR --free-clocks``            none                      induction fails on the request levels           36 s
+``mutant_proof.py 95 DIR --stopping-clock``         at least 7                induction fails on the dropped acknowledge      97 s
+``make mutant-proofs``, control 4                   7 to 11                   fail at step 1 on ``held_write``                20 s
+==================================================  ========================  ==============================================  ======
+
+All four use k-induction at depth 4 with Yices on one thread.
+The two runs without the whole rule end UNKNOWN.
+Their base case holds for its four steps and the induction step has a counterexample, so they
+are neither a proof nor a disproof.
+
+With free clocks the first invariant to fail is the one on request levels.
+In the counterexample the request falls at one rising edge of ``reg_clk``, and the next rising
+edge follows a single ``clk`` edge later, while the core's synchronizer still passes the old
+level on.
+This needs ``reg_clk`` faster than ``clk``.
+It breaks the invariant but not yet the read data, and we did not find out whether the mutant
+differs from the RTL in that case.
+
+With ``reg_clk`` free to stop, the invariant on dropped acknowledges fails, and the
+counterexample is the start of the probe's case.
+A read's acknowledge is in the first synchronizer flop when a core reset drops ``done_level``.
+The next ``reg_clk`` cycle lasts 33 ``clk`` cycles, so the old acknowledge reaches the output of
+the synchronizer 35 cycles into the sweep, where the invariant allows at most 24.
+The probe went on from this state, through a second reset that cut the repeated read short, to
+the wrong read data.
+Neither failing run reaches the wrong data from reset, because that takes three tag sweeps, over
+1,500 solver steps.
+
+Control 4 fails at the first rising edge of ``reg_clk``, which also shows that the rule lets the
+register side move.
+No run covers a whole register access under the rule, because the first one comes only after
+the sweep that follows power-on.
+The invariants rest on the bridge as it is, so a change to the bridge, its synchronizers or the
+sweep length needs them reviewed.
 
 Sign-off
 ~~~~~~~~
