@@ -184,16 +184,17 @@ source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # REPAIR
-# Hold is first repaired only where 60 ps of setup slack stay, which puts the delay on the
-# short branch of a path rather than on a segment that a setup-critical path shares. The
-# second round takes what is left. Both pad only the ends that miss the 5 ps margin: by
-# default the repair also keeps delay in hand at ends that meet it, which took 1,900
-# buffers in a single repair at global route.
+# Hold is first repaired only where 120 ps of setup slack stay, which puts the delay on the
+# short branch of a path rather than on a segment that a setup-critical path shares. With 60
+# ps, the worst tag-to-data path still carried three or four hold buffers, about 100 ps at
+# SS, in its last segment before the data macro. The second round takes what is left. Both
+# pad only the ends that miss the 5 ps margin: by default the repair also keeps delay in
+# hand at ends that meet it, which took 1,900 buffers in a single repair at global route.
 repair_design_with_scan_enable -slew_margin 15
 upsize_clock_drivers 36
 repair_timing -setup
 repair_design_with_scan_enable -slew_margin 15
-repair_timing -hold -hold_margin 5 -hold_missed_only -setup_margin 60
+repair_timing -hold -hold_margin 5 -hold_missed_only -setup_margin 120
 repair_timing -hold -hold_margin 5 -hold_missed_only
 connect_supplies
 

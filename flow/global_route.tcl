@@ -26,13 +26,17 @@ global_route -congestion_report_file $report_dir/global_route_congestion.rpt -al
 # Repairs on the routed estimate move cells, so the routes of the nets they touch are
 # updated at the end of the incremental session. Setup is repaired up to 40 ps of slack,
 # since sign-off read the worst path 4 to 5 ps below the flow's own figure, and the paths
-# into the NoC request clock gate met with less would bring sign-off under 30 ps.
+# into the NoC request clock gate met with less would bring sign-off under 30 ps. Hold
+# buffers that outlived their need come out before hold is repaired again, first on short
+# branches, as at the clock tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin 15
 upsize_clock_drivers 38
 repair_timing -setup -setup_margin 40
+puts "hold buffers removed: [remove_excess_hold_buffers 15]"
 repair_design_with_scan_enable -slew_margin 15
+repair_timing -hold -hold_margin 5 -hold_missed_only -setup_margin 120
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 connect_supplies

@@ -442,3 +442,33 @@ proc synchronizer_first_stages {flops domain} {
   }
   return $first_stages
 }
+
+# HOLD BUFFER RECOVERY
+# Hold buffers placed against an earlier estimate, or for a short path that later repairs
+# lengthened, can outlive their need and then slow the long paths that share their segment.
+# Each hold buffer whose removal leaves every path through it the given hold slack, at the
+# delay it has now, is taken out, one at a time, so that each decision sees the ones before.
+proc remove_excess_hold_buffers {keep} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set removed 0
+  foreach name $names {
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $output]]] > 0} {
+      continue
+    }
+    set slack [get_property $output slack_min]
+    set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {$slack - $delay >= $keep} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  return $removed
+}
