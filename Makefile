@@ -22,7 +22,7 @@ include handoff.mk
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: synth floorplan pins macros pdn scan_swap global_place scan_stitch detail_place place \
-  cts global_route detail_route route eco finish gds ir-drop picture-route clock-layers clock-layers-bad \
+  cts global_route detail_route route eco finish gds ir-drop picture-route clock-layers clock-layers-bad worst-paths \
   picture check-floorplan check-floorplan-bad clean-layout
 
 synth: $(NETLIST)
@@ -123,6 +123,17 @@ ir-drop: $(BUILD_DIR)/final.odb
 	IR_DB=$< IR_DIR=$(BUILD_DIR)/reports/ir $(PNR_RUN) scripts/ir_drop.tcl > $(BUILD_DIR)/logs/ir_drop.log 2>&1 \
 	  || { tail -n 5 $(BUILD_DIR)/logs/ir_drop.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/ir/ir_drop.rpt
+
+# WORST PATHS
+# The tag-to-data paths, the NoC response inputs and the NoC request ready at each corner,
+# with the hold buffers that each carries and the time it spends inside the block.
+worst-paths: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	@for corner in slow fast; do \
+	  PATHS_DB=$< PATHS_CORNER=$$corner $(PNR_RUN) scripts/worst_paths.tcl > $(BUILD_DIR)/reports/worst_paths_$$corner.rpt 2>&1 \
+	    || { tail -n 5 $(BUILD_DIR)/reports/worst_paths_$$corner.rpt; exit 1; }; \
+	  grep -E '^(corner|tag|noc|response)' $(BUILD_DIR)/reports/worst_paths_$$corner.rpt; \
+	done
 
 # PICTURE
 picture: $(BUILD_DIR)/layout.png
