@@ -1,9 +1,3 @@
-# The chains stitched by location after the first placement join neighbours that hang from
-# different leaves of the tree, and each such link is a short path across the skew of the
-# tree, which hold repair pads with buffers. Once the tree stands, every chain is stitched
-# again in the order of the tree itself, so that consecutive flops share a leaf net wherever
-# the chain allows, and links between leaves join close relatives of the tree.
-
 set chain_count 16
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -44,6 +38,10 @@ proc leaf_walk {flops from} {
 }
 
 # TREE ORDER
+# Chains stitched by location join flops under different leaves of the tree, and each such
+# link is a short path across the skew of the tree that hold repair pads. Walking the tree
+# keeps consecutive flops on one leaf net wherever the chain allows.
+#
 # Returns the groups below a clock net, with the summed early arrival, the count and the
 # summed location of their flops. The flops of the net itself form one group and each
 # branch below it another.

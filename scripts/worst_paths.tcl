@@ -1,6 +1,3 @@
-# Worst paths of the final database at one corner, mode func, with extracted parasitics:
-# the tag-to-data paths, the NoC response inputs and the NoC request ready, with the hold
-# buffers that each path carries and the time it spends inside the block.
 read_db $::env(PATHS_DB)
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set corner $::env(PATHS_CORNER)
