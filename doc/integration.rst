@@ -97,11 +97,11 @@ Clocks and resets
 Scan
 ----
 
-The block has 16 scan chains, stitched by location after placement.
+The block has 16 scan chains, stitched in the order of the clock tree once the tree is built, so that consecutive flops mostly share a leaf of the tree.
 Chains 0 to 14 run on ``clk`` and chain 15 on ``reg_clk``, so no chain crosses a clock domain.
 
 =======  ===========  ==========================================
-Chain    Clock        Flops (layout of commit deb5e22)
+Chain    Clock        Flops (release 1.1, commit d6d5d54)
 =======  ===========  ==========================================
 0 to 14  ``clk``      1,038 or 1,039 each, 15,578 in all
 15       ``reg_clk``  90
@@ -117,6 +117,12 @@ Clock layers
 Every clock wire of the block above the final buffer stage lies on M5 to M7, apart from pin access, as the clock-layer report of the hand-off shows.
 The same rule holds for the tile's clock tree up to the block's ``clk`` and ``reg_clk`` pins.
 The block's LEF blocks M1 to M7 over its whole area, so the tile routes no signal across the block.
+
+Every trunk keeps a rule of doubled spacing on M5 to M7 against coupling.
+The 24 lane clock gates of the GC FIFO stand together in the north strip, and their gated trunks run side by side along it.
+In earlier layouts one of them, or one of the dispatch FIFO's, met a neighbouring track of its own on M6 and dropped to M4 for 0.1 um.
+The flow then routes such a trunk again without the doubled spacing, which puts neighbours at minimum spacing along its whole length, so that its delay can move with a switching neighbour; sign-off reads coupling as grounded capacitance and does not bound that.
+In release 1.1 no trunk needed it, and all 760 keep the rule.
 
 Timing and power at the boundary
 --------------------------------
@@ -134,7 +140,7 @@ The block's IR figures assume that the tile provides the following feed points, 
 - VDD and VSS alternating like a checkerboard, so that each pad has pads of the other net on its four sides.
 - Each pad joined to every M9 strap of its net that it covers, over the pad's whole length.
 
-With ideal supplies at these points the block drops 1.80% on VDD and 1.19% on VSS at 146.1 mW (sign-off, layout of commit deb5e22).
+With ideal supplies at these points the block drops 1.79% on VDD and 1.11% on VSS at 145.9 mW (sign-off, release 1.1, commit d6d5d54).
 That power takes each SRAM's Liberty power for the workload's activity plus 4 mW for each 256x64 macro and 2 mW for each of the others, so it lies above the specification's figures for IR analysis.
 The worst VDD drop is at the two reorder macros in the south-east corner, which sit under a VSS pad.
 The block's share of the 2% rule is therefore 1.8% on VDD, and the drop from the tile's supply to these feed points must stay within what is left of the tile's budget.
@@ -143,7 +149,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed database that ``make signoff`` judges.
-Release 1.0 is commit 745e779, and its views are those that ``make handoff`` builds from a clean checkout of it.
+Release 1.1 is commit d6d5d54 and release 1.0 commit 745e779, and the views of each are those that ``make handoff`` builds from a clean checkout of it.
+Release 1.1 supersedes 1.0: its layout carries a sixth of the hold buffers, and its timing models carry the derates in their arcs.
 None of them is kept in the repository.
 
 ===============================  ==============================================================================================================================
@@ -186,16 +193,16 @@ Check                           Holds
 
 In the Liberty check no port may show more than 1 ps more slack on the model than on the flat block, and the worst slack of each port group may be at most 8 ps lower on the model.
 The model session scales each cell's delay tables and every wire resistance by the SDC's factors before it writes the model, and the delay calculation carries these a little beyond the factor, so the model errs on the pessimistic side.
-On the layout of release 1.0 the check measured the following, where a port's gap is its slack on the model less that on the flat block.
+On the layout of release 1.1 the check measured the following, where a port's gap is its slack on the model less that on the flat block.
 
 ======  =====  ===========  ============  ==================
 Corner  Check  Worst, flat  Worst, model  Port gaps
 ======  =====  ===========  ============  ==================
-SS      setup  29.87 ps     29.78 ps      -5.26 to -0.04 ps
-SS      hold   23.54 ps     21.84 ps      -12.14 to +0.10 ps
-FF      setup  186.08 ps    185.70 ps     -1.46 to +0.27 ps
-FF      hold   7.10 ps      6.99 ps       -6.40 to +0.40 ps
+SS      setup  53.96 ps     53.85 ps      -4.47 to -0.02 ps
+SS      hold   9.94 ps      8.29 ps       -12.20 to +0.11 ps
+FF      setup  196.72 ps    196.60 ps     -2.16 to +0.07 ps
+FF      hold   5.25 ps      5.19 ps       -6.35 to +0.33 ps
 ======  =====  ===========  ============  ==================
 
-The largest losses are on the hold of a few data inputs (``cmd_data[63]``, ``cpl_data[31]`` and ``reg_wdata[24]`` at SS), which models written without derates show as well.
-Models whose arcs lack the derates fail the check, because their outputs gain up to 80 ps of setup slack at SS and up to 19 ps at FF.
+The largest losses are on the hold of a few data inputs (``cmd_data[63]``, ``cpl_data[27]`` and ``reg_wdata[24]`` at SS), which models written without derates show as well.
+Models whose arcs lack the derates fail the check: on the layout of release 1.0 their outputs gained up to 80 ps of setup slack at SS and up to 19 ps at FF.

@@ -374,6 +374,7 @@ Physical plan
   The tag channel carries no wide bus, so the trunks stay clear of the slice channels' fill and evict buses.
 - Flops, clock gates and clock buffers use LVT. SLVT goes only where a path needs it, at most 35% of cells.
 - Scan swaps flops for SDFH after the floorplan and stitches 16 chains by location after a first global placement.
+  Once the clock tree stands, each chain is stitched again in the order of the tree, so that consecutive flops share a leaf net wherever the chain allows, because a link between leaves is a short path across the skew of the tree that hold repair would pad.
   Chains 0 to 14 are on ``clk`` and chain 15 on ``reg_clk``, so no chain crosses a domain.
   Chain 15 holds only the ``reg_clk`` side of the bridge, under a hundred flops (estimate).
 

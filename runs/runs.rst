@@ -5,18 +5,20 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
 Placement figures use estimated parasitics and ideal clocks; figures from the clock tree on use propagated clocks, and after detailed routing extracted parasitics.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
-=========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
-Run        Commit   Stage reached       WNS       TNS       Hold (fast)  Overflow  DRC      Area      Cells     Record
-=========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
-synth-64   9b3784e  synthesis           -259 e    n/a       n/a          n/a       n/a      20,599    42,067    `Window depth from the first synthesis`_
-synth-80   bb5b62f  synthesis           -291 e    n/a       n/a          n/a       n/a      21,176    44,796    `Window depth from the first synthesis`_
-place-1    9b3784e  detailed placement  -176      -28,868   n/a          n/a       n/a      n/a       n/a       `Placement with RVT repair buffers`_
-place-2    5b5e0d3  detailed placement  +53       0         n/a          n/a       n/a      24,667    65,110    `Placement with RVT repair buffers`_
-route-1    c98d7f0  sign-off, GDS       +26       0         +7.0         4 edges   44       26,467    90,185    `First whole sign-off`_
-route-2    935704f  sign-off, GDS       +28       0         +7.1         5 edges   0        26,320    84,357    `Second whole sign-off`_
-route-3    deb5e22  sign-off, GDS       +30       0         +7.1         5 edges   0        26,214    83,474    `Closure of power, IR and clock layers`_
-release    745e779  release, hand-off   +30       0         +7.1         5 edges   0        26,214    83,474    `Release 1.0`_
-=========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
+===========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
+Run          Commit   Stage reached       WNS       TNS       Hold (fast)  Overflow  DRC      Area      Cells     Record
+===========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
+synth-64     9b3784e  synthesis           -259 e    n/a       n/a          n/a       n/a      20,599    42,067    `Window depth from the first synthesis`_
+synth-80     bb5b62f  synthesis           -291 e    n/a       n/a          n/a       n/a      21,176    44,796    `Window depth from the first synthesis`_
+place-1      9b3784e  detailed placement  -176      -28,868   n/a          n/a       n/a      n/a       n/a       `Placement with RVT repair buffers`_
+place-2      5b5e0d3  detailed placement  +53       0         n/a          n/a       n/a      24,667    65,110    `Placement with RVT repair buffers`_
+route-1      c98d7f0  sign-off, GDS       +26       0         +7.0         4 edges   44       26,467    90,185    `First whole sign-off`_
+route-2      935704f  sign-off, GDS       +28       0         +7.1         5 edges   0        26,320    84,357    `Second whole sign-off`_
+route-3      deb5e22  sign-off, GDS       +30       0         +7.1         5 edges   0        26,214    83,474    `Closure of power, IR and clock layers`_
+release      745e779  release, hand-off   +30       0         +7.1         5 edges   0        26,214    83,474    `Release 1.0`_
+route-4      f16676f  sign-off, GDS       +51       0         +4.8         8 edges   0        25,296    72,046    `Hold-buffer recovery`_
+release-1.1  d6d5d54  release, hand-off   +54       0         +4.4         1 edge    0        25,211    71,523    `Release 1.1`_
+===========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
 
 An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets unbuffered.
 
@@ -27,3 +29,5 @@ An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets un
 .. include:: route_closure.rst
 .. include:: release.rst
 .. include:: mutants.rst
+.. include:: hold_recovery.rst
+.. include:: release_1_1.rst

@@ -9,42 +9,62 @@ It is one flat block, `manghen_zns`, on ASAP7 at 900 MHz under the long-life rul
 
 ## Targets and results
 
-Release 1.0 is commit 745e779. Figures come from the whole sign-off run (`make signoff`) of a clean checkout of that commit, whose layout equals that of commit deb5e22 and whose RTL is that of commit a90a7d1, except where a row names another run.
+Release 1.1 is commit d6d5d54, beside release 1.0 at commit 745e779. Figures come from the whole sign-off run (`make signoff`) of a clean checkout of d6d5d54, whose RTL is that of commit a90a7d1, except where a row names another run.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup slack, slow corner with aging derate | >= 0 ps | +29.8 ps | release run, 745e779 |
-| Hold slack, fast corner | >= 0 ps | +7.1 ps | release run, 745e779 |
-| Shift mode setup / hold | >= 0 ps | +953.1 / +7.1 ps | release run, 745e779 |
-| Data / clock maximum transition | 70 / 45 ps | 66.4 / 27.3 ps | release run, 745e779 |
-| Clock skew and insertion, clk | | 40.1 ps, 281.3 ps mean at SS | release run, 745e779 |
-| Register spread, clk, SS / FF | <= 55.6 ps | 41.8 / 39.5 ps | own clock tree check, 745e779 |
-| Map operations per 1,000 cycles | >= 500 | 500.0 | release run, 745e779 |
-| Hit latency, command to dispatch | <= 7 cycles | 5 | release run, 745e779 |
-| Cells at synthesis, planned 52,000 | <= 104,000 | 46,096 (WINDOW_DEPTH = 80) | release run, 745e779 |
-| SLVT share | <= 35% | 7.06% | own check, 745e779 |
-| Outline | 1.4:1 at 52% | 240.03 x 171.45 um, 52.01% | own floorplan check, 745e779 |
-| Die area (frozen) | 42,500 to 43,000 um2 | 42,949.4 um2 | release run, 745e779 |
-| Clock wires above the final stage | M5 to M7 | 749 of 749 trunks | own clock-layer report, 745e779 |
-| Static IR drop per rail | <= 2% | 1.80% VDD, 1.19% VSS at 146.1 mW | release run, 745e779 |
-| Router markers / DRC | none beyond a stock block's | 0 / 0 | release run, 745e779 |
-| Line / branch coverage | >= 90% | 99.8% / 99.6% | release run, 745e779 |
-| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | release run, 745e779 |
+| Target | Limit | Measured, 1.1 | Run | 1.0 |
+|---|---|---|---|---|
+| Setup slack, slow corner with aging derate | >= 0 ps | +54.0 ps | release run, d6d5d54 | +29.8 ps |
+| Hold slack, fast corner | >= 0 ps | +4.4 ps | release run, d6d5d54 | +7.1 ps |
+| Shift mode setup / hold | >= 0 ps | +953.3 / +4.4 ps | release run, d6d5d54 | +953.1 / +7.1 ps |
+| Data / clock maximum transition | 70 / 45 ps | 66.4 / 29.9 ps | release run, d6d5d54 | 66.4 / 27.3 ps |
+| Clock skew and insertion, clk | | 37.2 ps, 297.8 ps mean at SS | release run, d6d5d54 | 40.1 ps, 281.3 ps |
+| Register spread, clk, SS / FF | <= 55.6 ps | 42.0 / 32.2 ps | own clock tree check, d6d5d54 | 41.8 / 39.5 ps |
+| Map operations per 1,000 cycles | >= 500 | 500.0 | release run, d6d5d54 | 500.0 |
+| Hit latency, command to dispatch | <= 7 cycles | 5 | release run, d6d5d54 | 5 |
+| Cells at synthesis, planned 52,000 | <= 104,000 | 46,096 (WINDOW_DEPTH = 80) | release run, d6d5d54 | 46,096 |
+| SLVT share | <= 35% | 10.16% | own check, d6d5d54 | 7.06% |
+| Outline | 1.4:1 at 52% | 240.03 x 171.45 um, 52.01% | own floorplan check, d6d5d54 | same |
+| Die area (frozen) | 42,500 to 43,000 um2 | 42,949.4 um2 | release run, d6d5d54 | same |
+| Clock wires above the final stage | M5 to M7 | 760 of 760 trunks, none rerouted | own clock-layer report, d6d5d54 | 749 of 749, one rerouted |
+| Static IR drop per rail | <= 2% | 1.79% VDD, 1.11% VSS at 145.9 mW | release run, d6d5d54 | 1.80%, 1.19% at 146.1 mW |
+| Router markers / DRC | none beyond a stock block's | 0 / 0 | release run, d6d5d54 | 0 / 0 |
+| Line / branch coverage | >= 90% | 99.8% / 99.6% | release run, d6d5d54 | same |
+| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | release run, d6d5d54 | same |
+
+Release 1.1 recovers the hold buffering of 1.0 with the RTL and the testbench unchanged:
+
+| Figure | 1.0 | 1.1 |
+|---|---|---|
+| Hold buffers in the final netlist (`make hold-buffers`) | 14,888 | 2,549 |
+| Standard cell area (sign-off) | 12,916 um2 | 11,913 um2 |
+| Power (sign-off workload), of it standard cells | 146.1 mW, 9.09 mW | 145.9 mW, 8.82 mW |
+| Post-route ECO, cells changed / nets rerouted | 2,404 / 4,703 | 20 / 40 |
 
 ## Status
 
-The design is **signed off**. Release 1.0 is commit 745e779.
-A clean checkout of that commit gave SIGNOFF PASS in `make signoff` (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable) with every own check passing, and SIGNOFF PASS in `signoff run signoff/manghen_zns.toml --release` (29 checks passed, the record check among them).
+The design is **signed off**. Release 1.1 is commit d6d5d54; release 1.0 is commit 745e779.
+A clean checkout of d6d5d54 gave SIGNOFF PASS in `make signoff` (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable) with every own check passing, and SIGNOFF PASS in `signoff run signoff/manghen_zns.toml --release` (29 checks passed, the record check among them).
 `make handoff` built every view from that checkout, and the three hand-off checks passed. `signoff/pending` holds no item.
-The runs are recorded in `runs/release.rst` and `runs/route_closure.rst`, and the figures are in `runs/signoff.csv`.
+The runs are recorded in `runs/release_1_1.rst` and `runs/hold_recovery.rst`, and the figures are in `runs/signoff.csv`.
 
-Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass, also on both gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, every sign-off check, and the own checks: scan shift through all 16 chains, four-state reset, SLVT share, outline and utilization, register spread, SDC derates, clock layers and IR drop.
+What changed from 1.0, all in the flow:
+
+- The scan chains are stitched again once the clock tree stands, in the order of the tree, so that consecutive flops share a leaf. Links between leaves had been short paths across the tree's skew, and 8,389 hold buffers drove scan inputs; now 65 do.
+- Hold repair pads only the ends that miss its margin, keeps its delay off segments that setup-critical paths share, and hold buffers that outlived their need come out at global route. The worst tag-to-data path no longer carries hold buffers.
+- The DC clock gates, with twice the enable setup time of the others, are barred, and setup is repaired up to 40 ps of slack. The worst path is still `noc_req_ready` into the NoC request clock gate, at +54.0 ps against +29.8 ps.
+- The hand-off Liberty models carry their corner's derates in their arcs, so a top applies no derate to the block's instance (`doc/integration.rst`).
+- The own IR script now runs in `make signoff`; in 1.0 its figure came from a separate run.
+
+Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass, also on both gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, every sign-off check, the own checks that `make signoff` runs (scan shift through all 16 chains, four-state reset, SLVT share, outline and utilization, register spread, SDC derates, clock layers, IR drop at 1.52% VDD and 1.42% VSS, and the hold-buffer count), and proofs of all three mutation survivors (`make mutant-proofs`).
 
 Open:
 
-- Three control mutants survive the mutation check, which passes with them. Two are proved equal to the RTL by `make mutant-proofs` (zone allocator least-room close, map idle term). The third, the register bridge's early read-data load, shows only with `reg_clk` stopped through two core resets, which the integration notes forbid; it has neither a catching test nor a proof (`runs/mutants.rst`).
-- Sign-off's IR check takes each macro's Liberty power for the workload and adds the specification's macro power to it, so the register files draw 7.0 mW and the data macros 6.6 mW, against the 2 and 4 mW that the specification names for IR analysis. The grid meets 2% at the higher figure; our own IR script, at the specification's figures, reads 1.56% VDD and 1.43% VSS.
+- Mutant 95, the register bridge's early read-data load, is proved equal to the RTL only with `reg_clk` held to its ratio with `clk` (7 to 11 `clk` edges in a `reg_clk` cycle), which also keeps it running through every reset, as the integration notes require. With `reg_clk` stopped across core resets a read can return an earlier read's data; no testbench case catches it (`runs/mutants.rst`).
+- Sign-off's IR check takes each macro's Liberty power for the workload and adds the specification's macro power to it, so the register files draw 7.0 mW and the data macros 6.6 mW, against the 2 and 4 mW that the specification names for IR analysis. The grid meets 2% at the higher figure; our own IR script, at the specification's figures, reads 1.52% VDD and 1.42% VSS.
+- Each NoC response input still carries four or five hold buffers. They meet hold against the 0 ps minimum input delay for registers that sit 7 to 16 ps after the mean clock arrival at FF. Clocking those registers ahead of the mean removed them but broke the plan's 55.6 ps register spread, so it was not kept (`runs/hold_recovery.rst`).
+- Hold slack at FF is +4.4 ps, against +7.1 ps in 1.0, because the repair no longer pads ends that meet its margin.
+- There are no TT views and no shift-mode Liberty models, the FF SPEF equals the SS one (the kit has one set of extraction rules), and the flow's trunk reroute, kept as a safeguard, would drop a rerouted trunk's double spacing; it rerouted none in this release.
 
 RTL freeze: declared at commit a90a7d1 with 46,081 cells and 8,103.7 um2 of standard cells at synthesis, 13,297.9 um2 of macros, and a core of 240.03 x 171.45 um at 52.00%. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -60,7 +80,8 @@ The block is flat, so no flat timing across a hierarchy is needed. Tool details 
 | `make signoff` | Rebuilds every stage from a clean checkout, runs the sign-off command whole and then every own check |
 | `make handoff` | Writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each mode and corner, clock-layer report) into `build/handoff/` |
 | `make check-handoff-sdc`, `-liberty`, `-lef` | Hold the hand-off views to the sign-off run and the floorplan |
-| `make mutant-proofs` | Proves the surviving mutants 92 and 107 equal to the RTL, and sees the proof fail on a caught mutant (about 45 minutes) |
+| `make mutant-proofs` | Proves the surviving mutants 92, 107 and 95 equal to the RTL, and sees the proof fail on two caught mutants (about 45 minutes) |
+| `make hold-buffers`, `make worst-paths` | Count the hold buffers of the final netlist; report the tag-to-data, NoC response and NoC request ready paths with their hold buffers |
 | `make model` | Runs the two Murphi protocol models (needs the Debian package `rumur`) |
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off.
