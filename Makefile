@@ -24,7 +24,7 @@ include handoff.mk
 
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
-.PHONY: synth floorplan pins macros pdn scan_swap global_place scan_stitch detail_place place \
+.PHONY: synth floorplan pins macros pdn scan_swap global_place spares scan_stitch detail_place place \
   cts global_route detail_route route eco finish gds ir-drop ir-drop-bad picture-route clock-layers clock-layers-bad worst-paths \
   picture check-floorplan check-floorplan-bad clean-layout timing-classes
 
@@ -38,6 +38,7 @@ macros: $(BUILD_DIR)/macros.odb
 pdn: $(BUILD_DIR)/pdn.odb
 scan_swap: $(BUILD_DIR)/scan_swap.odb
 global_place: $(BUILD_DIR)/global_place.odb
+spares: $(BUILD_DIR)/spares.odb
 scan_stitch: $(BUILD_DIR)/scan_stitch.odb
 detail_place: $(BUILD_DIR)/detail_place.odb
 place: detail_place
@@ -48,7 +49,8 @@ $(BUILD_DIR)/macros.odb: $(BUILD_DIR)/pins.odb flow/plan.tcl
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/macros.odb
 $(BUILD_DIR)/scan_swap.odb: $(BUILD_DIR)/pdn.odb
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan_swap.odb $(SDC_FILE)
-$(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/global_place.odb
+$(BUILD_DIR)/spares.odb: $(BUILD_DIR)/global_place.odb
+$(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/spares.odb
 $(BUILD_DIR)/detail_place.odb: $(BUILD_DIR)/scan_stitch.odb $(SDC_FILE)
 
 cts: $(BUILD_DIR)/cts.odb

@@ -6,7 +6,7 @@
 OWN_DIR := build/own_checks
 PYTHON ?= python3
 
-.PHONY: signoff check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
+.PHONY: signoff check-spares check-spares-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
   check-clock-tree check-clock-tree-bad hold-buffers hold-buffers-bad
 
 # SCAN SHIFT
@@ -126,6 +126,30 @@ hold-buffers-bad:
 	@grep -q '^FAIL' $(OWN_DIR)/hold_buffers/bad.log || { tail -n 5 $(OWN_DIR)/hold_buffers/bad.log; exit 1; }
 	@echo "hold buffer count refused the cut netlist: $$(grep '^FAIL' $(OWN_DIR)/hold_buffers/bad.log)"
 
+# SPARE CELLS
+# Spares by cell and by the unit that each cluster sits in, the farthest point of the rows from
+# a cluster, and for every spare gate that is not used, its inputs on its tie and its output
+# open. SPARE_USED_MAX is the count that a change may use. The second target must see a cut
+# tie, a loaded spare output and a missing gate refused.
+SPARE_CHECK_DB ?= $(BUILD_DIR)/final.odb
+SPARE_USED_MAX ?= 0
+
+check-spares:
+	@mkdir -p $(OWN_DIR)/spares
+	SPARE_DB=$(SPARE_CHECK_DB) SPARE_USED_MAX=$(SPARE_USED_MAX) $(PNR_RUN) scripts/spare_cells.tcl \
+	  > $(OWN_DIR)/spares/check.log 2>&1 || { grep -v '^read\|generated-by' $(OWN_DIR)/spares/check.log; exit 1; }
+	@grep -v '^read\|generated-by' $(OWN_DIR)/spares/check.log
+
+check-spares-bad:
+	@mkdir -p $(OWN_DIR)/spares
+	@if SPARE_DB=$(SPARE_CHECK_DB) SPARE_BREAK=1 $(PNR_RUN) scripts/spare_cells.tcl > $(OWN_DIR)/spares/bad.log 2>&1; then \
+	  echo "spare check passed a broken copy"; exit 1; \
+	fi; \
+	for fault in "spare_3_nand2/A is on no net" "2 spare cells used" "cluster 7 has no xor2"; do \
+	  grep -q "^FAIL $$fault" $(OWN_DIR)/spares/bad.log || { echo "spare check missed: $$fault"; tail -n 5 $(OWN_DIR)/spares/bad.log; exit 1; }; \
+	done; \
+	echo "spare check rejected the broken copy: $$(grep -c '^FAIL' $(OWN_DIR)/spares/bad.log) failures"
+
 # SIGN-OFF
 # Every stage is built from the sources, the sign-off command runs whole for each speed grade
 # on the same layout, and then every own check runs, the scan shift on the final netlist. The
@@ -138,7 +162,7 @@ hold-buffers-bad:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1ghz
 SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop \
-  hold-buffers
+  hold-buffers check-spares
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST)
 	@mkdir -p $(OWN_DIR)/signoff

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_stage global_place
+load_stage spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -7,6 +7,8 @@ import sys
 # A hold buffer is an instance that the repair named holdN. Its loads are counted by kind:
 # a scan input, a flop's data input, an SRAM pin, another hold buffer, or any other pin.
 HOLD_NAME = re.compile(r"^hold\d+$")
+# Spare buffers are counted apart, used or not, whatever a change makes of them.
+SPARE_BUFFER = re.compile(r"^spare_\d+_buf\d+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 KEYWORDS = {"module", "endmodule", "input", "inout", "wire", "supply0", "supply1"}
@@ -101,9 +103,13 @@ def main():
     cells = collections.Counter()
     kinds = collections.Counter()
     registers = 0
+    spare_buffers = collections.Counter()
     for name, (cell, pins) in instances.items():
         if cell.startswith(("SDFH", "DFF")):
             registers += 1
+        if SPARE_BUFFER.match(name):
+            output = pins.get("Y", [])
+            spare_buffers["used" if output and loads.get(output[0]) else "unused"] += 1
         if not HOLD_NAME.match(name):
             continue
         if not cell.startswith("BUF") or len(pins.get("Y", [])) != 1:
@@ -125,6 +131,7 @@ def main():
     print(f"instances          {len(instances)}")
     print(f"registers          {registers}")
     print(f"hold buffers       {total}")
+    print(f"spare buffers      {spare_buffers['used']} used, {spare_buffers['unused']} unused, not counted")
     for cell, count in sorted(cells.items()):
         print(f"  {cell:<24} {count}")
     print("loads of hold buffers")

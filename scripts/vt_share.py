@@ -9,19 +9,21 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(SL|L|R)$")
 # Taps, fill and decap carry no logic and would dilute the share.
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Spare cells are LVT and are counted apart, so that they can't lower the share of the logic.
+SPARE = re.compile(r"^\\?spare_\d+_")
 
 
 def def_components(text):
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if section is None:
         raise SystemExit("FAIL no COMPONENTS section")
-    return [(match.start(2) + section.start(1), match.group(2))
+    return [(match.start(2) + section.start(1), match.group(2), match.group(1))
             for match in re.finditer(r"^\s*- (\S+) (\S+)", section.group(1), re.M)]
 
 
 def netlist_instances(text):
-    return [(match.start(1), match.group(1))
-            for match in re.finditer(r"^\s+(\w+) +(?:\\\S+|\w+) *\(", text, re.M)
+    return [(match.start(1), match.group(1), match.group(2))
+            for match in re.finditer(r"^\s+(\w+) +(\\\S+|\w+) *\(", text, re.M)
             if match.group(1) != "module"]
 
 
@@ -44,7 +46,7 @@ def count(masters):
 # Renames LVT and RVT cells to their SLVT twins, from the start of the file, until the
 # share passes the given one.
 def plant(text, instances, share, path):
-    logic = [(offset, master) for offset, master in instances
+    logic = [(offset, master) for offset, master, _ in instances
              if CELL.match(master) and not PHYSICAL.match(master)]
     slvt = sum(1 for _, master in logic if master.endswith("_SL"))
     needed = int(share * len(logic)) + 1 - slvt
@@ -86,22 +88,28 @@ def main():
             text = handle.read()
         instances = def_components(text) if is_def else netlist_instances(text)
 
-    counts, other, physical = count(master for _, master in instances)
+    counts, other, physical = count(master for _, master, name in instances if not SPARE.match(name))
+    spares, _, _ = count(master for _, master, name in instances if SPARE.match(name))
     total = sum(counts.values())
+    spare_total = sum(spares.values())
     if total == 0:
         print(f"FAIL no standard cell found in {path}")
         return 1
 
     # REPORT
     print(f"{path}")
-    print(f"{'flavour':8} {'cells':>8} {'share':>8}")
+    print(f"{'flavour':8} {'cells':>8} {'share':>8} {'spares':>8} {'with spares':>12}")
     for flavour, cells in counts.items():
-        print(f"{flavour:8} {cells:8d} {100.0 * cells / total:7.2f}%")
-    print(f"{'total':8} {total:8d}")
+        print(f"{flavour:8} {cells:8d} {100.0 * cells / total:7.2f}% {spares[flavour]:8d} "
+              f"{100.0 * (cells + spares[flavour]) / (total + spare_total):11.2f}%")
+    print(f"{'total':8} {total:8d} {'':8} {spare_total:8d}")
     print(f"not counted: {physical} tap, fill and decap cells, {other} macros and other cells")
     share = 100.0 * counts["SLVT"] / total
+    share_with_spares = 100.0 * (counts["SLVT"] + spares["SLVT"]) / (total + spare_total)
+    print(f"SLVT share with the spare cells {share_with_spares:.2f}%")
+    # The share without the spares is the higher one and is judged.
     verdict = "PASS" if share <= SLVT_LIMIT_PCT else "FAIL"
-    print(f"{verdict} SLVT share {share:.2f}% against at most {SLVT_LIMIT_PCT:.0f}%")
+    print(f"{verdict} SLVT share {share:.2f}% against at most {SLVT_LIMIT_PCT:.0f}%, spare cells left out")
     return 0 if verdict == "PASS" else 1
 
 
