@@ -82,6 +82,17 @@ Register port reset:
 - A register port reset leaves the core untouched. An access that had reached the core is performed once, and one that had not is dropped, so firmware can't tell which happened to an unacknowledged access.
 - To avoid a doubled ``FREE_PUSH`` or a lost pop, firmware resets the register port only between accesses, or checks ``FREE_COUNT`` and the queues afterwards.
 
+Free-list low mark
+~~~~~~~~~~~~~~~~~~
+
+Revision 02 warns before writes stall on an empty free list. ``STATUS.FREE_LOW`` is set while ``FREE_COUNT`` is at most ``FREE_LOW_MARK``, and firmware refills the list when it sees the bit.
+Revision 01 has neither the register nor the bit, and there firmware compares ``FREE_COUNT`` with a threshold of its own.
+
+- Read ``ID`` after bring-up. Its low byte is the revision, 0x01 or 0x02.
+- A core reset returns ``FREE_LOW_MARK`` to 4, and a register port reset leaves it. Firmware that wants another mark writes it after every core reset, together with steps 4 to 6 of the bring-up.
+- Poll ``STATUS.FREE_LOW``, or compare ``FREE_COUNT`` with the mark, and push zones through ``FREE_PUSH`` while it is set, so that the list is refilled before it empties.
+- Choose the mark from the zones that writes can take while firmware answers. A mark of 0 makes ``FREE_LOW`` equal ``FREE_EMPTY``, which comes too late to avoid the stall, and a mark of 32 or more keeps it set, because the list holds at most 32 zones.
+
 Clocks and resets
 -----------------
 

@@ -3,6 +3,7 @@ MANGHEN-ZNS interface
 
 MANGHEN-ZNS presents conventional LBA volumes to the host and writes the zoned backends only by zone append.
 This document gives what is seen at the ports and registers of ``manghen_zns``, fully enough to verify the block from it.
+It covers revisions 01 and 02, which differ only in three registers.
 All ports are synchronous to ``clk`` except the register port, which is synchronous to ``reg_clk``.
 A transfer on a valid/ready port happens at a rising edge of its clock where both valid and ready are high.
 
@@ -227,10 +228,12 @@ Registers
 The register port uses a four-phase level handshake on ``reg_clk``. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``; the engine performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read; the requester lowers ``reg_req``; the engine lowers ``reg_ack``. Address, write and data must be stable while ``reg_req`` is high.
 The registers are in the core domain. ``reg_addr`` is a word address. An unused address reads 0 and ignores writes.
 
+Revision 02 adds ``FREE_LOW_MARK`` and the ``FREE_LOW`` bit of ``STATUS``, and reads its own value in ``ID``. Entries marked revision 02 are absent from revision 01, where address 0x00A is unused and ``STATUS`` bit 7 reads 0.
+
 =========  ===============  ======  =========  ==============================================================
 Address    Name             Access  Reset      Description
 =========  ===============  ======  =========  ==============================================================
-0x000      ID               RO      5A4E5301   Block identifier
+0x000      ID               RO                 Block identifier, 5A4E5301 in revision 01 and 5A4E5302 in revision 02. The low byte is the revision.
 0x001      CONTROL          RW      0          Bit 0 ENABLE: commands are accepted only when 1
 0x002      FLUSH            WO                 Any write starts a flush
 0x003      STATUS           RO/W1C  0          See below
@@ -240,6 +243,7 @@ Address    Name             Access  Reset      Description
 0x007      FREE_COUNT       RO      0          Zones in the free list, 0 to 32
 0x008      ERROR_POP        RO                 Read pops the error queue (see below)
 0x009      ZONE_POP         RO                 Read pops the zone queue (see below)
+0x00A      FREE_LOW_MARK    RW      4          Revision 02 only. Bits 5:0 set the free count at or below which ``FREE_LOW`` is set
 0x010      CMD_READS        RO      0          Read commands accepted
 0x011      CMD_WRITES       RO      0          Write commands accepted
 0x012      CMD_ERRORS       RO      0          Commands that failed the checks
@@ -260,7 +264,9 @@ Address    Name             Access  Reset      Description
 
 Counters are 32 bits and wrap. ``CMD_READS`` and ``CMD_WRITES`` count accepted commands by opcode, failed ones included. Each map operation of a read or an update counts once in ``MAP_HITS`` or ``MAP_MISSES``; an error read and an error retire count in neither.
 
-STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and release commands), 3 ERROR_PENDING, 4 FREE_EMPTY, 5 ZONE_PENDING, 6 IDLE (no command, write, held read or map operation in flight, and no flush in progress, so IDLE is low while FLUSH_BUSY is set). After a reset and the sweep, STATUS reads FREE_EMPTY and IDLE set.
+STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and release commands), 3 ERROR_PENDING, 4 FREE_EMPTY, 5 ZONE_PENDING, 6 IDLE (no command, write, held read or map operation in flight, and no flush in progress, so IDLE is low while FLUSH_BUSY is set), 7 FREE_LOW (revision 02 only, set while ``FREE_COUNT`` is at most ``FREE_LOW_MARK``). After a reset and the sweep, STATUS reads 0x50 in revision 01 (FREE_EMPTY and IDLE) and 0xD0 in revision 02, where FREE_LOW is set as well.
+
+FREE_LOW_MARK (revision 02 only): bits 31:6 read 0 and ignore writes. A core reset returns the mark to 4, and a register port reset leaves it. FREE_LOW is read-only, and a write to it has no effect. With a mark of 0 it equals FREE_EMPTY, and with a mark of 32 or more it is always set, because the free list holds at most 32 zones.
 
 ERROR_POP: bit 31 valid, bit 20 kind (0 command error, 1 completion error), bits 19:16 status, bits 15:0 host tag. The queue holds 8 records; a read of an empty queue returns 0.
 

@@ -63,7 +63,7 @@ Run record
 ~~~~~~~~~~
 
 The trials ran the layout stages from a saved database of the run before, on the working tree of the commit named, and each row gives what it changed.
-Laypnr's results depend on the thread count, which differed between some rows.
+The router's and placer's results depend on the thread count, which differed between some rows.
 Setup and hold are the flow's own figures after the ECO (extracted parasitics, SS aged and FF), the spread is the own clock tree check at SS, and the cell area is that of sign-off's figure, without fill and taps.
 
 =======  ==========  =======  =================================================  ======  =======  ========  =======  =======  ======

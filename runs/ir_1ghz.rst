@@ -93,7 +93,7 @@ Scan restitch at the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first build of trial 1 gave a final netlist on which sign-off's workload failed (``read tag 0800 of v0 l2d block 0 gave unmapped``), so its IR was not measured.
-The equivalence check of the placed netlist (``tools/eqcheck.tcl placed``) passes on the detailed placement and fails from the clock tree stage on.
+The equivalence check of the placed netlist (``make equivalence``) passes on the detailed placement and fails from the clock tree stage on.
 The fault is in the restitch in the order of the tree (``flow/scan_order.tcl``).
 ``chain_tail`` walks back from each ``scan_out`` port through every buffer and inverter up to the last flop, and the restitch then moves the pin it ends on to the new last flop.
 Repair had hung functional loads on those paths: ``scan_out_buffer_3`` also drove ``_09836_`` and ``u_regs._05352_``, and the path to ``scan_out[6]`` ran through the synthesized inverter ``u_intake._2631_``, which was moved from ``u_intake._0128_`` to ``u_intake._0105_``.
