@@ -6,7 +6,7 @@ ports with the clocks of the interface document.
 We proved all three equal to the RTL.
 Mutant 95 does show once ``reg_clk`` stops for longer than two core resets, so its proof holds
 the two clocks to the ratio that the interface gives.
-The testbench is unchanged.
+The testbench was not changed for them.
 The RTL of the 1.0 GHz grade changed the draw: the same change of ``map_idle`` is drawn as mutant 106 there, and 92 and 95 keep their numbers.
 ``make mutant-proofs`` proves it under that number; the records below keep the numbers of the run they come from.
 
@@ -187,6 +187,79 @@ not read these proofs.
 Check                    Result
 =======================  =================================================
 bench                    16 of 16 items passed, 65 s
+mutants, all             30 of 30 caught, 100 % (at least 85)
+mutants, control         17 of 20 caught, 85 % (at least 70), 1 equivalent
+=======================  =================================================
+
+Mutant 101
+----------
+
+The mutation run of release 1.2 at 1.0 GHz drew mutant 101 in the window: ``read_advance`` stuck
+at 1 as the condition of the match register at ``zns_window.sv:147``, in the logic of
+``u_window.issue_lap_q``.
+Only ``issue_lap_q`` then loads in every cycle, while ``match_q``, ``wait_hit_seq_q`` and
+``issue_slot_q`` still load only when the read stage advances.
+At 900 MHz ``test=registers`` caught it on an assertion in the hold queue, and at 1.0 GHz no run
+did.
+
+The lap of ``hold_seq`` then comes from the issue pointer of the cycle before the push, and not
+from the one at the hold decision.
+The two differ only when a read that overlaps a write waits in the read stage because the hold
+queue is full, and writes behind it issue past the end of a lap before it gets in.
+The read is then pushed one lap ahead of its write, so it waits for the write that takes the same
+slot in the next lap, and with no such write it is never released.
+It returns correct data when it does leave, so only the time it is held shows at the ports.
+
+We added a case for it at the end of ``test=window``:
+
+- A write of line 68 and a write of line 69 are held at the backend, the second in the middle of
+  a lap.
+- Reads of line 68 fill the hold queue, and a read of line 69 then waits in the read stage.
+- 78 writes of other lines fill the window and take the issue pointer into the next lap, and a
+  read of a line that no write touches waits behind them in the intake register.
+- The write of line 68 completes, the hold queue drains, and the read of line 69 enters it.
+- That read must not finish while its write is held, and must finish within 600 cycles after the
+  write retires. Every read must return the entries of its own write.
+
+The interface document gives no depth for the hold queue, so the case runs with 14 to 18 reads
+ahead of the read of line 69, and 16 meet the case in this RTL.
+The read that waits in the intake register also catches the broader change, with the enable of
+all four registers of the block stuck, which lets that read's compare replace the match bits.
+
+We built each mutant as a copy of the RTL and ran all twelve runs on it.
+
+=================================  ========  ==========================  ===============================================
+RTL                                Clock     Runs failed                 First message of ``test=window``
+=================================  ========  ==========================  ===============================================
+RTL                                1.111 ns  none
+RTL                                1.0 ns    none
+mutant 101                         1.111 ns  window, registers [3]_      hold queue full behind 16 reads: read tag 02ef
+                                                                         still held 600 cycles after the write it
+                                                                         overlaps (tag 02de) retired
+mutant 101                         1.0 ns    window                      as at 1.111 ns
+all four registers stuck           1.111 ns  window, thrash, flush,      read tag 02ef of v0 l69 dispatched before write
+                                             registers                   600 (tag 02de) could retire
+=================================  ========  ==========================  ===============================================
+
+.. [3] ``zns_hold_queue.sv:213: Assertion failed``, as in the sign-off at 900 MHz.
+
+On the mutant the read is still held after the window drains, so the run goes on to report the
+bounded wait and the drain of that case as well.
+The case adds about 0.1 s to the window run, and all twelve runs took 8.7 s in Verilator against
+9.4 s before it, which is within the spread between two runs.
+
+We then ran the bench with the new case on each mutant of the record above, with the changes that
+``tools/mutant_proof.py`` gives.
+Controls 2 and 4 are still caught, by ``test=zones`` and ``test=fifo`` (mutant 4 fails every
+run), and 92, 95 and 106 (107 in the first table) pass all twelve runs.
+The RTL did not change, so the proofs stand and were not run again.
+
+``signoff run signoff/manghen_zns_1ghz.toml --only mutants -j 3``, with an output folder of its own,
+lists mutant 101 as caught by ``test=window`` and leaves 92, 95 and 106 as the survivors.
+
+=======================  =================================================
+Check at 1.0 GHz         Result
+=======================  =================================================
 mutants, all             30 of 30 caught, 100 % (at least 85)
 mutants, control         17 of 20 caught, 85 % (at least 70), 1 equivalent
 =======================  =================================================
