@@ -324,6 +324,51 @@ dict for {leaf_net flops} $response_groups {
     [$twin getName] [llength $flops] $leaf_name $levels $predicted $register_mean $removed]
   incr index
 }
+
+# The twins of groups fed two levels up can hang far from the driver of their feed net, and
+# that net's slew then passes the limit at their pins: one leaf net reached five twins across
+# 76 um and slewed 75 ps at SS. Twins more than 40 um from their feed's driver move to a clone
+# of that driver, a BUFx16f fed from the driver's input and placed at their centre, so that
+# they keep their stage count and the tree's own branches stay as the tree builder made them.
+set far_twins [dict create]
+foreach twin [$block getInsts] {
+  if {![string match response_clock_buffer_* [$twin getName]]} {
+    continue
+  }
+  set feed [[$twin findITerm A] getNet]
+  set driver [driver_of $feed]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$twin getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $dbu} {
+    dict lappend far_twins $feed $twin
+  }
+}
+set index 0
+dict for {feed twins} $far_twins {
+  set driver [driver_of $feed]
+  set clone [odb::dbInst_create $block $twin_master "response_clock_feed_$index"]
+  set clone_net [odb::dbNet_create $block "response_clock_feed_net_$index"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach twin $twins {
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect $clone_net
+    lassign [$twin getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $clone setLocation [expr {$sum_x / [llength $twins]}] [expr {$sum_y / [llength $twins]}]
+  $clone setPlacementStatus PLACED
+  lappend response_report [format "%-26s %3d twins moved off %s, fed beside %s" [$clone getName] [llength $twins] \
+    [$feed getName] [$driver getName]]
+  incr index
+}
 estimate_parasitics -placement
 
 # SCAN ORDER

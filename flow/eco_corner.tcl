@@ -42,21 +42,30 @@ repair_timing -hold -hold_margin 5 -hold_missed_only
 # early enough to miss hold, while its longest branches have no setup to spare at 1.0 GHz.
 # The repair, let loose on setup, padded shared branches and cost those 15 ps. An end that
 # still misses hold gets a buffer right at its data pin, which delays no other end, in up to
-# three rounds.
+# three rounds. Sign-off read the request valid flops 1.8 ps below this session, so an end
+# within 2 ps of a miss is padded too, where its setup slack leaves room for the buffer.
 set pads 0
 for {set round 0} {$round < 3} {incr round} {
-  set missing [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
+  set missing [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $missing] == 0} {
     break
   }
+  set padded 0
   foreach path $missing {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} {
       continue
     }
+    if {[get_property $path slack] >= 0.0 && [get_property $pin slack_max] < 30.0} {
+      continue
+    }
+    incr padded
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
       -buffer_name hold_pad_${corner}_$pads -net_name hold_pad_net_${corner}_$pads
     incr pads
+  }
+  if {$padded == 0} {
+    break
   }
 }
 buffer_bare_inputs
