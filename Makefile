@@ -21,6 +21,7 @@ include tools/bench.mk
 include ci.mk
 include signoff.mk
 include handoff.mk
+include eco.mk
 
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
@@ -117,11 +118,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def flow/gds.p
 # CLOCK LAYERS
 # Every clock trunk on M5 to M7 apart from pin access. The second target must see the same
 # check fail once M5 is taken out of the allowed range.
-clock-layers: $(BUILD_DIR)/final.odb
-	@mkdir -p $(BUILD_DIR)/reports
-	CLOCK_DB=$< $(PNR_RUN) scripts/clock_layers.tcl > $(BUILD_DIR)/reports/clock_layers.rpt 2>&1 \
-	  || { cat $(BUILD_DIR)/reports/clock_layers.rpt; exit 1; }
-	@grep -v "^read\|generated-by" $(BUILD_DIR)/reports/clock_layers.rpt
+CLOCK_LAYERS_DB ?= $(BUILD_DIR)/final.odb
+
+clock-layers: $(CLOCK_LAYERS_DB)
+	@mkdir -p $(dir $<)reports
+	CLOCK_DB=$< $(PNR_RUN) scripts/clock_layers.tcl > $(dir $<)reports/clock_layers.rpt 2>&1 \
+	  || { cat $(dir $<)reports/clock_layers.rpt; exit 1; }
+	@grep -v "^read\|generated-by" $(dir $<)reports/clock_layers.rpt
 
 clock-layers-bad: $(BUILD_DIR)/final.odb
 	@if CLOCK_DB=$< CLOCK_LOWEST_LAYER=M6 $(PNR_RUN) scripts/clock_layers.tcl \
@@ -139,11 +142,13 @@ clock-layers-bad: $(BUILD_DIR)/final.odb
 # fail on both rails at both grades with the bumps 80 um apart, half as dense as the tile's.
 IR_GRADES := 900 signoff/manghen_zns.limits.toml 1000 signoff/manghen_zns_1ghz.limits.toml
 
-ir-drop: $(BUILD_DIR)/final.odb
-	@mkdir -p $(BUILD_DIR)/reports/ir
-	IR_DB=$< IR_DIR=$(BUILD_DIR)/reports/ir IR_GRADES="$(IR_GRADES)" $(PNR_RUN) scripts/ir_drop.tcl \
-	  > $(BUILD_DIR)/logs/ir_drop.log 2>&1 || { tail -n 5 $(BUILD_DIR)/logs/ir_drop.log; exit 1; }
-	@cat $(BUILD_DIR)/reports/ir/ir_drop.rpt
+IR_FINAL_DB ?= $(BUILD_DIR)/final.odb
+
+ir-drop: $(IR_FINAL_DB)
+	@mkdir -p $(dir $<)reports/ir $(dir $<)logs
+	IR_DB=$< IR_DIR=$(dir $<)reports/ir IR_GRADES="$(IR_GRADES)" $(PNR_RUN) scripts/ir_drop.tcl \
+	  > $(dir $<)logs/ir_drop.log 2>&1 || { tail -n 5 $(dir $<)logs/ir_drop.log; exit 1; }
+	@cat $(dir $<)reports/ir/ir_drop.rpt
 
 ir-drop-bad: $(BUILD_DIR)/final.odb
 	@mkdir -p $(BUILD_DIR)/reports/ir_bad

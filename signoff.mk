@@ -34,7 +34,8 @@ check-scan-bad:
 
 # FOUR-STATE RESET
 RESET_X_DIR := $(OWN_DIR)/reset_x
-RESET_X_FILES = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST)) $(wildcard models/*.v) tests/reset_x_tb.sv
+RESET_X_FILE_LIST ?= $(RTL_FILE_LIST)
+RESET_X_FILES = $(shell sed -e 's/\#.*//' $(RESET_X_FILE_LIST)) $(wildcard models/*.v) tests/reset_x_tb.sv
 
 reset_x_run = $(SIM_FOUR_STATE) -f $(1)/files.f --top reset_x_tb > $(1)/sim.log 2>&1
 
@@ -151,20 +152,29 @@ check-spares-bad:
 	echo "spare check rejected the broken copy: $$(grep -c '^FAIL' $(OWN_DIR)/spares/bad.log) failures"
 
 # SIGN-OFF
-# Every stage is built from the sources, the sign-off command runs whole for each speed grade
-# on the same layout, and then every own check runs, the scan shift on the final netlist. The
-# own checks that depend on the grade hold both: the SDC check reads both grades' constraints,
-# the clock tree check takes the tighter grade's spread rule and the IR script both grades'
-# macro power. A failure does not stop the rest, and the exit status tells whether anything
-# failed. Only SIGNOFF PASS counts as a pass: an open verdict leaves the design not signed off,
-# whatever the pending list holds. Each run writes its figures to runs/signoff.csv, to be
-# committed with the layout they come from.
+# Every stage is built from the sources: revision 01's layout, then revision 02 as the
+# metal-only ECO on it, with its patched RTL synthesized anew for the equivalence check. The
+# sign-off command runs whole for each speed grade of each revision, and then every own check
+# runs on each revision, the scan shift on the final netlist. The own checks that depend on
+# the grade hold both: the SDC check reads both grades' constraints, the clock tree check takes
+# the tighter grade's spread rule and the IR script both grades' macro power. Revision 02
+# shares revision 01's constraints and placement, which sign-off's frozen check holds equal,
+# so the SDC and floorplan checks run once. A failure does not stop the rest, and the exit
+# status tells whether anything failed. Only SIGNOFF PASS counts as a pass: an open verdict
+# leaves the design not signed off, whatever the pending list holds. Each run writes its
+# figures to runs/signoff.csv, to be committed with the layout they come from.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1ghz
+SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1ghz $(DESIGN)_eco1 $(DESIGN)_eco1_1ghz
 SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop \
   hold-buffers check-spares
+REV02_CHECKS := clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop hold-buffers check-spares
+REV02_CHECK_VARS = OWN_DIR=$(OWN_DIR)/rev02 CLOCK_LAYERS_DB=$(ECO_DIR)/final.odb IR_FINAL_DB=$(ECO_DIR)/final.odb \
+  SCAN_NETLIST=$(ECO_DIR)/final.v RESET_X_FILE_LIST=$(ECO_RTL_FILE_LIST) SLVT_DESIGN=$(ECO_DIR)/final.def \
+  CLOCK_TREE_DB=$(ECO_DIR)/final.odb HOLD_NETLIST=$(ECO_DIR)/final.v SPARE_CHECK_DB=$(ECO_DIR)/final.odb \
+  SPARE_USED_MAX=100
 
-signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST)
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST) $(ECO_DIR)/final.gds $(ECO_DIR)/final.def \
+    $(ECO_DIR)/synth/synth.v
 	@mkdir -p $(OWN_DIR)/signoff
 	@failed=0; \
 	summary=""; \
@@ -173,15 +183,18 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST)
 	  log=$(OWN_DIR)/signoff/$$grade.log; \
 	  $(SIGNOFF) run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$grade > $$log 2>&1; \
 	  grep -q '^SIGNOFF PASS' $$log && verdict=pass || { verdict=FAIL; failed=$$((failed + 1)); }; \
-	  summary="$$summary"$$(printf '%-18s %-5s %6d s  %s' $$grade $$verdict $$(( $$(date +%s) - start )) \
+	  summary="$$summary"$$(printf '%-24s %-5s %6d s  %s' $$grade $$verdict $$(( $$(date +%s) - start )) \
 	    "$$(grep -E '^SIGNOFF ' $$log | tail -n 1)")$$'\n'; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) $(addprefix rev02:,$(REV02_CHECKS)); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD_DIR)/final.v > $(OWN_DIR)/signoff/$$check.log 2>&1 \
+	  case $$check in \
+	    rev02:*) target=$${check#rev02:}; vars="$(REV02_CHECK_VARS)"; log=$(OWN_DIR)/signoff/rev02_$$target.log ;; \
+	    *) target=$$check; vars=""; log=$(OWN_DIR)/signoff/$$check.log ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(BUILD_DIR)/final.v $$vars > $$log 2>&1 \
 	    && verdict=pass || { verdict=FAIL; failed=$$((failed + 1)); }; \
-	  summary="$$summary"$$(printf '%-18s %-5s %6d s  %s' $$check $$verdict $$(( $$(date +%s) - start )) \
-	    $(OWN_DIR)/signoff/$$check.log)$$'\n'; \
+	  summary="$$summary"$$(printf '%-24s %-5s %6d s  %s' $$check $$verdict $$(( $$(date +%s) - start )) $$log)$$'\n'; \
 	done; \
 	printf '%s' "$$summary"; \
-	[ $$failed -eq 0 ] || { echo "$$failed of $(words $(SIGNOFF_GRADES) $(SIGNOFF_CHECKS)) failed"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "$$failed of $(words $(SIGNOFF_GRADES) $(SIGNOFF_CHECKS) $(REV02_CHECKS)) failed"; exit 1; }

@@ -384,6 +384,69 @@ The 52% utilization is taken on the synthesized netlist.
 The swap to SDFH adds 0.073 um2 for each flop (1.35 x 0.27 against 1.08 x 0.27 um).
 For about 13,500 flops (estimate) that is about 980 um2, so placement starts near 54.5%.
 
+Spare cells
+-----------
+
+From revision 01 on, the layout carries spare cells, so that a fix after tape-out can be made in metal alone.
+We sized the set from the changes that this block is likely to need, which sit in the register and status logic, zone allocation, the window and hold queue control and the map channel's control:
+
+- A new register bit or field needs a flop, a select between write data and its own value (AOI22), and an address decode (NAND2, NOR2 and inverters).
+- A new status term or read-mux entry needs an AND-OR term (AOI21) into an existing read register, and often a threshold compare, which takes NAND2 and OAI21 as majority stages, or XOR2 and XNOR2 for equality.
+- Most changes need an inverter beside the gate they add, because the design's flops have only an inverted output.
+- Hold and slew repairs after a change need a BUFx2 or a BUFx4.
+
+A cluster therefore holds the cells below, all LVT, so that the SLVT share does not move.
+Logic gates are x1 or stronger, because an xp33 or xp5 gate passes the 70 ps transition limit within 6 to 10 um of wire at SS, and a change can reach 15 um from its cluster.
+
+====================================================  =====  ==================
+Cell                                                  Count  Width (um)
+====================================================  =====  ==================
+INVx1                                                 2      0.162 each
+NAND2x1, NOR2x1                                       1      0.324 each
+AOI21x1, OAI21x1                                      1      0.432 each
+AOI22x1                                               1      0.540
+XOR2x1, XNOR2x1                                       1      0.648 each
+BUFx2, BUFx4                                          1      0.270, 0.378
+TIELOx1, TIEHIx1                                      1      0.162 each
+SDFHx1, the design's scan flop                        1      1.350
+Cluster                                               16     5.994, 1.62 um2
+====================================================  =====  ==================
+
+The count follows from the reach.
+A triangular lattice whose side is 15 um times the square root of three leaves no point farther than 15 um from a lattice point.
+Over the rows, which stop at the macro halos, it gives 67 clusters, and 16 more close the gaps that the macros leave.
+The remaining 27 of the 110 clusters go where the distance to the nearest cluster, weighted by the density of control cells, is largest, so that they gather over the register block, the zone allocator, the window and the hold queue.
+The 110 clusters take 178 um2, 1.5% of the cell area.
+The box that holds the fan-out of ``noc_req_ready`` in the north strip gets only the clusters that the reach needs, because the 1.0 GHz grade meets that path with a few picoseconds and a cluster among its loads spreads them.
+
+The clusters are placed after global placement, before the scan chains are stitched and before detailed placement.
+Gate inputs are tied to the cluster's TIELO cell and outputs are left open.
+The gates and ties are dont_touch through every later stage, so that no repair, tree or ECO round sizes, moves or removes them.
+The flop is clocked by ``clk`` and takes ``scan_en`` like every other flop, so the tree builds to it and the chains stitch it, and only its D input is tied.
+It is not dont_touch, because that stops the tree builder.
+A change that uses it rewires only its D input and its output loads, and adds no clock sink and no chain.
+The spare check (``make check-spares``) reports the spares by cell and by the unit they sit in, the farthest row point from a cluster, and that every unused gate has its inputs tied and its output open.
+The SLVT check reports the share with and without the spares and judges the share without them, and the hold-buffer count leaves the spare buffers out.
+
+Revision 02
+-----------
+
+Revision 02 adds ``FREE_LOW_MARK`` and ``STATUS.FREE_LOW`` and reads 0x5A4E5302 in ``ID``.
+It is made as a metal-only change on revision 01's signed-off database, which ``make`` still builds from the frozen RTL and scripts.
+The RTL and testbench changes are patches in ``eco/``, which ``make eco-src`` applies to a copy.
+
+The patch is computed at the D pins of the read register ``misc_read``, beside the old read mux, which stays:
+
+- Bits 5 to 0 OR in the mark, gated by the decode of address 0x00A on address bits 3 to 0, as the read mux decodes it.
+- Bit 7 ORs in ``FREE_LOW`` gated by the decode of ``STATUS``.
+- Bit 1 ORs in the decode of ``ID``, and bit 0 is masked by it, which turns ID's low byte from 01 into 02.
+- The mark's six flops are spare flops near the register block. The registers reset synchronously, so the reset value 4 is made in their data logic: a select gives 1 in reset, which serves bit 2 as it is, and the other bits take it through an XOR2 with the reset.
+- ``FREE_LOW`` is a ripple of majority stages from bit 0 up, each stage built from two NAND2 and an OAI21.
+
+Copying the resynthesized cones instead would rebuild the zone queue's and the error queue's read muxes behind every changed bit, about 350 gates.
+The patch takes 72 gates and 6 flops (``eco/rev02_gates.tcl``), which ``flow/eco_metal.tcl`` maps onto the nearest free spares of each kind, wires up, and routes on M2 to M7 with every cell, fill included, where it was.
+A hold miss at a patched end takes the nearest free spare buffer, and no cell is sized or added.
+
 Timing budgets
 --------------
 

@@ -1,8 +1,3 @@
-[files]
-synth = "build/manghen_zns/synth/synth.v"
-def = "build/manghen_zns/final.def"
-gds = "build/manghen_zns/final.gds"
-
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

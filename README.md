@@ -99,6 +99,7 @@ The block is flat, so no flat timing across a hierarchy is needed. Tool details 
 | `make mutant-proofs` | Proves the surviving mutants 92, 106 and 95 equal to the RTL, and sees the proof fail on two caught mutants (about 45 minutes) |
 | `make hold-buffers`, `make worst-paths` | Count the hold buffers of the final netlist; report the tag-to-data, NoC response and NoC request ready paths with their hold buffers |
 | `make model` | Runs the two Murphi protocol models (needs the Debian package `rumur`) |
+| `make eco-src`, `make eco-synth`, `make eco-bench` | Revision 02: copies `rtl/` and `tb/` into `build/manghen_zns_eco1/src/` with the patches in `eco/` applied, then synthesizes that copy or runs the twelve testbench runs on it; `make eco-src-bad` must see a patch with fuzz or an offset refused |
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off.
 It also needs the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions, OpenROAD and KLayout for pictures and the GDS merge, Verilator, and the ASAP7 platform under `$FLOW_HOME`.
