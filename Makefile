@@ -19,9 +19,9 @@ include tools/tools.mk
 include tb/bench.mk
 include tools/bench.mk
 include ci.mk
+include eco.mk
 include signoff.mk
 include handoff.mk
-include eco.mk
 
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 

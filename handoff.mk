@@ -2,26 +2,37 @@
 # The views that chip integration reads, written from the routed database that sign-off
 # judges: layout, abstract, timing models, netlists, parasitics, constraints of each speed
 # grade, mode and corner, and the clock layer report. Every session runs on 4 threads.
+# Revision 02 is handed off by default; HANDOFF_REVISION=01 writes revision 01's views into a
+# folder of their own.
+HANDOFF_REVISION ?= 02
+ifeq ($(HANDOFF_REVISION),01)
+HANDOFF_LAYOUT := $(BUILD_DIR)
+HANDOFF_LEVEL := $(DESIGN)
+HANDOFF_DIR := build/handoff_rev01
+HANDOFF_WORK := build/handoff_work_rev01
+else
+HANDOFF_LAYOUT := $(ECO_DIR)
+HANDOFF_LEVEL := $(DESIGN)_eco1
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_BAD := build/handoff_bad
+endif
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_GRADES := 900 1000
 HANDOFF_MODEL_GRADE := 900
 # The SDC check compares each grade with its own sign-off run of this layout, which must
-# include the slack check. make signoff writes the 900 MHz report, and a run of
-# signoff/$(DESIGN)_1ghz.toml into its default folder writes the 1.0 GHz one.
-HANDOFF_REPORT_900 ?= build/signoff/$(DESIGN)/report.json
-HANDOFF_REPORT_1000 ?= build/signoff/$(DESIGN)_1ghz/report.json
+# include the slack check. make signoff writes both grades' reports of both revisions.
+HANDOFF_REPORT_900 ?= build/signoff/$(HANDOFF_LEVEL)/report.json
+HANDOFF_REPORT_1000 ?= build/signoff/$(HANDOFF_LEVEL)_1ghz/report.json
 STA ?= sta
 
 HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_OPENROAD = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_STA = $(STA) -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LIB_DIR=$(HANDOFF_WORK)/lib \
-  HANDOFF_DB=$(BUILD_DIR)/final.odb HANDOFF_DEF=$(BUILD_DIR)/final.def
+  HANDOFF_DB=$(HANDOFF_LAYOUT)/final.odb HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def
 
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
@@ -46,14 +57,14 @@ $(HANDOFF_WORK)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	sed -e '/timing_type : combinational/{n;s/when : "(ENA) + (!ENA \* SE)";//}' $< > $@
 	@! cmp -s $< $@ || { echo "no clock gate arc with a when condition in $<"; rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Abstract and both netlists in one session.
 $(HANDOFF_NETLISTS): $(HANDOFF_DIR)/$(DESIGN).lef
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/handoff_views.tcl flow/handoff_setup.tcl
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_views.tcl flow/handoff_setup.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(HANDOFF_PNR) flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/views.log; exit 1; }
@@ -62,7 +73,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(BUILD_DIR)/final.odb flow/handoff_views.tcl flow
 # hand-off SPEF is the one that sign-off timed.
 $(HANDOFF_DIR)/$(DESIGN)_FF.spef: $(HANDOFF_DIR)/$(DESIGN)_SS.spef
 
-$(HANDOFF_DIR)/$(DESIGN)_SS.spef: $(BUILD_DIR)/final.def flow/handoff_spef.tcl flow/handoff_setup.tcl
+$(HANDOFF_DIR)/$(DESIGN)_SS.spef: $(HANDOFF_LAYOUT)/final.def flow/handoff_spef.tcl flow/handoff_setup.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/spef.log; exit 1; }
@@ -71,7 +82,7 @@ $(HANDOFF_DIR)/$(DESIGN)_SS.spef: $(BUILD_DIR)/final.def flow/handoff_spef.tcl f
 # count from the register that sign-off's session picks.
 handoff_field = $(word $(1),$(subst _, ,$(2)))
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/final.def $(HANDOFF_SPEFS) $(HANDOFF_SEQ_LIBS) flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_SPEFS) $(HANDOFF_SEQ_LIBS) flow/handoff_sdc.tcl \
     flow/handoff_setup.tcl constraints/$(DESIGN).sdc constraints/$(DESIGN)_shift.sdc
 	$(HANDOFF_ENV) HANDOFF_GRADE=$(call handoff_field,1,$*) HANDOFF_MODE=$(call handoff_field,2,$*) \
 	  HANDOFF_CORNER=$(call handoff_field,3,$*) HANDOFF_OUT=$@ \
@@ -84,13 +95,13 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/final.def $(HANDOFF_SPEFS) $(HANDOF
 # derates in its arcs, so the top applies no derate to the block's instance. Its arcs count
 # from the clock edge and hold no period, so one model serves both grades, and the Liberty
 # check holds it to the flat block at each of them.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef \
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef \
     $(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_MODEL_GRADE)_func_%.sdc $(HANDOFF_SEQ_LIBS) flow/handoff_model.tcl flow/handoff_setup.tcl
 	$(HANDOFF_ENV) HANDOFF_GRADE=$(HANDOFF_MODEL_GRADE) HANDOFF_CORNER=$* $(HANDOFF_PNR) flow/handoff_model.tcl \
 	  > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/clock_layers.rpt: $(BUILD_DIR)/final.odb scripts/clock_layers.tcl
+$(HANDOFF_DIR)/clock_layers.rpt: $(HANDOFF_LAYOUT)/final.odb scripts/clock_layers.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	CLOCK_DB=$< $(HANDOFF_PNR) scripts/clock_layers.tcl > $(HANDOFF_WORK)/clock_layers.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/clock_layers.log; exit 1; }
@@ -185,14 +196,14 @@ check-handoff-sdc-bad: $(HANDOFF_SDC_INPUTS)
 	echo "SDC check rejected the 1.0 GHz copy with the 900 MHz period:"; grep '^FAIL' $$log
 
 # LEF CHECK
-check-handoff-lef: $(HANDOFF_DIR)/$(DESIGN).lef $(BUILD_DIR)/final.def
-	HANDOFF_LEF=$< HANDOFF_DEF=$(BUILD_DIR)/final.def tclsh scripts/check_handoff_lef.tcl
+check-handoff-lef: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LAYOUT)/final.def
+	HANDOFF_LEF=$< HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def tclsh scripts/check_handoff_lef.tcl
 
 # A copy with the outline 1 um wider, a NoC pin on the south edge and a supply shape on M7.
-check-handoff-lef-bad: $(HANDOFF_DIR)/$(DESIGN).lef $(BUILD_DIR)/final.def
+check-handoff-lef-bad: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LAYOUT)/final.def
 	@mkdir -p $(HANDOFF_BAD)
 	@log=$(HANDOFF_BAD)/check_lef.log; \
-	if HANDOFF_LEF=$< HANDOFF_DEF=$(BUILD_DIR)/final.def HANDOFF_PLANT=$(HANDOFF_BAD)/$(DESIGN).lef \
+	if HANDOFF_LEF=$< HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_PLANT=$(HANDOFF_BAD)/$(DESIGN).lef \
 	    tclsh scripts/check_handoff_lef.tcl > $$log 2>&1; then \
 	  echo "LEF check passed the broken copy"; exit 1; \
 	fi; \
