@@ -18,8 +18,8 @@ include tools/tools.mk
 -include model/model.mk
 include tb/bench.mk
 include tools/bench.mk
-include ci.mk
 include eco.mk
+include ci.mk
 include signoff.mk
 include handoff.mk
 

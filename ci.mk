@@ -3,13 +3,17 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early check-sdc check-sdc-bad
+.PHONY: ci ci-function ci-eco-function ci-early check-sdc check-sdc-bad
 
 ci:
 	bash .ci/run
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(PNR_THREADS) --out build/signoff/ci_function
+
+# Revision 02's testbench runs on its patched RTL, with the lock and the design checks.
+ci-eco-function: $(ECO_RTL_FILE_LIST)
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench -j $(PNR_THREADS) --out build/signoff/ci_eco_function
 
 ci-early: $(BUILD_DIR)/detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/detail_place.def -j $(PNR_THREADS) --out build/signoff/ci_early

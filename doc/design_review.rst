@@ -4,6 +4,7 @@ MANGHEN-ZNS design review
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan.
 They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case.
 The first review gave DR-01 to DR-11. The revised plan was reviewed again in the same way and gave DR-12 to DR-16.
+The spare cells of revision 01 and the metal-only change of revision 02 were reviewed in the same way and gave DR-22 to DR-24.
 The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design as fixed.
 
 .. list-table::
@@ -105,6 +106,21 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - low
      - None at full size: at most WINDOW_DEPTH + 2 writes retire during such a wait, against half the sequence space of 2 x WINDOW_DEPTH. The case shows only in the model's window of two.
      - protocol model without the match latch fails at window 2; the bound is argued in MANGHEN-ZNS plan, Protocol models
+   * - DR-22
+     - About 110 spare scan flops with their clock and scan pins tied: the scan stitch stops on a flop with no clock, the clock tree stage's chain order stops on flops that no tree reaches, and the floorplan, scan shift and clock tree checks fail on flops outside every chain and tree, so revision 01 never builds.
+     - high
+     - Spare flops are clocked by ``clk``, take ``scan_en`` and join the tree and the chains like every flop, and only their D input is tied. A change rewires only that input and the output loads.
+     - own floorplan check; own scan shift and clock tree checks and sign-off equivalence of both revisions
+   * - DR-23
+     - Copying the resynthesized cones of the changed read-register bits rebuilds the zone queue's 32:1 and the error queue's 8:1 read muxes behind each of seven bits, about 350 gates with about 140 AOI22, against about 110 AOI22 in all the spares.
+     - high
+     - The patch is computed at the existing D pins of ``misc_read``, beside the old mux: 72 gates and 6 flops.
+     - sign-off equivalence of revision 02 against its resynthesized and its patched RTL; spare use in the ECO record
+   * - DR-24
+     - An xp33 or xp5 spare gate reaches 70 ps of output transition at SS within 6 to 10 um of wire, and a load 15 um from its cluster sees 87 to 128 ps.
+     - medium
+     - Spare logic gates are x1 or stronger (53 to 57 ps at the same load), in 110 clusters with every row point within 15 um of one.
+     - sign-off slew check of revision 02 at both grades; own spare check (reach)
 
 The reviews also worked through these and found them sound: read after write through the window, a retire in the same cycle as the hold decision, the one-cycle tag read, compare and way select, the window compare, the hit latency of six cycles, the pin counts on each edge, the macro row width (with narrow joints between groups, see MANGHEN-ZNS plan, Floorplan), the four-phase register bridge under either reset, and scan chains split by clock domain.
 
