@@ -73,8 +73,12 @@ eco-src-bad:
 # otherwise look for the revision 01 netlist.
 eco-synth: $(ECO_DIR)/synth/synth.v
 
+# The inner call builds the netlist by the synthesis rule itself, so this rule stands only in
+# the outer one, or the two would call each other.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(ECO_DIR)/synth/synth.v: $(ECO_RTL_FILE_LIST) constraints/manghen_zns.sdc tools/synth.tcl
 	$(MAKE) synth BUILD_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth/synth.v RTL_FILE_LIST=$(ECO_RTL_FILE_LIST)
+endif
 
 # TESTBENCH OF REVISION 02
 eco-bench: $(ECO_RTL_FILE_LIST)
