@@ -71,6 +71,8 @@ foreach inst [$block getInsts] {
   set kind [regsub {x.*$} [[$inst getMaster] getName] {}]
   if {$kind eq "SDFH"} {
     set kind FLOP
+  } elseif {[string match BUFx4* [[$inst getMaster] getName]]} {
+    set kind BUF4
   }
   set tie [dict get $tie_of $cluster]
   if {$kind eq "FLOP"} {
@@ -304,6 +306,129 @@ proc route_touched {drc_file} {
 set markers [route_touched $report_dir/eco_metal_drc.rpt]
 set trunk_markers [reroute_trunks_off_clock_layers $report_dir/eco_metal_trunks_drc.rpt]
 
+# SLEW
+# The patch's x1 gates and the flops that it taps drive wires of up to 60 um, which pass the
+# 70 ps transition limit at SS. A net of the patch whose slowest pin passes 50 ps gets the
+# nearest free BUFx4 spare beside its driver, which then drives every load that the patch
+# added, for up to four rounds. The loads that a tapped flop had before stay on its own net.
+proc patch_instances {} {
+  set instances [dict create]
+  dict for {gate entry} $::assigned {
+    dict set instances [lindex $entry 0] 1
+  }
+  dict for {flop inst} $::flop_of {
+    dict set instances $inst 1
+  }
+  foreach name [concat $::hold_buffers $::slew_buffers] {
+    dict set instances [$::block findInst $name] 1
+  }
+  return $instances
+}
+
+proc worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+set hold_buffers {}
+set slew_buffers {}
+set slew_report {}
+set buffered [dict create]
+for {set round 0} {$round < 2} {incr round} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set instances [patch_instances]
+  set nets [dict create]
+  dict for {inst flag} $instances {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  set slow {}
+  foreach net [dict keys $nets] {
+    set slew [worst_slew $net]
+    if {$slew > 55.0} {
+      lappend slow [list $net $slew]
+    }
+  }
+  if {[llength $slow] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set ::touched [dict create]
+  foreach item $slow {
+    lassign $item net slew
+    set driver ""
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $instances [$iterm getInst]] && [lsearch -exact $slew_buffers [[$iterm getInst] getName]] < 0} {
+        lappend moved $iterm
+      }
+    }
+    if {$driver eq "" || [llength $moved] == 0} {
+      continue
+    }
+    # A net is buffered once, and a buffer's own net is not buffered again.
+    if {[dict exists $buffered [$net getName]] || [lsearch -exact $slew_buffers [$driver getName]] >= 0} {
+      lappend slew_report [format "%s %.1f ps left" [$net getName] $slew]
+      continue
+    }
+    dict set buffered [$net getName] 1
+    # Only a spare within 12 um of the driver serves; a farther one adds more wire than it saves.
+    set buffer ""
+    foreach kind {BUF4 BUF} {
+      if {![dict exists $::free $kind] || [llength [dict get $::free $kind]] == 0} {
+        continue
+      }
+      set entry [take_nearest $kind [center $driver]]
+      lassign [lindex $entry 1] bx by
+      lassign [center $driver] dx dy
+      if {abs($bx - $dx) + abs($by - $dy) <= 12.0} {
+        set buffer [lindex $entry 0]
+        break
+      }
+      give_back $kind $entry
+    }
+    if {$buffer eq ""} {
+      lappend slew_report [format "%s %.1f ps left: no spare buffer within 12 um of its driver" [$net getName] $slew]
+      continue
+    }
+    release $buffer
+    set new_net [odb::dbNet_create $block eco_slew_[llength $slew_buffers]]
+    touch $net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $moved {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $new_net
+      $load setDoNotTouch $held
+    }
+    touch $new_net
+    $buffer setDoNotTouch 1
+    lappend slew_buffers [$buffer getName]
+    lappend slew_report [format "%s %.1f ps, %d loads to %s" [$net getName] $slew [llength $moved] [$buffer getName]]
+  }
+  foreach net $released_nets {
+    $net setDoNotTouch 1
+  }
+  set markers [route_touched $report_dir/eco_metal_slew_drc.rpt]
+  set trunk_markers [reroute_trunks_off_clock_layers $report_dir/eco_metal_trunks_drc.rpt]
+}
+
 # HOLD
 # An end of the patch that misses hold at either corner gets the nearest free spare buffer at
 # its pin, for up to three rounds. Setup is reported and not repaired: no cell can be sized.
@@ -315,7 +440,6 @@ proc patch_ends {} {
   }
   return $ends
 }
-set hold_buffers {}
 for {set round 0} {$round < 3} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   set missing {}
@@ -375,8 +499,8 @@ dict for {gate entry} $assigned {
   dict incr used [dict get $gate_kind $gate]
 }
 dict incr used FLOP [llength $eco_flops]
-if {[llength $hold_buffers] > 0} {
-  dict incr used BUF [llength $hold_buffers]
+foreach name [concat $hold_buffers $slew_buffers] {
+  dict incr used [expr {[string match BUFx4* [[[$block findInst $name] getMaster] getName]] ? "BUF4" : "BUF"}]
 }
 report_line $report [format "%-6s %5s %5s" kind used free]
 dict for {kind count} [lsort -stride 2 $used] {
@@ -386,7 +510,7 @@ set clusters [dict create]
 dict for {gate entry} $assigned {
   dict incr clusters [lindex $entry 2]
 }
-report_line $report "gates [dict size $assigned], flops [llength $eco_flops], hold buffers [llength $hold_buffers], clusters [dict size $clusters]"
+report_line $report "gates [dict size $assigned], flops [llength $eco_flops], hold buffers [llength $hold_buffers], slew buffers [llength $slew_buffers], clusters [dict size $clusters]"
 dict for {gate entry} $assigned {
   lassign $entry inst place
   report_line $report [format "  %-10s %-5s %-22s at %6.1f %6.1f um" $gate [dict get $gate_kind $gate] [$inst getName] {*}$place]
@@ -395,6 +519,20 @@ dict for {flop inst} $flop_of {
   report_line $report [format "  %-10s %-5s %-22s at %6.1f %6.1f um" $flop FLOP [$inst getName] {*}[center $inst]]
 }
 report_line $report "hold buffers: $hold_buffers"
+report_line $report "slew buffers: [llength $slew_buffers]"
+foreach line $slew_report {
+  report_line $report "  $line"
+}
+set slow_left 0
+dict for {inst flag} [patch_instances] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [worst_slew $net] > 60.0} {
+      incr slow_left
+      report_line $report [format "  slew left %.1f ps on %s" [worst_slew $net] [$net getName]]
+    }
+  }
+}
 report_line $report "router markers: $markers, after the trunk reroute: $trunk_markers"
 report_scenes $report
 foreach end [patch_ends] {
