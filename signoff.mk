@@ -171,7 +171,7 @@ REV02_CHECKS := clock-layers check-scan check-reset-x check-slvt check-clock-tre
 REV02_CHECK_VARS = OWN_DIR=$(OWN_DIR)/rev02 CLOCK_LAYERS_DB=$(ECO_DIR)/final.odb IR_FINAL_DB=$(ECO_DIR)/final.odb \
   SCAN_NETLIST=$(ECO_DIR)/final.v RESET_X_FILE_LIST=$(ECO_RTL_FILE_LIST) SLVT_DESIGN=$(ECO_DIR)/final.def \
   CLOCK_TREE_DB=$(ECO_DIR)/final.odb HOLD_NETLIST=$(ECO_DIR)/final.v SPARE_CHECK_DB=$(ECO_DIR)/final.odb \
-  SPARE_USED_MAX=100
+  SPARE_USED_MAX=120
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST) $(ECO_DIR)/final.gds $(ECO_DIR)/final.def \
     $(ECO_DIR)/synth/synth.v

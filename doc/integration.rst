@@ -153,9 +153,9 @@ The block's IR figures assume that the tile provides the following feed points, 
 - VDD and VSS alternating like a checkerboard, so that each pad has pads of the other net on its four sides.
 - Each pad joined to every M9 strap of its net that it covers, over the pad's whole length.
 
-With ideal supplies at these points sign-off reads 1.42% on VDD and 1.09% on VSS at the 900 MHz grade (147.0 mW), and 1.58% on VDD and 1.21% on VSS at the 1.0 GHz grade (163.1 mW), on the layout of release 1.2 (commit 5c7d35d).
+With ideal supplies at these points sign-off reads 1.42% on VDD and 1.05% on VSS at the 900 MHz grade (147.1 mW), and 1.59% on VDD and 1.17% on VSS at the 1.0 GHz grade (163.2 mW), on the layout of release 1.3. Revision 02 reads the same at 900 MHz. Our own IR script, which gives the cells more and the SRAMs less current than sign-off, reads at most 1.74% on VDD at 1.0 GHz on that layout.
 That power takes each SRAM's Liberty power for the workload's activity plus the grade's macro power for IR analysis, 4 and 2 mW at 900 MHz and 4.45 and 2.23 mW at 1.0 GHz, so it lies above the specification's figures.
-The worst VDD drop at both grades is at the reorder buffer's completion macro in the south-east corner, which sits under a VSS pad 40 um from the nearest VDD pads.
+On release 1.2 the worst VDD drop at both grades was at the reorder buffer's completion macro in the south-east corner, which sits under a VSS pad 40 um from the nearest VDD pads.
 The block's share of the 2% rule stays 1.8% on VDD at both grades, so the drop from the tile's supply to these feed points must stay within 0.2% of the supply at either grade.
 
 Hand-off views
@@ -218,14 +218,19 @@ Scan budget on ``clk``, mode ``func``      444.4 ps                             
 - In mode ``shift`` both clocks run at 100 MHz at both grades, and only the reset and crossing bound follows the grade.
 - The top applies the models as at 900 MHz, SS for setup and FF for hold, with the instance's cell delay derate at 1.0.
 
-Release 1.2 (commit 5c7d35d) meets both grades. Sign-off's whole runs measured the following on it with each grade's constraints.
+Release 1.3 meets the 900 MHz grade with revision 01. Its layout, which carries the spare cells, misses setup at 1.0 GHz by 26.3 ps on ``noc_req_ready``, so a top of the 1.0 GHz grade must take release 1.2, which meets both grades but has no spare cells. Revision 02 meets setup and hold at 900 MHz, and its patch nets still break the slew limit (see the README).
+Sign-off's whole runs measured the following with each grade's constraints.
 
-=======  ====================  =========================  =====================
-Grade    Setup, ``func``, SS   Hold, SS / FF, both modes  Setup, ``shift``, SS
-=======  ====================  =========================  =====================
-900      +111.4 ps             +2.9 / +4.0 ps             +946.9 ps
-1000     +0.4 ps               +2.9 / +4.0 ps             +835.9 ps
-=======  ====================  =========================  =====================
+=====================  ====================  =========================  =====================
+Release and grade      Setup, ``func``, SS   Hold, SS / FF, both modes  Setup, ``shift``, SS
+=====================  ====================  =========================  =====================
+1.2, 900               +111.4 ps             +2.9 / +4.0 ps             +946.9 ps
+1.2, 1000              +0.4 ps               +2.9 / +4.0 ps             +835.9 ps
+1.3 revision 01, 900   +84.7 ps              +3.7 / +4.7 ps             +951.4 ps
+1.3 revision 01, 1000  -26.3 ps              +3.7 / +4.7 ps             +840.4 ps
+1.3 revision 02, 900   +84.3 ps              +3.3 / +4.7 ps             +951.4 ps
+1.3 revision 02, 1000  -26.7 ps              +3.3 / +4.7 ps             +840.4 ps
+=====================  ====================  =========================  =====================
 
 At 1.0 GHz the worst path is ``noc_req_ready`` into the NoC request flops, which leaves the top no margin on that input beyond its 720 ps budget.
 

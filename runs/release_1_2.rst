@@ -16,7 +16,7 @@ every own check in ``make signoff``        pass                9 of 9
 ``make check-handoff-lef``                 pass        1 s     5 passed
 ``signoff run ... manghen_zns.toml``       pass                SIGNOFF PASS, 29 passed, the record check among them
 ``--release``
-``signoff run ... manghen_zns_1ghz.toml``  pass        ~1500 s SIGNOFF PASS, 29 passed, the record check among them, on the build
+``signoff run ... manghen_zns_1ghz.toml``  pass        25 min  SIGNOFF PASS, 29 passed, the record check among them, on the build
 ``--release``                                                      above with the pending list of d8e3b03
 =========================================  ==========  ======  =====================================================================
 

@@ -5,36 +5,44 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
 Placement figures use estimated parasitics and ideal clocks; figures from the clock tree on use propagated clocks, and after detailed routing extracted parasitics.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
-===========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
-Run          Commit   Stage reached       WNS       TNS       Hold (fast)  Overflow  DRC      Area      Cells     Record
-===========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
-synth-64     9b3784e  synthesis           -259 e    n/a       n/a          n/a       n/a      20,599    42,067    `Window depth from the first synthesis`_
-synth-80     bb5b62f  synthesis           -291 e    n/a       n/a          n/a       n/a      21,176    44,796    `Window depth from the first synthesis`_
-place-1      9b3784e  detailed placement  -176      -28,868   n/a          n/a       n/a      n/a       n/a       `Placement with RVT repair buffers`_
-place-2      5b5e0d3  detailed placement  +53       0         n/a          n/a       n/a      24,667    65,110    `Placement with RVT repair buffers`_
-route-1      c98d7f0  sign-off, GDS       +26       0         +7.0         4 edges   44       26,467    90,185    `First whole sign-off`_
-route-2      935704f  sign-off, GDS       +28       0         +7.1         5 edges   0        26,320    84,357    `Second whole sign-off`_
-route-3      deb5e22  sign-off, GDS       +30       0         +7.1         5 edges   0        26,214    83,474    `Closure of power, IR and clock layers`_
-release      745e779  release, hand-off   +30       0         +7.1         5 edges   0        26,214    83,474    `Release 1.0`_
-route-4      f16676f  sign-off, GDS       +51       0         +4.8         8 edges   0        25,296    72,046    `Hold-buffer recovery`_
-release-1.1  d6d5d54  release, hand-off   +54       0         +4.4         1 edge    0        25,211    71,523    `Release 1.1`_
-run-zero     d6d5d54  slack at 1.0 ns     -57 s     -1,850 s  +4.4         1 edge    0        25,211    71,523    `1.0 GHz speed grade`_
-grade-1      7be43dd  GDS, flow figures   -16 g     -2,466 g  pass         n/a       n/a      n/a       n/a       `1.0 GHz speed grade`_
-grade-2      7be43dd  GDS, flow figures   -6.5 g    -38 g     pass         n/a       n/a      n/a       n/a       `1.0 GHz speed grade`_
-grade-3      7be43dd  GDS, slack at both  -0.9 s    -3.3 s    +4.6 s       n/a       n/a      n/a       n/a       `1.0 GHz speed grade`_
-grade-4      7be43dd  GDS, flow figures   -10.4 g   -314 g    pass         n/a       n/a      n/a       n/a       `1.0 GHz speed grade`_
-grade-5      e00e09e  GDS, flow figures   -21.4 g   n/a       pass         n/a       n/a      n/a       n/a       `1.0 GHz speed grade`_
-grade-6      e00e09e  GDS, flow figures   -14.7 g   -1,171 g  pass         n/a       n/a      n/a       n/a       `1.0 GHz speed grade`_
-grade-7      e00e09e  GDS, flow figures   -46.7 g   -12,052 g pass         n/a       n/a      n/a       n/a       `1.0 GHz speed grade`_
-grade-8      2b734ee  GDS, slack at 1.0   -2.3 s    -16 s     -6.4 s       n/a       0        n/a       n/a       `1.0 GHz speed grade`_
-grade-11     2b734ee  GDS, flow figures   -6.1 g    -171 g    +6.8 g       n/a       0        n/a       n/a       `1.0 GHz speed grade`_
-grade-12     58af0e8  GDS, flow figures   -20.5 g   -38 g     0.0 g        n/a       0        n/a       n/a       `1.0 GHz speed grade`_
-release-1.2  5c7d35d  release, hand-off   +0.4 s    0         +2.9 s       n/a       0        25,274    72,053    `Release 1.2`_
-===========  =======  ==================  ========  ========  ===========  ========  =======  ========  ========  ===============================
+===========  =======  ==================  =======  =========  ===========  ========  ===  ======  ======  ================================================
+Run          Commit   Stage reached       WNS      TNS        Hold (fast)  Overflow  DRC  Area    Cells   Record
+===========  =======  ==================  =======  =========  ===========  ========  ===  ======  ======  ================================================
+synth-64     9b3784e  synthesis           -259 e   n/a        n/a          n/a       n/a  20,599  42,067  `Window depth from the first synthesis`_
+synth-80     bb5b62f  synthesis           -291 e   n/a        n/a          n/a       n/a  21,176  44,796  `Window depth from the first synthesis`_
+place-1      9b3784e  detailed placement  -176     -28,868    n/a          n/a       n/a  n/a     n/a     `Placement with RVT repair buffers`_
+place-2      5b5e0d3  detailed placement  +53      0          n/a          n/a       n/a  24,667  65,110  `Placement with RVT repair buffers`_
+route-1      c98d7f0  sign-off, GDS       +26      0          +7.0         4 edges   44   26,467  90,185  `First whole sign-off`_
+route-2      935704f  sign-off, GDS       +28      0          +7.1         5 edges   0    26,320  84,357  `Second whole sign-off`_
+route-3      deb5e22  sign-off, GDS       +30      0          +7.1         5 edges   0    26,214  83,474  `Closure of power, IR and clock layers`_
+release      745e779  release, hand-off   +30      0          +7.1         5 edges   0    26,214  83,474  `Release 1.0`_
+route-4      f16676f  sign-off, GDS       +51      0          +4.8         8 edges   0    25,296  72,046  `Hold-buffer recovery`_
+release-1.1  d6d5d54  release, hand-off   +54      0          +4.4         1 edge    0    25,211  71,523  `Release 1.1`_
+run-zero     d6d5d54  slack at 1.0 ns     -57 s    -1,850 s   +4.4         1 edge    0    25,211  71,523  `1.0 GHz speed grade`_
+grade-1      7be43dd  GDS, flow figures   -16 g    -2,466 g   pass         n/a       n/a  n/a     n/a     `1.0 GHz speed grade`_
+grade-2      7be43dd  GDS, flow figures   -6.5 g   -38 g      pass         n/a       n/a  n/a     n/a     `1.0 GHz speed grade`_
+grade-3      7be43dd  GDS, slack at both  -0.9 s   -3.3 s     +4.6 s       n/a       n/a  n/a     n/a     `1.0 GHz speed grade`_
+grade-4      7be43dd  GDS, flow figures   -10.4 g  -314 g     pass         n/a       n/a  n/a     n/a     `1.0 GHz speed grade`_
+grade-5      e00e09e  GDS, flow figures   -21.4 g  n/a        pass         n/a       n/a  n/a     n/a     `1.0 GHz speed grade`_
+grade-6      e00e09e  GDS, flow figures   -14.7 g  -1,171 g   pass         n/a       n/a  n/a     n/a     `1.0 GHz speed grade`_
+grade-7      e00e09e  GDS, flow figures   -46.7 g  -12,052 g  pass         n/a       n/a  n/a     n/a     `1.0 GHz speed grade`_
+grade-8      2b734ee  GDS, slack at 1.0   -2.3 s   -16 s      -6.4 s       n/a       0    n/a     n/a     `1.0 GHz speed grade`_
+grade-11     2b734ee  GDS, flow figures   -6.1 g   -171 g     +6.8 g       n/a       0    n/a     n/a     `1.0 GHz speed grade`_
+grade-12     58af0e8  GDS, flow figures   -20.5 g  -38 g      0.0 g        n/a       0    n/a     n/a     `1.0 GHz speed grade`_
+release-1.2  5c7d35d  release, hand-off   +0.4 s   0          +2.9 s       n/a       0    25,274  72,053  `Release 1.2`_
+ir-1         c72200b  slack, power, IR    +4.3 s   0          -6.3 s       32 edges  0    n/a     n/a     `IR drop at the row ends beside the map macros`_
+spares-1     b537622  GDS, slack at both  +3.4 s   0          -1.1 s       16 edges  0    n/a     n/a     `Release 1.3`_
+spares-2     b537622  GDS, slack at both  -16.9 s  -2,307 s   pass s       20 edges  0    n/a     n/a     `Release 1.3`_
+spares-3     b537622  GDS, flow figures   -41.7 g  n/a        pass g       n/a       0    n/a     n/a     `Release 1.3`_
+spares-4     b537622  GDS, flow figures   +4.2 g   n/a        +5.6 g       n/a       0    n/a     n/a     `Release 1.3`_
+spares-5     b537622  GDS, slack at both  -9.0 s   -9 s       pass s       n/a       0    n/a     n/a     `Release 1.3`_
+release-1.3  33bfd72  release at 900 MHz  -26.3 s  -4,425 s   +3.7 s       n/a       0    25,470  73,510  `Release 1.3`_
+rev02-eco    a4813e5  sign-off, GDS       -26.7 s  -4,534 s   +3.3 s       n/a       0    25,470  73,510  `Release 1.3`_
+===========  =======  ==================  =======  =========  ===========  ========  ===  ======  ======  ================================================
 
 An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets unbuffered.
 From run-zero on, WNS and TNS are at the 1.0 GHz grade: "s" marks sign-off's slack check and "g" the flow's extraction of the final database (``make timing-classes``).
-The grade runs were built from the working tree of the commit named, with the trial's change; grade-1 to grade-3 are the changes of commits c5b0c9f and 517bff3 in the order they were made. Grade-8 and later read hold at SS, where sign-off also checks it.
+The grade runs were built from the working tree of the commit named, with the trial's change; grade-1 to grade-3 are the changes of commits c5b0c9f and 517bff3 in the order they were made. Grade-8 and later read hold at SS, where sign-off also checks it. The spares rows and release-1.3 give setup at 1.0 GHz; at 900 MHz release-1.3 has +84.7 ps.
 
 .. include:: synth_depth.rst
 .. include:: place_rvt.rst
@@ -48,3 +56,5 @@ The grade runs were built from the working tree of the commit named, with the tr
 .. include:: speed_grade.rst
 .. include:: ir_1ghz.rst
 .. include:: release_1_2.rst
+.. include:: ir_row_ends.rst
+.. include:: release_1_3.rst
