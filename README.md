@@ -10,7 +10,7 @@ Revision 01 carries spare cells, and revision 02 adds a free-list low mark to th
 
 ## Targets and results
 
-Release 1.3 is commit @@REL@@, beside release 1.2 at 5c7d35d. Its layout carries 110 clusters of spare cells (revision 01, RTL unchanged), and revision 02 adds the register `FREE_LOW_MARK` and `STATUS.FREE_LOW` as a metal-only change on that layout.
+Release 1.3 is commit 33bfd72 for revision 01 and commit a4813e5 for revision 02, beside release 1.2 at 5c7d35d; later commits change only records and documents. Its layout carries 110 clusters of spare cells (revision 01, RTL unchanged), and revision 02 adds the register `FREE_LOW_MARK` and `STATUS.FREE_LOW` as a metal-only change on that layout.
 Figures of 1.3 come from one `make signoff` on a clean checkout of 33bfd72 with 8 threads, which built revision 01, signed it off at both grades, applied the ECO and signed off revision 02 at both grades; later commits change only CI, documents and records.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
