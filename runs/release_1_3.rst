@@ -154,7 +154,7 @@ Level                      Whole run                                            
 =========================  ========================================================  =======================
 
 The own checks passed on both revisions: clock layers, scan shift through 16 chains, four-state reset, SLVT share, register spread and response window, IR drop at both grades, hold-buffer count and the spare check (110 spares used in revision 02, 32 of them buffers); the SDC and floorplan checks ran on revision 01, whose constraints and placement revision 02 keeps.
-The hand-off views of revision 02 were built, and their checks are reported in the closing lines of the README.
+``make handoff`` built revision 02's views from the ECO of commit a4813e5. The LEF and Liberty checks passed, and the SDC check passed every item at 900 MHz and failed at 1.0 GHz, because revision 02 at 1.0 GHz has no whole sign-off report to compare with.
 
 Not checked
 ~~~~~~~~~~~

@@ -10,7 +10,7 @@ Revision 01 carries spare cells, and revision 02 adds a free-list low mark to th
 
 ## Targets and results
 
-Release 1.3 is commit 33bfd72 for revision 01 and commit a4813e5 for revision 02, beside release 1.2 at 5c7d35d; later commits change only records and documents. Its layout carries 110 clusters of spare cells (revision 01, RTL unchanged), and revision 02 adds the register `FREE_LOW_MARK` and `STATUS.FREE_LOW` as a metal-only change on that layout.
+Release 1.3 is commit 33bfd72 for revision 01 and commit a4813e5 for revision 02, beside release 1.2 at 5c7d35d; later commits change records, documents, the pending list and the spare check's bound for revision 02. Its layout carries 110 clusters of spare cells (revision 01, RTL unchanged), and revision 02 adds the register `FREE_LOW_MARK` and `STATUS.FREE_LOW` as a metal-only change on that layout.
 Figures of 1.3 come from one `make signoff` on a clean checkout of 33bfd72 with 8 threads, which built revision 01, signed it off at both grades, applied the ECO and signed off revision 02 at both grades; later commits change only CI, documents and records.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
@@ -49,7 +49,7 @@ What changed in 1.3 and why (`runs/release_1_3.rst`):
 
 Release 1.3 is **signed off at 900 MHz for revision 01 only**. One `make signoff` on a clean checkout of 33bfd72 gave SIGNOFF PASS for `manghen_zns` (28 passed), and `signoff run signoff/manghen_zns.toml --release` on that build gave SIGNOFF PASS (29 passed, the record check among them). `manghen_zns_1ghz` gave SIGNOFF OPEN with 27 passed and only the slack check open. Every own check passed on revision 01 (SDC derates, outline and floorplan, clock layers, scan shift through 16 chains, four-state reset, SLVT share, register spread and response window, IR drop at both grades, hold-buffer count and the spare check).
 
-Revision 02 is **not signed off**. That clean run was stopped during revision 02, because its sign-off failed the slew limit on the patch's own nets. The ECO stage then gained a slew repair with spare buffers, and `signoff run signoff/manghen_zns_eco1.toml` on the resulting database (commit a4813e5, the same revision 01 layout) gave SIGNOFF FAIL with 28 passed and only the electrical check failed, whose items are now on the pending list: frozen (base layers, pins, pin order, outline, M8, M9 and their vias), the ECO goals, both equivalence checks, gate simulation, DRC, LVS and timing passed, and 93 pins of the patch stay over the 70 ps transition at SS. The 1.0 GHz level was run only for slack, electrical and clocks. The own checks that `make signoff` runs on revision 02 all passed on that database. `make handoff` built revision 02's views from the clean run's first ECO database, and the hand-off checks did not run on it. `signoff/pending` lists the 1.0 GHz setup at both revisions and revision 02's slew.
+Revision 02 is **not signed off**. That clean run was stopped during revision 02, because its sign-off failed the slew limit on the patch's own nets. The ECO stage then gained a slew repair with spare buffers, and `signoff run signoff/manghen_zns_eco1.toml` on the resulting database (commit a4813e5, the same revision 01 layout) gave SIGNOFF FAIL with 28 passed and only the electrical check failed, whose items are now on the pending list: frozen (base layers, pins, pin order, outline, M8, M9 and their vias), the ECO goals, both equivalence checks, gate simulation, DRC, LVS and timing passed, and 93 pins of the patch stay over the 70 ps transition at SS. The 1.0 GHz level was run only for slack, electrical and clocks. The own checks that `make signoff` runs on revision 02 all passed on that database. `make handoff` built revision 02's views from that database; `check-handoff-lef` and `check-handoff-liberty` passed, and `check-handoff-sdc` passed every item at 900 MHz and failed at 1.0 GHz, where revision 02 has no whole sign-off report to compare with. `signoff/pending` lists the 1.0 GHz setup at both revisions and revision 02's slew.
 
 Open at 1.3:
 
