@@ -18,8 +18,10 @@ for {set bit 0} {$bit < 6} {incr bit} {
 }
 lappend eco_taps valid_n {qn "u_reg_bridge.acc_valid$_DFF_P_"}
 lappend eco_taps write_n {qn "u_reg_bridge.acc_write$_DFFE_PP_"}
-lappend eco_taps core_sync_n {qn "u_rst_sync.stage3$_DFF_P_"}
-lappend eco_taps por_sync_n {qn "u_por_sync.stage3$_DFF_P_"}
+# The core reset is the OR of the two synchronizers' outputs, and a buffer tree carries it
+# across the block. signal {or_tree A B} is the net of that tree nearest the patch, so that
+# no patch gate drives the reset across the block.
+lappend eco_taps rst {or_tree "u_rst_sync.stage3$_DFF_P_" "u_por_sync.stage3$_DFF_P_"}
 foreach bit {0 1 2 3 4 5 7} {
   lappend eco_taps read_old$bit [list d "u_regs.misc_read\[$bit\]\$_DFF_P_"]
 }
@@ -27,9 +29,6 @@ foreach bit {0 1 2 3 4 5 7} {
 # GATES
 # name kind {pin signal ...}; the gate drives the net of its name.
 set eco_gates {
-  rst_n     NOR2  {A core_sync_n B por_sync_n}
-  rst       INV   {A rst_n}
-
   x1        NOR2  {A addr_n3 B addr_n1}
   x1_n      INV   {A x1}
   x2        NAND2 {A addr_n2 B addr_n0}
@@ -56,30 +55,40 @@ set eco_gates {
 }
 
 # The mark: reset to 4, written from the data, or kept. The select gives 1 in reset, which is
-# the reset value of bit 2 alone; the other bits flip it with rst.
+# the reset value of bit 2 alone; the other bits flip it with rst. Each bit has one inverter
+# for the compare and one for the read, so that no x1 inverter drives three loads.
 for {set bit 0} {$bit < 6} {incr bit} {
   lappend eco_gates sel$bit AOI22 [list A1 load A2 wdata_n$bit B1 keep B2 mark_n$bit]
   if {$bit != 2} {
     lappend eco_gates next$bit XOR2 [list A sel$bit B rst]
   }
   lappend eco_gates mark$bit INV [list A mark_n$bit]
+  lappend eco_gates mark_read$bit INV [list A mark_n$bit]
 }
 
 # FREE_COUNT at most FREE_LOW_MARK, from bit 0 up: each bit's result is the majority of its
 # count bit inverted, its mark bit and the result below.
 lappend eco_gates less_n0 NOR2 {A count_n0 B mark0}
 lappend eco_gates le0 INV {A less_n0}
+# Bits 2 and 4 take the dual form, NOR2 of NOR2 and AOI21, so that two bits of the compare
+# can share a cluster, which holds one OAI21 and one AOI21.
 for {set bit 1} {$bit < 6} {incr bit} {
   set below le[expr {$bit - 1}]
-  lappend eco_gates both$bit NAND2 [list A count_n$bit B mark$bit]
-  lappend eco_gates either$bit OAI21 [list A1 count_n$bit A2 mark$bit B $below]
-  lappend eco_gates le$bit NAND2 [list A both$bit B either$bit]
+  if {$bit == 2 || $bit == 4} {
+    lappend eco_gates both$bit NOR2 [list A count_n$bit B mark$bit]
+    lappend eco_gates either$bit AOI21 [list A1 count_n$bit A2 mark$bit B $below]
+    lappend eco_gates le$bit NOR2 [list A both$bit B either$bit]
+  } else {
+    lappend eco_gates both$bit NAND2 [list A count_n$bit B mark$bit]
+    lappend eco_gates either$bit OAI21 [list A1 count_n$bit A2 mark$bit B $below]
+    lappend eco_gates le$bit NAND2 [list A both$bit B either$bit]
+  }
 }
 
 # Read data: the mark at 0x00A on bits 5:0, FREE_LOW on bit 7 of STATUS, and ID's low byte
 # from 01 to 02 on bits 1:0.
 for {set bit 0} {$bit < 6} {incr bit} {
-  lappend eco_gates keep_n$bit AOI21 [list A1 is_a A2 mark$bit B read_old$bit]
+  lappend eco_gates keep_n$bit AOI21 [list A1 is_a A2 mark_read$bit B read_old$bit]
 }
 lappend eco_gates read0 NOR2 {A is_0 B keep_n0}
 lappend eco_gates read1 OAI21 {A1 high_2 A2 low_0 B keep_n1}

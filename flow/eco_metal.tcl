@@ -154,33 +154,178 @@ foreach {sink signal} $eco_sinks {
   }
 }
 
+# The OR of two flops' QN nets as the design already makes it: the two-input gates that both
+# reach through buffers and inverters, and the buffer tree behind them. The tree net of the
+# true polarity whose driver is nearest the point serves.
+proc reach_through_buffers {net polarity name} {
+  upvar #0 $name reached
+  if {[info exists reached($net)]} {
+    return
+  }
+  set reached($net) $polarity
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        reach_through_buffers $output [expr {[string match INV* $master] ? !$polarity : $polarity}] $name
+      }
+    }
+  }
+}
+
+# The nets that carry a net's value through buffers and inverter pairs, each with its driver.
+proc tree_sources {net polarity} {
+  global tree_reached
+  array unset tree_reached
+  reach_through_buffers $net $polarity tree_reached
+  set sources {}
+  foreach other [lsort [array names tree_reached]] {
+    if {!$tree_reached($other)} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend sources [list $other [$iterm getInst]]
+      }
+    }
+  }
+  return $sources
+}
+
+proc or_tree_sources {first second} {
+  global or_first or_second
+  array unset or_first
+  array unset or_second
+  reach_through_buffers [[[find_inst $first] findITerm QN] getNet] 1 or_first
+  reach_through_buffers [[[find_inst $second] findITerm QN] getNet] 1 or_second
+  set trees [dict create]
+  foreach net [array names or_first] {
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $trees $gate]} {
+        continue
+      }
+      set inputs {}
+      foreach other [$gate getITerms] {
+        if {[$other isInputSignal]} {
+          lappend inputs [$other getNet]
+        }
+      }
+      if {[llength $inputs] != 2} {
+        continue
+      }
+      lassign $inputs a b
+      foreach {x y} [list $a $b $b $a] {
+        if {![info exists or_first($x)] || ![info exists or_second($y)] || $or_first($x) != $or_second($y)} {
+          continue
+        }
+        # OR2 and NOR2 of the true nets, NAND2 and AND2 of the inverted ones.
+        set kind [regsub {x.*$} [[$gate getMaster] getName] {}]
+        set polarity [expr {$or_first($x) ? [dict get {OR2 1 NOR2 0} $kind] : [dict get {NAND2 1 AND2 0} $kind]}]
+        if {[catch {set polarity}] == 0} {
+          dict set trees $gate $polarity
+        }
+      }
+    }
+  }
+  if {[dict size $trees] == 0} {
+    error "no gate makes the OR of $first and $second"
+  }
+  set sources {}
+  dict for {gate polarity} $trees {
+    lappend sources {*}[tree_sources [[$gate findITerm Y] getNet] $polarity]
+  }
+  return $sources
+}
+
+# A tap of a design flop can be taken from its QN net or from any buffer of the same value
+# behind it, whichever stands nearest the patch gates that read it. A spare flop's QN and a
+# D pin's net are taken as they are.
 set signal_net [dict create]
 set signal_place [dict create]
+set tap_sources [dict create]
 foreach {signal tap} $eco_taps {
-  lassign $tap pin name
-  set inst [expr {[string match @* $name] ? [dict get $flop_of [string range $name 1 end]] : [find_inst $name]}]
-  set net [[$inst findITerm [string toupper $pin]] getNet]
-  if {$net eq "NULL"} {
-    error "tap $signal: [$inst getName]/[string toupper $pin] is on no net"
+  lassign $tap pin name second
+  if {$pin eq "or_tree"} {
+    set sources [or_tree_sources $name $second]
+  } elseif {[string match @* $name]} {
+    set inst [dict get $flop_of [string range $name 1 end]]
+    set sources [list [list [[$inst findITerm QN] getNet] $inst]]
+  } else {
+    set inst [find_inst $name]
+    set net [[$inst findITerm [string toupper $pin]] getNet]
+    if {$net eq "NULL"} {
+      error "tap $signal: $tap is on no net"
+    }
+    set sources [list [list $net $inst]]
+    if {$pin eq "qn"} {
+      # An x1 buffer or inverter is no stronger than the flop itself.
+      foreach source [tree_sources $net 1] {
+        if {[regexp {x(\d+)} [[[lindex $source 1] getMaster] getName] -> drive] && $drive >= 2 && [lindex $source 0] ne $net} {
+          lappend sources $source
+        }
+      }
+    }
   }
+  if {[llength $sources] == 0} {
+    error "tap $signal: $tap has no net"
+  }
+  set places {}
+  foreach source $sources {
+    lappend places [list {*}$source [center [lindex $source 1]]]
+  }
+  dict set tap_sources $signal $places
+  lassign [lindex $places 0] net inst place
   dict set signal_net $signal $net
-  dict set signal_place $signal [center $inst]
+  dict set signal_place $signal $place
+}
+
+proc nearest_source {signal point} {
+  set best ""
+  set best_distance 1e9
+  foreach source [dict get $::tap_sources $signal] {
+    lassign [lindex $source 2] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $source
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # GATE PLACES
-# Each gate takes the free spare of its kind nearest the centre of the pins that it joins,
-# first from its inputs and its sinks, then again with its loads placed.
+# A gate of the patch can take a spare of another kind with its extra inputs on the cluster's
+# tie-low or tie-high cell: a NAND2 as an AOI21 with B low, a NOR2 as an AOI21 with A2 high, an
+# inverter as any two-input gate. Each option gives the spare's pin for each of the gate's
+# pins and the spare's pins that go high, and costs a little, so that a gate keeps its own
+# kind where that is as near.
+set spare_options {
+  INV {
+    {INV {A A} {} 0.0} {NAND2 {A A} {B} 1.0} {NOR2 {A A} {} 1.0} {XNOR2 {A A} {} 1.0}
+    {XOR2 {A A} {B} 1.0} {AOI21 {A A1} {A2} 1.5} {OAI21 {A A1} {B} 1.5} {AOI22 {A A1} {A2} 2.0}
+  }
+  NAND2 {
+    {NAND2 {A A B B} {} 0.0} {AOI21 {A A1 B A2} {} 1.0} {OAI21 {A A1 B B} {} 1.0}
+    {AOI22 {A A1 B A2} {} 1.5}
+  }
+  NOR2 {
+    {NOR2 {A A B B} {} 0.0} {AOI21 {A A1 B B} {A2} 1.0} {OAI21 {A A1 B A2} {B} 1.0}
+    {AOI22 {A A1 B B1} {A2 B2} 1.5}
+  }
+  AOI21 {{AOI21 {A1 A1 A2 A2 B B} {} 0.0} {AOI22 {A1 A1 A2 A2 B B1} {B2} 1.0}}
+  OAI21 {{OAI21 {A1 A1 A2 A2 B B} {} 0.0}}
+  AOI22 {{AOI22 {A1 A1 A2 A2 B1 B1 B2 B2} {} 0.0}}
+  XOR2 {{XOR2 {A A B B} {} 0.0}}
+  BUF4 {{BUF4 {A A} {} 0.0} {BUF {A A} {} 3.0}}
+}
+
 set gate_kind [dict create]
 set gate_inputs [dict create]
 foreach {gate kind pins} $eco_gates {
   dict set gate_kind $gate $kind
   dict set gate_inputs $gate $pins
-}
-set loads_of [dict create]
-dict for {gate pins} $gate_inputs {
-  foreach {pin signal} $pins {
-    dict lappend loads_of $signal $gate
-  }
 }
 set sink_places [dict create]
 foreach sink $sink_pins {
@@ -188,35 +333,349 @@ foreach sink $sink_pins {
   dict lappend sink_places $signal [center $inst]
 }
 
-set assigned [dict create]
-foreach pass {1 2} {
-  dict for {gate entry} $assigned {
-    give_back [dict get $gate_kind $gate] $entry
+# A signal that goes to four gates or more reaches the bits of the mark in six clusters, which
+# an x1 gate can't drive. A spare BUFx4 between the signal and its loads drives them.
+set load_count [dict create]
+dict for {gate pins} $gate_inputs {
+  foreach {pin signal} $pins {
+    dict incr load_count $signal
   }
-  set previous $assigned
-  set assigned [dict create]
-  foreach {gate kind pins} $eco_gates {
+}
+set broadcast {}
+dict for {signal count} $load_count {
+  if {($count >= 4 || ($count >= 3 && [dict exists $signal_net $signal])) && ![dict exists $sink_places $signal]} {
+    lappend broadcast $signal
+  }
+}
+set patch_gates {}
+foreach {gate kind pins} $eco_gates {
+  foreach {pin signal} $pins {
+    if {$signal in $broadcast} {
+      dict set gate_inputs $gate [dict replace [dict get $gate_inputs $gate] $pin ${signal}_buffer]
+    }
+  }
+}
+foreach signal $broadcast {
+  if {[dict exists $signal_net $signal]} {
+    lappend patch_gates ${signal}_buffer
+  }
+}
+foreach {gate kind pins} $eco_gates {
+  lappend patch_gates $gate
+  if {$gate in $broadcast} {
+    lappend patch_gates ${gate}_buffer
+  }
+}
+foreach signal $broadcast {
+  dict set gate_kind ${signal}_buffer BUF4
+  dict set gate_inputs ${signal}_buffer [list A $signal]
+}
+set loads_of [dict create]
+dict for {gate pins} $gate_inputs {
+  foreach {pin signal} $pins {
+    dict lappend loads_of $signal $gate
+  }
+}
+
+# Slots: every free spare gate within 40 um of the read register.
+set slots {}
+foreach kind {INV NAND2 NOR2 AOI21 OAI21 AOI22 XOR2 XNOR2 BUF4 BUF} {
+  if {![dict exists $free $kind]} {
+    continue
+  }
+  foreach entry [dict get $free $kind] {
+    lassign [lindex $entry 1] x y
+    if {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1]) <= 40.0} {
+      lappend slots [list $kind {*}$entry]
+    }
+  }
+}
+set slot_count [llength $slots]
+for {set index 0} {$index < $slot_count} {incr index} {
+  set slot_place($index) [lindex $slots $index 2]
+  set slot_owner($index) ""
+}
+
+# The option of a gate kind on a spare kind, or -1.
+proc option_for {kind spare_kind} {
+  set index 0
+  foreach option [dict get $::spare_options $kind] {
+    if {[lindex $option 0] eq $spare_kind} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# A net costs its wire and the excess of its estimated transition over the limit, twice as
+# much on a tapped flop, which has the least room. At SS an x1 spare gate gives about 42 ps
+# into one load beside it, 0.9 ps more for each micron of wire and 5 ps for each further
+# load, so it carries about 26 um; an XOR2 or XNOR2 about 22, a BUFx2 45 and a BUFx4 90. A
+# tapped flop already drives its own loads, so its patch pins should lie within a few
+# microns. The wire of more than two pins is taken as 0.7 of their distances from the centre.
+proc signal_points {signal} {
+  global gate_slot slot_place
+  set points {}
+  if {[dict exists $::loads_of $signal]} {
+    foreach load [dict get $::loads_of $signal] {
+      lappend points $slot_place($gate_slot($load))
+    }
+  }
+  if {[dict exists $::sink_places $signal]} {
+    lappend points {*}[dict get $::sink_places $signal]
+  }
+  if {[info exists gate_slot($signal)]} {
+    lappend points $slot_place($gate_slot($signal))
+  } elseif {[dict exists $::tap_sources $signal] && [llength $points]} {
+    lappend points [lindex [nearest_source $signal [centroid $points]] 2]
+  }
+  return $points
+}
+
+proc signal_cost {signal} {
+  set points [signal_points $signal]
+  if {[llength $points] < 2} {
+    return 0.0
+  }
+  lassign [centroid $points] cx cy
+  set length 0.0
+  foreach point $points {
+    lassign $point x y
+    set length [expr {$length + abs($x - $cx) + abs($y - $cy)}]
+  }
+  if {[llength $points] > 2} {
+    set length [expr {0.7 * $length}]
+  }
+  set reach 6.0
+  set weight 10.0
+  if {[info exists ::gate_slot($signal)]} {
+    set weight 5.0
+    set reach [dict get {INV 26.0 NAND2 26.0 NOR2 26.0 AOI21 26.0 OAI21 26.0 AOI22 26.0 XOR2 22.0
+      XNOR2 22.0 BUF 45.0 BUF4 90.0} [lindex $::slots $::gate_slot($signal) 0]]
+  }
+  set load [expr {$length + 5.5 * ([llength $points] - 2)}]
+  return [expr {$length + $weight * max(0.0, $load - $reach)}]
+}
+
+proc gate_signals {gate} {
+  set signals [list $gate]
+  foreach {pin signal} [dict get $::gate_inputs $gate] {
+    lappend signals $signal
+  }
+  return $signals
+}
+
+proc signals_cost {signals} {
+  set cost 0.0
+  foreach signal [lsort -unique $signals] {
+    set cost [expr {$cost + [signal_cost $signal]}]
+  }
+  return $cost
+}
+
+proc gate_penalty {gate} {
+  global gate_slot
+  set option [option_for [dict get $::gate_kind $gate] [lindex $::slots $gate_slot($gate) 0]]
+  return [lindex [dict get $::spare_options [dict get $::gate_kind $gate]] $option 3]
+}
+
+proc put {gate slot} {
+  global gate_slot slot_owner
+  set gate_slot($gate) $slot
+  set slot_owner($slot) $gate
+}
+
+# First placement: each gate in order on the free slot nearest the centre of what it joins.
+foreach gate $patch_gates {
+  set kind [dict get $gate_kind $gate]
+  set points {}
+  foreach {pin signal} [dict get $gate_inputs $gate] {
+    if {[info exists gate_slot($signal)]} {
+      lappend points $slot_place($gate_slot($signal))
+    } elseif {[dict exists $signal_place $signal]} {
+      lappend points [dict get $signal_place $signal]
+    }
+  }
+  if {[dict exists $sink_places $gate]} {
+    lappend points {*}[dict get $sink_places $gate]
+  }
+  lassign [centroid [expr {[llength $points] ? $points : [list $anchor]}]] cx cy
+  set best -1
+  set best_cost 1e9
+  for {set slot 0} {$slot < $slot_count} {incr slot} {
+    if {$slot_owner($slot) ne ""} {
+      continue
+    }
+    set option [option_for $kind [lindex $slots $slot 0]]
+    if {$option < 0} {
+      continue
+    }
+    lassign $slot_place($slot) x y
+    set cost [expr {abs($x - $cx) + abs($y - $cy) + [lindex [dict get $spare_options $kind] $option 3]}]
+    if {$cost < $best_cost} {
+      set best $slot
+      set best_cost $cost
+    }
+  }
+  if {$best < 0} {
+    error "no free spare can take gate $gate ($kind)"
+  }
+  put $gate $best
+}
+
+# The cost change when a gate moves to a slot, swapping with the gate there, or "" where
+# either can't take the other's spare.
+proc move_gain {gate slot} {
+  global gate_slot slot_owner
+  set here $gate_slot($gate)
+  if {$slot == $here || [option_for [dict get $::gate_kind $gate] [lindex $::slots $slot 0]] < 0} {
+    return ""
+  }
+  set other $slot_owner($slot)
+  if {$other ne "" && [option_for [dict get $::gate_kind $other] [lindex $::slots $here 0]] < 0} {
+    return ""
+  }
+  set signals [gate_signals $gate]
+  set before [gate_penalty $gate]
+  if {$other ne ""} {
+    lappend signals {*}[gate_signals $other]
+    set before [expr {$before + [gate_penalty $other]}]
+  }
+  set before [expr {$before + [signals_cost $signals]}]
+  swap_to $gate $slot
+  set after [expr {[signals_cost $signals] + [gate_penalty $gate]}]
+  if {$other ne ""} {
+    set after [expr {$after + [gate_penalty $other]}]
+  }
+  swap_to $gate $here
+  return [expr {$before - $after}]
+}
+
+proc swap_to {gate slot} {
+  global gate_slot slot_owner
+  set here $gate_slot($gate)
+  set other $slot_owner($slot)
+  put $gate $slot
+  if {$other ne "" && $other ne $gate} {
+    put $other $here
+  } elseif {$here != $slot} {
+    set slot_owner($here) ""
+  }
+}
+
+# Annealing first, so that a gate can leave a cluster that a chain of others holds, with a
+# fixed seed so that the result repeats.
+set gates $patch_gates
+expr {srand(2)}
+set temperature 20.0
+for {set step 0} {$step < 60000} {incr step} {
+  set gate [lindex $gates [expr {int(rand() * [llength $gates])}]]
+  set slot [expr {int(rand() * $slot_count)}]
+  set gain [move_gain $gate $slot]
+  if {$gain ne "" && ($gain > 0 || rand() < exp($gain / $temperature))} {
+    swap_to $gate $slot
+  }
+  set temperature [expr {$temperature * 0.99991}]
+}
+
+# Then descent: a gate moves to a free slot or swaps with another gate where that lowers the
+# cost of the nets that the two join, until no move helps.
+for {set pass 0} {$pass < 30} {incr pass} {
+  set moves 0
+  foreach gate $gates {
+    set kind [dict get $gate_kind $gate]
+    set here $gate_slot($gate)
+    set best_gain 0.01
+    set best_slot -1
+    for {set slot 0} {$slot < $slot_count} {incr slot} {
+      if {$slot == $here || [option_for $kind [lindex $slots $slot 0]] < 0} {
+        continue
+      }
+      set other $slot_owner($slot)
+      if {$other ne "" && [option_for [dict get $gate_kind $other] [lindex $slots $here 0]] < 0} {
+        continue
+      }
+      set signals [gate_signals $gate]
+      set before [gate_penalty $gate]
+      if {$other ne ""} {
+        lappend signals {*}[gate_signals $other]
+        set before [expr {$before + [gate_penalty $other]}]
+      }
+      set before [expr {$before + [signals_cost $signals]}]
+      put $gate $slot
+      if {$other ne ""} {
+        put $other $here
+      } else {
+        set slot_owner($here) ""
+      }
+      set after [expr {[signals_cost $signals] + [gate_penalty $gate]}]
+      if {$other ne ""} {
+        set after [expr {$after + [gate_penalty $other]}]
+      }
+      set gain [expr {$before - $after}]
+      put $gate $here
+      if {$other ne ""} {
+        put $other $slot
+      } else {
+        set slot_owner($slot) ""
+      }
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best_slot $slot
+      }
+    }
+    if {$best_slot >= 0} {
+      set other $slot_owner($best_slot)
+      put $gate $best_slot
+      if {$other ne ""} {
+        put $other $here
+      } else {
+        set slot_owner($here) ""
+      }
+      incr moves
+    }
+  }
+  if {$moves == 0} {
+    break
+  }
+}
+set placement_passes [expr {$pass + 1}]
+
+# The chosen spares leave the free lists, so that later repairs don't take them.
+set assigned [dict create]
+set gate_option [dict create]
+set taken [dict create]
+foreach gate $gates {
+  set slot [lindex $slots $gate_slot($gate)]
+  lassign $slot spare_kind inst place cluster
+  dict set assigned $gate [list $inst $place $cluster]
+  dict set gate_option $gate [lindex [dict get $spare_options [dict get $gate_kind $gate]] \
+    [option_for [dict get $gate_kind $gate] $spare_kind]]
+  dict set taken $inst 1
+}
+dict for {kind entries} $free {
+  set left {}
+  foreach entry $entries {
+    if {![dict exists $taken [lindex $entry 0]]} {
+      lappend left $entry
+    }
+  }
+  dict set free $kind $left
+}
+
+# Each tap is taken from its source nearest the gates that read it.
+set tap_report {}
+dict for {signal sources} $tap_sources {
+  if {[dict exists $loads_of $signal]} {
     set points {}
-    foreach {pin signal} $pins {
-      if {[dict exists $assigned $signal]} {
-        lappend points [lindex [dict get $assigned $signal] 1]
-      } elseif {[dict exists $signal_place $signal]} {
-        lappend points [dict get $signal_place $signal]
-      } elseif {[dict exists $previous $signal]} {
-        lappend points [lindex [dict get $previous $signal] 1]
-      }
+    foreach load [dict get $loads_of $signal] {
+      lappend points $slot_place($gate_slot($load))
     }
-    if {[dict exists $sink_places $gate]} {
-      lappend points {*}[dict get $sink_places $gate]
-    }
-    if {$pass == 2 && [dict exists $loads_of $gate]} {
-      foreach load [dict get $loads_of $gate] {
-        if {[dict exists $previous $load]} {
-          lappend points [lindex [dict get $previous $load] 1]
-        }
-      }
-    }
-    dict set assigned $gate [take_nearest $kind [centroid $points]]
+    lassign [nearest_source $signal [centroid $points]] net inst place
+    dict set signal_net $signal $net
+    dict set signal_place $signal $place
+    lappend tap_report [format "%-12s %-30s %-24s at %6.1f %6.1f um" $signal [$net getName] [[$inst getMaster] getName] {*}$place]
   }
 }
 
@@ -251,17 +710,39 @@ dict for {gate entry} $assigned {
 dict for {flop inst} $flop_of {
   release $inst
 }
+# A spare pin that the option holds high goes to its cluster's tie-high cell, whose net is
+# made on first use. The other unused inputs stay on the tie-low net.
+proc tie_high_net {cluster} {
+  set tie [find_inst spare_${cluster}_tie_hi]
+  set net [[$tie findITerm H] getNet]
+  if {$net eq "NULL"} {
+    release $tie
+    set net [odb::dbNet_create $::block spare_${cluster}_tie_hi_net]
+    [$tie findITerm H] connect $net
+    $tie setDoNotTouch 1
+    lappend ::released_nets $net
+  }
+  return $net
+}
+
 dict for {gate entry} $assigned {
-  set inst [lindex $entry 0]
+  lassign $entry inst place cluster
+  lassign [dict get $gate_option $gate] spare_kind pin_map high_pins
   foreach {pin signal} [dict get $gate_inputs $gate] {
     if {![dict exists $signal_net $signal]} {
       error "gate $gate: no signal $signal"
     }
-    set iterm [$inst findITerm $pin]
+    set iterm [$inst findITerm [dict get $pin_map $pin]]
     touch [$iterm getNet]
     $iterm disconnect
     $iterm connect [dict get $signal_net $signal]
     touch [dict get $signal_net $signal]
+  }
+  foreach pin $high_pins {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect [tie_high_net $cluster]
+    touch [$iterm getNet]
   }
 }
 foreach sink $sink_pins {
@@ -307,10 +788,10 @@ set markers [route_touched $report_dir/eco_metal_drc.rpt]
 set trunk_markers [reroute_trunks_off_clock_layers $report_dir/eco_metal_trunks_drc.rpt]
 
 # SLEW
-# The patch's x1 gates and the flops that it taps drive wires of up to 60 um, which pass the
-# 70 ps transition limit at SS. A net of the patch whose slowest pin passes 50 ps gets the
-# nearest free BUFx4 spare beside its driver, which then drives every load that the patch
-# added, for up to four rounds. The loads that a tapped flop had before stay on its own net.
+# What the placement could not keep short: a net of the patch whose slowest pin passes 55 ps
+# at SS gets the nearest free BUFx4 spare within 12 um of its driver, or a BUFx2 for one or two
+# loads, which then drives every load that the patch added, for up to three rounds. The loads
+# that a tapped flop had before stay on its own net.
 proc patch_instances {} {
   set instances [dict create]
   dict for {gate entry} $::assigned {
@@ -340,7 +821,7 @@ set hold_buffers {}
 set slew_buffers {}
 set slew_report {}
 set buffered [dict create]
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   set instances [patch_instances]
   set nets [dict create]
@@ -386,7 +867,7 @@ for {set round 0} {$round < 2} {incr round} {
     dict set buffered [$net getName] 1
     # Only a spare within 12 um of the driver serves; a farther one adds more wire than it saves.
     set buffer ""
-    foreach kind {BUF4 BUF} {
+    foreach kind [expr {[llength $moved] <= 2 ? {BUF4 BUF} : {BUF4}}] {
       if {![dict exists $::free $kind] || [llength [dict get $::free $kind]] == 0} {
         continue
       }
@@ -495,9 +976,20 @@ write_verilog -remove_cells $filler_cells $build_dir/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set report [open $report_dir/eco_metal.rpt w]
 set used [dict create]
+set substituted 0
 dict for {gate entry} $assigned {
-  dict incr used [dict get $gate_kind $gate]
+  set spare_kind [lindex [dict get $gate_option $gate] 0]
+  dict incr used $spare_kind
+  if {$spare_kind ne [dict get $gate_kind $gate]} {
+    incr substituted
+  }
 }
+foreach inst [$block getInsts] {
+  if {[string match spare_*_tie_hi [$inst getName]] && [[$inst findITerm H] getNet] ne "NULL"} {
+    dict incr used TIEHI
+  }
+}
+dict set free_at_start TIEHI [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*_tie_hi]]
 dict incr used FLOP [llength $eco_flops]
 foreach name [concat $hold_buffers $slew_buffers] {
   dict incr used [expr {[string match BUFx4* [[[$block findInst $name] getMaster] getName]] ? "BUF4" : "BUF"}]
@@ -510,13 +1002,20 @@ set clusters [dict create]
 dict for {gate entry} $assigned {
   dict incr clusters [lindex $entry 2]
 }
+report_line $report "placement passes $placement_passes, gates on a spare of another kind $substituted"
 report_line $report "gates [dict size $assigned], flops [llength $eco_flops], hold buffers [llength $hold_buffers], slew buffers [llength $slew_buffers], clusters [dict size $clusters]"
 dict for {gate entry} $assigned {
   lassign $entry inst place
   report_line $report [format "  %-10s %-5s %-22s at %6.1f %6.1f um" $gate [dict get $gate_kind $gate] [$inst getName] {*}$place]
+  if {[lindex [dict get $gate_option $gate] 2] ne ""} {
+    report_line $report "             [lindex [dict get $gate_option $gate] 2] high"
+  }
 }
 dict for {flop inst} $flop_of {
   report_line $report [format "  %-10s %-5s %-22s at %6.1f %6.1f um" $flop FLOP [$inst getName] {*}[center $inst]]
+}
+foreach line $tap_report {
+  report_line $report "  tap $line"
 }
 report_line $report "hold buffers: $hold_buffers"
 report_line $report "slew buffers: [llength $slew_buffers]"

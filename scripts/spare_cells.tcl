@@ -120,11 +120,12 @@ dict for {cluster members} $clusters {
       }
       set used [expr {[[$inst findITerm D] getNet] ne $tie_net}]
     } elseif {$role in {tie_lo tie_hi}} {
+      # Ties: dont_touch always. A tie-high cell counts as used once a change loads it.
       if {![$inst isDoNotTouch]} {
         fail "[$inst getName] is not dont_touch"
       }
-      dict incr kinds $role,unused
-      continue
+      set output [[$inst findITerm [expr {$role eq "tie_lo" ? "L" : "H"}]] getNet]
+      set used [expr {$role eq "tie_hi" && $output ne "NULL" && [loads $output $inst] > 0}]
     } else {
       # Gates: an unused gate has every input on its cluster's tie and its output open.
       set output ""
