@@ -319,6 +319,7 @@ set spare_options {
   AOI22 {{AOI22 {A1 A1 A2 A2 B1 B1 B2 B2} {} 0.0}}
   XOR2 {{XOR2 {A A B B} {} 0.0}}
   BUF4 {{BUF4 {A A} {} 0.0} {BUF {A A} {} 3.0}}
+  TAPBUF {{BUF4 {A A} {} 0.0} {BUF {A A} {} 0.0} {WIRE {A A} {} 0.0}}
 }
 
 set gate_kind [dict create]
@@ -343,7 +344,7 @@ dict for {gate pins} $gate_inputs {
 }
 set broadcast {}
 dict for {signal count} $load_count {
-  if {($count >= 4 || ($count >= 3 && [dict exists $signal_net $signal])) && ![dict exists $sink_places $signal]} {
+  if {$count >= 3 && ![dict exists $sink_places $signal]} {
     lappend broadcast $signal
   }
 }
@@ -370,6 +371,28 @@ foreach signal $broadcast {
   dict set gate_kind ${signal}_buffer BUF4
   dict set gate_inputs ${signal}_buffer [list A $signal]
 }
+
+# A design flop that the patch taps already drives its own loads. A spare buffer beside it can
+# take the patch's loads, or else the flop drives them itself; placement chooses, with the
+# flop's own place standing for the second choice.
+set tap_buffers {}
+foreach {signal tap} $eco_taps {
+  lassign $tap pin name
+  if {$pin ne "qn" || [string match @* $name] || $signal in $broadcast || ![dict exists $load_count $signal]} {
+    continue
+  }
+  dict for {gate pins} $gate_inputs {
+    foreach {pin input} $pins {
+      if {$input eq $signal} {
+        dict set gate_inputs $gate [dict replace [dict get $gate_inputs $gate] $pin ${signal}_tap]
+      }
+    }
+  }
+  dict set gate_kind ${signal}_tap TAPBUF
+  dict set gate_inputs ${signal}_tap [list A $signal]
+  lappend tap_buffers ${signal}_tap
+}
+set patch_gates [concat $tap_buffers $patch_gates]
 set loads_of [dict create]
 dict for {gate pins} $gate_inputs {
   foreach {pin signal} $pins {
@@ -389,6 +412,11 @@ foreach kind {INV NAND2 NOR2 AOI21 OAI21 AOI22 XOR2 XNOR2 BUF4 BUF} {
       lappend slots [list $kind {*}$entry]
     }
   }
+}
+foreach gate $tap_buffers {
+  set signal [string range $gate 0 end-4]
+  set wire_slot($gate) [llength $slots]
+  lappend slots [list WIRE NULL [dict get $signal_place $signal] -1]
 }
 set slot_count [llength $slots]
 for {set index 0} {$index < $slot_count} {incr index} {
@@ -449,7 +477,7 @@ proc signal_cost {signal} {
   }
   set reach 6.0
   set weight 10.0
-  if {[info exists ::gate_slot($signal)]} {
+  if {[info exists ::gate_slot($signal)] && [lindex $::slots $::gate_slot($signal) 0] ne "WIRE"} {
     set weight 5.0
     set reach [dict get {INV 26.0 NAND2 26.0 NOR2 26.0 AOI21 26.0 OAI21 26.0 AOI22 26.0 XOR2 22.0
       XNOR2 22.0 BUF 45.0 BUF4 90.0} [lindex $::slots $::gate_slot($signal) 0]]
@@ -486,8 +514,15 @@ proc put {gate slot} {
   set slot_owner($slot) $gate
 }
 
-# First placement: each gate in order on the free slot nearest the centre of what it joins.
+# First placement: each gate in order on the free slot nearest the centre of what it joins,
+# and each tap buffer on its flop.
+foreach gate $tap_buffers {
+  put $gate $wire_slot($gate)
+}
 foreach gate $patch_gates {
+  if {$gate in $tap_buffers} {
+    continue
+  }
   set kind [dict get $gate_kind $gate]
   set points {}
   foreach {pin signal} [dict get $gate_inputs $gate] {
@@ -508,7 +543,7 @@ foreach gate $patch_gates {
       continue
     }
     set option [option_for $kind [lindex $slots $slot 0]]
-    if {$option < 0} {
+    if {$option < 0 || [lindex $slots $slot 0] eq "WIRE"} {
       continue
     }
     lassign $slot_place($slot) x y
@@ -534,6 +569,13 @@ proc move_gain {gate slot} {
   }
   set other $slot_owner($slot)
   if {$other ne "" && [option_for [dict get $::gate_kind $other] [lindex $::slots $here 0]] < 0} {
+    return ""
+  }
+  # A flop's own place serves only its own tap.
+  if {[lindex $::slots $slot 0] eq "WIRE" && $::wire_slot($gate) != $slot} {
+    return ""
+  }
+  if {$other ne "" && [lindex $::slots $here 0] eq "WIRE" && $::wire_slot($other) != $here} {
     return ""
   }
   set signals [gate_signals $gate]
@@ -646,9 +688,14 @@ set placement_passes [expr {$pass + 1}]
 set assigned [dict create]
 set gate_option [dict create]
 set taken [dict create]
+set wired {}
 foreach gate $gates {
   set slot [lindex $slots $gate_slot($gate)]
   lassign $slot spare_kind inst place cluster
+  if {$spare_kind eq "WIRE"} {
+    lappend wired $gate
+    continue
+  }
   dict set assigned $gate [list $inst $place $cluster]
   dict set gate_option $gate [lindex [dict get $spare_options [dict get $gate_kind $gate]] \
     [option_for [dict get $gate_kind $gate] $spare_kind]]
@@ -670,13 +717,22 @@ dict for {signal sources} $tap_sources {
   if {[dict exists $loads_of $signal]} {
     set points {}
     foreach load [dict get $loads_of $signal] {
-      lappend points $slot_place($gate_slot($load))
+      if {$load in $wired} {
+        foreach next [dict get $loads_of $load] {
+          lappend points $slot_place($gate_slot($next))
+        }
+      } else {
+        lappend points $slot_place($gate_slot($load))
+      }
     }
     lassign [nearest_source $signal [centroid $points]] net inst place
     dict set signal_net $signal $net
     dict set signal_place $signal $place
     lappend tap_report [format "%-12s %-30s %-24s at %6.1f %6.1f um" $signal [$net getName] [[$inst getMaster] getName] {*}$place]
   }
+}
+foreach gate $wired {
+  dict set signal_net $gate [dict get $signal_net [dict get $gate_inputs $gate A]]
 }
 
 # REWIRE
@@ -980,7 +1036,7 @@ set substituted 0
 dict for {gate entry} $assigned {
   set spare_kind [lindex [dict get $gate_option $gate] 0]
   dict incr used $spare_kind
-  if {$spare_kind ne [dict get $gate_kind $gate]} {
+  if {$spare_kind ne [dict get $gate_kind $gate] && [dict get $gate_kind $gate] ne "TAPBUF"} {
     incr substituted
   }
 }
@@ -1003,6 +1059,7 @@ dict for {gate entry} $assigned {
   dict incr clusters [lindex $entry 2]
 }
 report_line $report "placement passes $placement_passes, gates on a spare of another kind $substituted"
+report_line $report "taps buffered [expr {[llength $tap_buffers] - [llength $wired]}] of [llength $tap_buffers], driven by their flop: $wired"
 report_line $report "gates [dict size $assigned], flops [llength $eco_flops], hold buffers [llength $hold_buffers], slew buffers [llength $slew_buffers], clusters [dict size $clusters]"
 dict for {gate entry} $assigned {
   lassign $entry inst place
