@@ -90,7 +90,7 @@ eco-bench: $(ECO_RTL_FILE_LIST)
 # DEF, netlist and GDS.
 ECO_PATCH ?= eco/rev02_gates.tcl
 
-.PHONY: eco-layout eco-layers
+.PHONY: eco-layout eco-layers eco-layers-bad
 
 eco-layout: $(ECO_DIR)/final.gds
 
@@ -111,4 +111,19 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def flow/gds.py
 
 # Layers whose wires or cuts differ between the two revisions, and the nets that changed.
 eco-layers: $(ECO_DIR)/final.def $(BUILD_DIR)/final.def
-	$(PYTHON) scripts/eco_layers.py $(BUILD_DIR)/final.def $(ECO_DIR)/final.def | tee $(ECO_DIR)/reports/eco_layers.rpt
+	$(PYTHON) scripts/eco_layers.py $(BUILD_DIR)/final.def $(ECO_DIR)/final.def > $(ECO_DIR)/reports/eco_layers.rpt; \
+	  status=$$?; cat $(ECO_DIR)/reports/eco_layers.rpt; exit $$status
+
+# The comparison must fail on a copy of revision 02 with one spare tie-high cell moved by a site.
+eco-layers-bad: $(ECO_DIR)/final.def $(BUILD_DIR)/final.def
+	@mkdir -p $(OWN_DIR)/eco_layers
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !done && / spare_[0-9]+_tie_hi / && match($$0, /\( -?[0-9]+ /) { \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( -?[0-9]+ /, "( " (x + 54) " "); done = 1 } { print } \
+	  END { if (!done) exit 1 }' $(ECO_DIR)/final.def > $(OWN_DIR)/eco_layers/moved.def \
+	  || { echo "no tie-high cell to move"; exit 1; }
+	@if $(PYTHON) scripts/eco_layers.py $(BUILD_DIR)/final.def $(OWN_DIR)/eco_layers/moved.def \
+	    > $(OWN_DIR)/eco_layers/bad.log 2>&1; then \
+	  echo "layer comparison passed a revision 02 with a moved cell"; exit 1; \
+	fi
+	@grep -q '^FAIL cells moved' $(OWN_DIR)/eco_layers/bad.log || { tail -n 5 $(OWN_DIR)/eco_layers/bad.log; exit 1; }
+	@echo "layer comparison rejected the copy: $$(grep '^FAIL' $(OWN_DIR)/eco_layers/bad.log)"

@@ -50,6 +50,26 @@ def read_def(path):
     return nets
 
 
+# Cells by name: master, status, place and orientation, from the COMPONENTS section.
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(.*?);", re.M | re.S)
+PLACE = re.compile(r"\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?")
+
+
+def read_components(path):
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    cells = {}
+    for name, master, body in COMPONENT.findall(section.group(1)):
+        place = PLACE.search(body)
+        if not place:
+            raise ValueError(f"{path}: component {name} has no placement")
+        cells[name] = (master, place.groups())
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
@@ -58,6 +78,8 @@ def main():
     try:
         before = read_def(options.before)
         after = read_def(options.after)
+        cells_before = read_components(options.before)
+        cells_after = read_components(options.after)
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
@@ -93,6 +115,25 @@ def main():
     for layer in order:
         print(f"{layer:7} {changed[layer]:12d} {shapes_changed[layer]:15d}")
     print("layers touched     " + " ".join(layer for layer in order if shapes_changed[layer]))
+
+    # A metal-only change keeps every cell, fill and ties included, with its master and place.
+    common = set(cells_before) & set(cells_after)
+    cell_changes = {
+        "added": sorted(set(cells_after) - set(cells_before)),
+        "removed": sorted(set(cells_before) - set(cells_after)),
+        "resized": sorted(name for name in common if cells_before[name][0] != cells_after[name][0]),
+        "moved": sorted(name for name in common if cells_before[name][1] != cells_after[name][1]),
+    }
+    print(f"cells              {len(cells_before)} before, {len(cells_after)} after")
+    print("cells " + ", ".join(f"{kind} {len(names)}" for kind, names in cell_changes.items()))
+    failed = False
+    for kind, names in cell_changes.items():
+        if names:
+            failed = True
+            print(f"FAIL cells {kind}: " + " ".join(names[:10]))
+    if failed:
+        return 1
+    print("PASS no cell added, removed, resized or moved")
     return 0
 
 
