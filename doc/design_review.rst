@@ -114,13 +114,13 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
    * - DR-23
      - Copying the resynthesized cones of the changed read-register bits rebuilds the zone queue's 32:1 and the error queue's 8:1 read muxes behind each of seven bits, about 350 gates with about 140 AOI22, against about 110 AOI22 in all the spares.
      - high
-     - The patch is computed at the existing D pins of ``misc_read``, beside the old mux: 72 gates and 6 flops.
+     - The patch is computed at the existing D pins of ``misc_read``, beside the old mux: 76 gates and 6 flops.
      - sign-off equivalence of revision 02 against its resynthesized and its patched RTL; spare use in the ECO record
    * - DR-24
      - An xp33 or xp5 spare gate reaches 70 ps of output transition at SS within 6 to 10 um of wire, and a load 15 um from its cluster sees 87 to 128 ps.
      - medium
      - Spare logic gates are x1 or stronger (53 to 57 ps at the same load), in 110 clusters with every row point within 15 um of one.
-     - sign-off slew check of revision 02 at both grades; own spare check (reach)
+     - sign-off slew check of revision 02 at both grades, which still finds 14 pins up to 77.1 ps where no spare buffer stands near a tapped flop (pending); own spare check (reach)
 
 The reviews also worked through these and found them sound: read after write through the window, a retire in the same cycle as the hold decision, the one-cycle tag read, compare and way select, the window compare, the hit latency of six cycles, the pin counts on each edge, the macro row width (with narrow joints between groups, see MANGHEN-ZNS plan, Floorplan), the four-phase register bridge under either reset, and scan chains split by clock domain.
 

@@ -153,7 +153,7 @@ The block's IR figures assume that the tile provides the following feed points, 
 - VDD and VSS alternating like a checkerboard, so that each pad has pads of the other net on its four sides.
 - Each pad joined to every M9 strap of its net that it covers, over the pad's whole length.
 
-With ideal supplies at these points sign-off reads 1.42% on VDD and 1.05% on VSS at the 900 MHz grade (147.1 mW), and 1.59% on VDD and 1.17% on VSS at the 1.0 GHz grade (163.2 mW), on the layout of release 1.3. Revision 02 reads the same at 900 MHz. Our own IR script, which gives the cells more and the SRAMs less current than sign-off, reads at most 1.74% on VDD at 1.0 GHz on that layout.
+With ideal supplies at these points sign-off reads 1.42% on VDD and 1.05% on VSS at the 900 MHz grade (147.1 mW), and 1.58% on VDD and 1.17% on VSS at the 1.0 GHz grade (163.2 mW), on the layout of release 1.3. Revision 02 reads the same at both grades. Our own IR script, which gives the cells more and the SRAMs less current than sign-off, reads at most 1.74% on VDD at 1.0 GHz on that layout.
 That power takes each SRAM's Liberty power for the workload's activity plus the grade's macro power for IR analysis, 4 and 2 mW at 900 MHz and 4.45 and 2.23 mW at 1.0 GHz, so it lies above the specification's figures.
 On release 1.2 the worst VDD drop at both grades was at the reorder buffer's completion macro in the south-east corner, which sits under a VSS pad 40 um from the nearest VDD pads.
 The block's share of the 2% rule stays 1.8% on VDD at both grades, so the drop from the tile's supply to these feed points must stay within 0.2% of the supply at either grade.

@@ -441,11 +441,19 @@ The patch is computed at the D pins of the read register ``misc_read``, beside t
 - Bit 7 ORs in ``FREE_LOW`` gated by the decode of ``STATUS``.
 - Bit 1 ORs in the decode of ``ID``, and bit 0 is masked by it, which turns ID's low byte from 01 into 02.
 - The mark's six flops are spare flops near the register block. The registers reset synchronously, so the reset value 4 is made in their data logic: a select gives 1 in reset, which serves bit 2 as it is, and the other bits take it through an XOR2 with the reset.
-- ``FREE_LOW`` is a ripple of majority stages from bit 0 up, each stage built from two NAND2 and an OAI21.
+- ``FREE_LOW`` is a ripple of majority stages from bit 0 up. A stage is two NAND2 and an OAI21, or for bits 2 and 4 the dual form of two NOR2 and an AOI21, so that two stages can share a cluster.
+- The core reset is taken from its existing buffer tree where a leaf stands beside the patch, so that no spare gate drives it across the block.
 
 Copying the resynthesized cones instead would rebuild the zone queue's and the error queue's read muxes behind every changed bit, about 350 gates.
-The patch takes 72 gates and 6 flops (``eco/rev02_gates.tcl``), which ``flow/eco_metal.tcl`` maps onto the nearest free spares of each kind, wires up, and routes on M2 to M7 with every cell, fill included, where it was.
-A hold miss at a patched end takes the nearest free spare buffer, and no cell is sized or added.
+The patch takes 76 gates and 6 flops (``eco/rev02_gates.tcl``).
+Only about ten clusters stand within 20 um of the read register, and an x1 spare gate at SS reaches the 70 ps transition limit with about 26 um of wire, so ``flow/eco_metal.tcl`` places the patch by cost and not by nearest kind:
+
+- A gate may take a spare of another kind with its extra inputs on the cluster's tie cells (a NAND2 as an AOI21 with B low, an inverter as any two-input gate), which lets a cluster hold ten gates of the patch.
+- A signal with three loads or more gets a spare BUFx4. A tapped design flop already drives its own loads, so it may take a spare buffer beside it for the patch's loads, or drive them itself, whichever the placement finds cheaper.
+- Placement anneals over the free spares within 40 um of the read register against an estimate of each net's transition, with a fixed seed, and then descends until no move helps.
+
+The gates are then wired up and routed on M2 to M7 with every cell, fill included, where it was.
+A net still over 55 ps in the ECO's own timing takes a free spare buffer within 12 um of its driver, and a hold miss at a patched end takes the nearest free spare buffer. No cell is sized or added.
 
 Timing budgets
 --------------

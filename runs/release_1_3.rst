@@ -2,8 +2,8 @@ Release 1.3
 -----------
 
 Release 1.3 puts spare cells into the layout (revision 01, RTL unchanged) and makes the first functional change, revision 02, as a metal-only ECO on that layout.
-Revision 01's figures come from one ``make signoff`` on a clean checkout of commit 33bfd72 with 8 threads, and from ``--release`` on the same build.
-That run was stopped in revision 02, whose sign-off failed the slew limit on the patch's nets; revision 02's figures come from the ECO with slew repair (commit a4813e5) on the same revision 01 layout, rebuilt in the working build.
+Its figures come from one ``make signoff`` on a clean checkout of commit 36ae8b7 with 8 threads, which built revision 01, signed it off at both grades, applied the ECO and signed off revision 02 at both grades, and from ``--release`` on the same build.
+An earlier run on commit 33bfd72 gave revision 01 the same figures; its revision 02 was stopped on the patch's slew.
 
 Spare cells
 ~~~~~~~~~~~
@@ -62,53 +62,92 @@ After six builds the 1.0 GHz grade stays on the pending list with the figure of 
 Revision 02
 ~~~~~~~~~~~
 
-The patch (``eco/rev02_gates.tcl``) takes 72 gates and the 6 flops of ``FREE_LOW_MARK``.
-``flow/eco_metal.tcl`` placed each gate on the nearest free spare of its kind to the pins it joins, rewired them and routed the changed nets with detailed routing between M2 and M7.
+The patch (``eco/rev02_gates.tcl``) takes 76 gates and the 6 flops of ``FREE_LOW_MARK``.
+``flow/eco_metal.tcl`` places it on free spares within 40 um of the read register, rewires them and routes the changed nets with detailed routing between M2 and M7.
+The ECO of the release (commit 36ae8b7) used 115 spares:
 
-=====  ====  ===================
-Kind   Used  Free in revision 01
-=====  ====  ===================
-NAND2  18    110
-INV    16    220
-NOR2   14    110
-AOI21  7     110
-AOI22  6     110
-OAI21  6     110
-XOR2   5     110
-flop   6     110
-=====  ====  ===================
+======  ====  ========================================================
+Spare   Used  Serving
+======  ====  ========================================================
+INV     13    inverters and gates of other kinds with inputs tied
+AOI21   11
+AOI22   11
+OAI21   11
+NAND2   9
+NOR2    9
+XOR2    7
+XNOR2   5
+BUFx4   12    six signals of three loads or more, tap buffers, slew
+BUFx2   12    signals of three loads or more, tap buffers, slew
+TIEHI   9     inputs held high where a gate takes another kind
+flop    6     ``FREE_LOW_MARK``
+======  ====  ========================================================
 
-The gates lie in 21 clusters between x = 103 and 196 um and y = 4 and 54 um, around the register block, whose read register stands at (151, 21) um.
-The farthest are the reset gates beside the reset synchronizers and the compare beside the free count in the zone allocator.
-No spare buffer was needed for hold: the patched ends met hold by 9.2 ps at FF and setup by 32.6 ps at SS at 1.0 GHz in the ECO's own timing.
+The logic lies in 12 clusters between x = 129 and 173 um and y = 4 and 48 um, around the read register at (151, 21) um.
+27 gates sit on a spare of another kind, 7 of the 22 tapped design flops drive the patch through a spare buffer beside them, and 4 nets took a slew buffer after routing.
+No spare buffer was needed for hold.
 
-The first ECO had no slew repair, and sign-off found 176 pins of the patch over the 70 ps transition at SS, the worst at 250 ps on the reset net (``eco_rst``), which one x1 inverter drove to seven loads across the block.
-The gates are spread up to 60 um apart, because each took the nearest free spare of its kind to the pins it joins, and x1 gates can't drive that.
+How the patch's slew came down, from sign-off's electrical check at SS:
+
+=====================================================================  ===========  ==========
+ECO                                                                    Pins over    Worst
+=====================================================================  ===========  ==========
+nearest spare of each kind, no repair                                  176          250 ps
+the same, with a spare buffer beside each slow driver (a4813e5)        93           144.4 ps
+placed by cost with kind substitution and buffered broadcasts          46           115.8 ps
+the same, taps from buffer trees and a heavier tap cost (a00ee2b)      33           97.9 ps
+the same, with tap buffers and a BUFx4 on three loads (36ae8b7)        14           77.1 ps
+=====================================================================  ===========  ==========
+
+The first mapping spread the gates over 21 clusters up to 60 um apart, because each took the nearest free spare of its own kind, and a cluster holds only one NAND2.
+The reset net was worst at 250 ps, one x1 inverter driving seven loads across the block.
 A repair that took the nearest free buffer however far used 82 spare buffers and cost 1.5 ns of setup, so it was dropped.
-The ECO now gives a net over 55 ps a spare BUFx4 (or BUFx2) within 12 um of its driver for the loads the patch added, in two rounds: 32 buffers (20 BUFx4, 12 BUFx2), which brought the pins over the limit from 176 to 93 and the worst from 250 to 144.4 ps.
-The rest has no free buffer near its driver.
-A mapping that keeps the patch within a few clusters of the read register, and buffers each tapped flop beside it, would be the next step.
+
+The mapping now gives every patch gate the spare kinds that can do its job with inputs tied, and anneals the placement against an estimate of each net's transition at SS, fitted to the slews of the earlier ECOs: about 42 ps into one load beside an x1 gate, 0.9 ps more for each micron and 5 ps for each further load.
+The core reset is taken from a leaf of its buffer tree beside the patch instead of being made again from the synchronizers.
+The compare's stages 2 and 4 took the dual form (NOR2, AOI21) so that two stages share a cluster, and each bit of the mark has one inverter for the compare and one for the read.
+A trial without the dual form read 45 pins (93.8 ps), and one with the flops of the mark placed by the annealing read no better in the ECO's own timing, so neither was kept.
+
+The 14 pins left lie on six nets and miss by 1.8 to 7.1 ps.
+Two are taps of SDFHx1 design flops, ``acc_wdata[0]`` and ``free_count[1]``, whose nets read about 60 ps with their own loads before the change, and the two clusters beside them could not hold every gate and buffer that reads them.
+One is the old read mux's output for bit 3, which now also drives a spare AOI21, and three are nets of patch gates:
+
+.. code-block:: text
+
+   spare_14_aoi22/A2                       0.070000    0.077098   -0.007098 (VIOLATED)
+   u_reg_bridge.acc_wdata[1]$_DFFE_PP_/SI  0.070000    0.076879   -0.006879 (VIOLATED)
+   u_reg_bridge.acc_wdata[0]$_DFFE_PP_/QN  0.070000    0.076870   -0.006870 (VIOLATED)
+   spare_87_aoi21/A2                       0.070000    0.073003   -0.003003 (VIOLATED)
+   spare_83_xnor2/A                        0.070000    0.072738   -0.002737 (VIOLATED)
+   spare_109_nor2/Y                        0.070000    0.072603   -0.002603 (VIOLATED)
+
+Metal alone can't strengthen those drivers, and no free spare buffer stands within 12 um of them, so the item stays on the pending list.
+On the two taps the flops' own loads (the next scan input, for one) see the same slew.
 
 ``make eco-layers`` compares the two DEFs shape by shape::
 
-    nets changed       164, of them new 104 and removed 0
+    nets changed       160, of them new 109 and removed 0
     special nets changed 0
     layers touched     M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
-Sign-off's frozen check passed against revision 01's DEF for base layers, pins, pin order, outline and the M8, M9, V7 and V8 layers, and the ECO's goals read 0 cells added, removed, resized or moved and 164 nets rerouted.
+Sign-off's frozen check passed against revision 01's DEF for base layers, pins, pin order, outline and the M8, M9, V7 and V8 layers, and the ECO's goals read 0 cells removed, resized or moved and 160 nets rerouted (cells added: see below).
 Revision 02 therefore costs the masks of M1 to M7 and V1 to V6; the router reaches the cells' pins on M1.
 
 ===========================  ==================  =======================
 Sign-off figure              Revision 01         Revision 02
 ===========================  ==================  =======================
-setup, SS, 900 MHz           +84.7 ps            +84.3 ps
-setup, SS, 1.0 GHz           -26.3 ps, 300 ends  -26.7 ps
-hold, SS / FF                +3.7 / +4.7 ps      +3.3 / +4.7 ps
-shift setup, SS, 900 / 1000  +951.4 / +840.4 ps  +951.4 / +840.4 ps
-data slew over 70 ps at SS   none                93 pins, worst 144.4 ps
+setup, SS, 900 MHz           +84.7 ps            +86.8 ps
+setup, SS, 1.0 GHz           -26.3 ps, 300 ends  -24.2 ps, 295 ends
+hold, SS / FF                +3.7 / +4.7 ps      +5.9 / +4.7 ps
+shift setup, SS, 900 / 1000  +951.4 / +840.4 ps  +951.3 / +840.3 ps
+data slew over 70 ps at SS   none                14 pins, worst 77.1 ps
 power, 900 MHz workload      147.08 mW           147.06 mW
 IR, VDD / VSS, 900 MHz       1.42 / 1.05%        1.42 / 1.05%
 ===========================  ==================  =======================
+
+Sign-off's goals count 9 cells added on revision 02.
+They are the nine spare tie-high cells whose outputs the change connects: revision 01 holds each of them at the same place with the same master, and the frozen check's own list of instances is equal for both layouts, so the count takes a cell with no connection for a missing one.
+The item stands on the pending list as a fault of the command, and ``make eco-layers`` now also compares the COMPONENTS of both DEFs (0 cells added, removed, resized or moved; ``make eco-layers-bad`` sees a copy with one tie-high cell moved by a site refused).
 
 On the way:
 
@@ -127,8 +166,8 @@ On the release 1.3 layout, whose placement moved with the spares, both analyses 
 =======================  ============  ============
 Analysis, VDD / VSS      900 MHz       1.0 GHz
 =======================  ============  ============
-sign-off, revision 01    1.42 / 1.05%  1.59 / 1.17%
-sign-off, revision 02    1.42 / 1.05%  not run
+sign-off, revision 01    1.42 / 1.05%  1.58 / 1.17%
+sign-off, revision 02    1.42 / 1.05%  1.58 / 1.17%
 own script, revision 01  1.57 / 1.41%  1.74 / 1.56%
 own script, revision 02  1.57 / 1.41%  1.74 / 1.56%
 =======================  ============  ============
@@ -144,23 +183,28 @@ The window run now catches mutant 101, which survived the 1.0 GHz draw of releas
 Sign-off
 ~~~~~~~~
 
-=========================  ========================================================  =======================
-Level                      Whole run                                                 ``--release``
-=========================  ========================================================  =======================
-``manghen_zns``            SIGNOFF PASS, 28 passed (clean checkout of 33bfd72)       SIGNOFF PASS, 29 passed
-``manghen_zns_1ghz``       SIGNOFF OPEN, 27 passed, slack open                       not run
-``manghen_zns_eco1``       SIGNOFF FAIL, 28 passed, electrical failed (now pending)  not run
-``manghen_zns_eco1_1ghz``  slack, electrical and clocks only: setup and slew open    not run
-=========================  ========================================================  =======================
+One ``make signoff`` on a clean checkout of 36ae8b7 with 8 threads (193 minutes, with the ``--release`` runs beside it):
 
-The own checks passed on both revisions: clock layers, scan shift through 16 chains, four-state reset, SLVT share, register spread and response window, IR drop at both grades, hold-buffer count and the spare check (110 spares used in revision 02, 32 of them buffers); the SDC and floorplan checks ran on revision 01, whose constraints and placement revision 02 keeps.
-``make handoff`` built revision 02's views from the ECO of commit a4813e5. The LEF and Liberty checks passed, and the SDC check passed every item at 900 MHz and failed at 1.0 GHz, because revision 02 at 1.0 GHz has no whole sign-off report to compare with.
+=========================  ================================================================  =======================
+Level                      Whole run                                                         ``--release``
+=========================  ================================================================  =======================
+``manghen_zns``            SIGNOFF PASS, 28 passed                                           SIGNOFF PASS, 29 passed
+``manghen_zns_1ghz``       SIGNOFF OPEN, 27 passed, slack open (-26.3 ps)                    not run
+``manghen_zns_eco1``       SIGNOFF FAIL, 27 passed, electrical open, goals failed            SIGNOFF FAIL, 28 passed
+``manghen_zns_eco1_1ghz``  SIGNOFF FAIL, 26 passed, slack and electrical open, goals failed  not run
+=========================  ================================================================  =======================
+
+The goals failed on the nine tie-high cells that sign-off counts as added (see `Revision 02`_); that row is on the pending list now as a fault of the command, and a run of the frozen and goals checks on the same build took it as open.
+Equivalence of revision 02 against its resynthesized and its patched RTL, gate simulation, the frozen check, DRC, LVS and mutants (100% of 30, 85% of control) passed at both grades.
+At 1.0 GHz revision 02 misses setup by 24.2 ps on the same ``noc_req_ready`` path (295 ends, -3.81 ns in all), so the patch did not take margin from it.
+
+The own checks passed on both revisions: SDC and floorplan (revision 01, whose constraints and placement revision 02 keeps), clock layers, scan shift through 16 chains, four-state reset, SLVT share (12.65%, 12.38% with spares), register spread (49.1 / 42.3 ps) and response window, IR drop at both grades, hold-buffer count (2,301, with 24 spare buffers used apart) and the spare check (115 spares used in revision 02).
+The layer comparison, now with the COMPONENTS of both DEFs, was run on that build afterwards: 0 cells added, removed, resized or moved, 160 nets changed.
+``make handoff`` then wrote revision 02's views on that build, and the LEF, Liberty and SDC checks passed, the SDC check at both grades against the whole runs' reports.
 
 Not checked
 ~~~~~~~~~~~
 
-- ``--release`` was not run on the 1.0 GHz levels or on revision 02, because their pending rows keep the release bar closed whatever else passes.
-- ``make signoff`` did not complete on one checkout for all four levels: it was stopped in revision 02, and revision 02's runs and own checks ran in the working build.
-- Revision 02 at 1.0 GHz ran only the slack, electrical and clock checks.
+- ``--release`` was not run on the two 1.0 GHz levels, whose pending setup keeps the release bar closed. On revision 02 at 900 MHz it failed the electrical check on the pending slew and the goals on the tie-high count, since ``--release`` takes a pending row as a failure; its other 28 checks passed, the record among them.
+- The ``make signoff`` of 36ae8b7 ran revision 02's own checks without the layer comparison, which joined them in a later commit.
 - The row-end grid was not taken on, so its IR gain is not in the release.
-
