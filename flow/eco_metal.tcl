@@ -28,6 +28,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 source $patch
 
+# The frozen layout's own parasitics give the load that a tapped net already carries.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
@@ -239,9 +242,47 @@ proc or_tree_sources {first second} {
   return $sources
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# Load in fF of a net of the frozen layout, wire and pins.
+proc net_load {net} {
+  return [expr {[sta::Net_capacitance [sta::find_net [$net getName]] [sta::cmd_scene] max] * 1e15}]
+}
+
+# TRANSITION MODEL
+# Output transition at SS as a + b * load (ps, fF), read off the kit's Liberty tables at 40 ps
+# input transition between 2 and 6 fF. The spare kinds first, then design cells by drive.
+set drive_table {
+  INV {13.0 10.4} NAND2 {17.5 10.7} NOR2 {15.8 10.1} AOI21 {18.3 10.2} OAI21 {18.9 10.3}
+  AOI22 {21.9 10.3} XOR2 {17.0 10.4} XNOR2 {19.1 10.2} BUF {7.3 5.4} BUF4 {10.5 2.7}
+}
+proc drive_of {master} {
+  if {[regexp {x(\d+)} $master -> strength]} {
+    if {$strength >= 4} {
+      return {10.5 2.7}
+    } elseif {$strength == 3} {
+      return {12.5 3.6}
+    } elseif {$strength == 2} {
+      return {20.0 5.2}
+    }
+  }
+  return {17.0 10.9}
+}
+
+# Input pin load in fF by spare kind, and for a flop's D pin, and wire load in fF per um.
+set pin_load {INV 0.6 NAND2 1.0 NOR2 1.0 AOI21 1.0 OAI21 1.1 AOI22 1.1 XOR2 1.5 XNOR2 1.5 BUF 0.5 BUF4 0.5 D 0.55}
+set wire_load 0.16
+
 # A tap of a design flop can be taken from its QN net or from any buffer of the same value
-# behind it, whichever stands nearest the patch gates that read it. A spare flop's QN and a
-# D pin's net are taken as they are.
+# behind it, whichever gives the patch gates that read it the lowest transition. A spare
+# flop's QN and a D pin's net are taken as they are.
 set signal_net [dict create]
 set signal_place [dict create]
 set tap_sources [dict create]
@@ -258,6 +299,10 @@ foreach {signal tap} $eco_taps {
     if {$net eq "NULL"} {
       error "tap $signal: $tap is on no net"
     }
+    # A D pin's net leaves the flop for the patch, so its wire starts at the old driver.
+    if {$pin eq "d"} {
+      set inst [net_driver $net]
+    }
     set sources [list [list $net $inst]]
     if {$pin eq "qn"} {
       # An x1 buffer or inverter is no stronger than the flop itself.
@@ -273,7 +318,12 @@ foreach {signal tap} $eco_taps {
   }
   set places {}
   foreach source $sources {
-    lappend places [list {*}$source [center [lindex $source 1]]]
+    lassign $source net inst
+    set present 0.0
+    if {$pin eq "qn" && ![string match @* $name]} {
+      set present [net_load $net]
+    }
+    lappend places [list $net $inst [center $inst] [drive_of [[$inst getMaster] getName]] $present]
   }
   dict set tap_sources $signal $places
   lassign [lindex $places 0] net inst place
@@ -281,15 +331,16 @@ foreach {signal tap} $eco_taps {
   dict set signal_place $signal $place
 }
 
-proc nearest_source {signal point} {
+# The source of a tap that gives the lowest transition into the points, by the model below.
+proc best_source {signal points} {
   set best ""
-  set best_distance 1e9
+  set best_slew 1e9
   foreach source [dict get $::tap_sources $signal] {
-    lassign [lindex $source 2] x y
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    if {$distance < $best_distance} {
+    lassign $source net inst place drive present
+    set slew [net_slew [concat [list $place] $points] $drive $present 0.0]
+    if {$slew < $best_slew} {
       set best $source
-      set best_distance $distance
+      set best_slew $slew
     }
   }
   return $best
@@ -436,36 +487,13 @@ proc option_for {kind spare_kind} {
   return -1
 }
 
-# A net costs its wire and the excess of its estimated transition over the limit, twice as
-# much on a tapped flop, which has the least room. At SS an x1 spare gate gives about 42 ps
-# into one load beside it, 0.9 ps more for each micron of wire and 5 ps for each further
-# load, so it carries about 26 um; an XOR2 or XNOR2 about 22, a BUFx2 45 and a BUFx4 90. A
-# tapped flop already drives its own loads, so its patch pins should lie within a few
-# microns. The wire of more than two pins is taken as 0.7 of their distances from the centre.
-proc signal_points {signal} {
-  global gate_slot slot_place
-  set points {}
-  if {[dict exists $::loads_of $signal]} {
-    foreach load [dict get $::loads_of $signal] {
-      lappend points $slot_place($gate_slot($load))
-    }
-  }
-  if {[dict exists $::sink_places $signal]} {
-    lappend points {*}[dict get $::sink_places $signal]
-  }
-  if {[info exists gate_slot($signal)]} {
-    lappend points $slot_place($gate_slot($signal))
-  } elseif {[dict exists $::tap_sources $signal] && [llength $points]} {
-    lappend points [lindex [nearest_source $signal [centroid $points]] 2]
-  }
-  return $points
-}
+# A net costs its wire and the excess of its estimated transition at SS over 55 ps, which
+# leaves room below the 70 ps limit for the model's error. The load is the wire, 0.7 of the
+# distances from the centre where more than two pins meet, the pins and, on a tapped net,
+# what the net already carried in the frozen layout.
+set slew_knee 55.0
 
-proc signal_cost {signal} {
-  set points [signal_points $signal]
-  if {[llength $points] < 2} {
-    return 0.0
-  }
+proc net_slew {points drive present pins} {
   lassign [centroid $points] cx cy
   set length 0.0
   foreach point $points {
@@ -475,15 +503,59 @@ proc signal_cost {signal} {
   if {[llength $points] > 2} {
     set length [expr {0.7 * $length}]
   }
-  set reach 6.0
-  set weight 10.0
-  if {[info exists ::gate_slot($signal)] && [lindex $::slots $::gate_slot($signal) 0] ne "WIRE"} {
-    set weight 5.0
-    set reach [dict get {INV 26.0 NAND2 26.0 NOR2 26.0 AOI21 26.0 OAI21 26.0 AOI22 26.0 XOR2 22.0
-      XNOR2 22.0 BUF 45.0 BUF4 90.0} [lindex $::slots $::gate_slot($signal) 0]]
+  lassign $drive offset slope
+  set ::net_length $length
+  return [expr {$offset + $slope * ($present + $::wire_load * $length + $pins)}]
+}
+
+proc slot_kind {gate} {
+  return [lindex $::slots $::gate_slot($gate) 0]
+}
+
+# The points and pin load of what a signal drives. A tap driven by its flop stands for no load
+# of its own: its loads are those of the signal it carries.
+proc signal_loads {signal} {
+  global gate_slot slot_place
+  set points {}
+  set pins 0.0
+  if {[dict exists $::loads_of $signal]} {
+    foreach load [dict get $::loads_of $signal] {
+      if {[slot_kind $load] eq "WIRE"} {
+        continue
+      }
+      lappend points $slot_place($gate_slot($load))
+      set pins [expr {$pins + [dict get $::pin_load [slot_kind $load]]}]
+    }
   }
-  set load [expr {$length + 5.5 * ([llength $points] - 2)}]
-  return [expr {$length + $weight * max(0.0, $load - $reach)}]
+  if {[dict exists $::sink_places $signal]} {
+    foreach point [dict get $::sink_places $signal] {
+      lappend points $point
+      set pins [expr {$pins + [dict get $::pin_load D]}]
+    }
+  }
+  return [list $points $pins]
+}
+
+proc signal_slew {signal} {
+  global gate_slot slot_place
+  lassign [signal_loads $signal] points pins
+  if {[llength $points] == 0} {
+    set ::net_length 0.0
+    return 0.0
+  }
+  if {[info exists gate_slot($signal)] && [slot_kind $signal] ne "WIRE"} {
+    set source [list {} {} $slot_place($gate_slot($signal)) [dict get $::drive_table [slot_kind $signal]] 0.0]
+  } else {
+    set tapped [expr {[info exists gate_slot($signal)] ? [dict get $::gate_inputs $signal A] : $signal}]
+    set source [best_source $tapped $points]
+  }
+  lassign $source net inst place drive present
+  return [net_slew [concat [list $place] $points] $drive $present $pins]
+}
+
+proc signal_cost {signal} {
+  set excess [expr {max(0.0, [signal_slew $signal] - $::slew_knee)}]
+  return [expr {$::net_length + 4.0 * $excess + 0.5 * $excess * $excess}]
 }
 
 proc gate_signals {gate} {
@@ -606,83 +678,127 @@ proc swap_to {gate slot} {
   }
 }
 
-# Annealing first, so that a gate can leave a cluster that a chain of others holds, with a
-# fixed seed so that the result repeats.
-set gates $patch_gates
-expr {srand(2)}
-set temperature 20.0
-for {set step 0} {$step < 60000} {incr step} {
-  set gate [lindex $gates [expr {int(rand() * [llength $gates])}]]
-  set slot [expr {int(rand() * $slot_count)}]
-  set gain [move_gain $gate $slot]
-  if {$gain ne "" && ($gain > 0 || rand() < exp($gain / $temperature))} {
-    swap_to $gate $slot
+proc total_cost {} {
+  set signals {}
+  set cost 0.0
+  foreach gate $::gates {
+    lappend signals {*}[gate_signals $gate]
+    set cost [expr {$cost + [gate_penalty $gate]}]
   }
-  set temperature [expr {$temperature * 0.99991}]
+  return [expr {$cost + [signals_cost $signals]}]
 }
 
-# Then descent: a gate moves to a free slot or swaps with another gate where that lowers the
-# cost of the nets that the two join, until no move helps.
-for {set pass 0} {$pass < 30} {incr pass} {
-  set moves 0
-  foreach gate $gates {
-    set kind [dict get $gate_kind $gate]
-    set here $gate_slot($gate)
-    set best_gain 0.01
-    set best_slot -1
-    for {set slot 0} {$slot < $slot_count} {incr slot} {
-      if {$slot == $here || [option_for $kind [lindex $slots $slot 0]] < 0} {
-        continue
-      }
-      set other $slot_owner($slot)
-      if {$other ne "" && [option_for [dict get $gate_kind $other] [lindex $slots $here 0]] < 0} {
-        continue
-      }
-      set signals [gate_signals $gate]
-      set before [gate_penalty $gate]
-      if {$other ne ""} {
-        lappend signals {*}[gate_signals $other]
-        set before [expr {$before + [gate_penalty $other]}]
-      }
-      set before [expr {$before + [signals_cost $signals]}]
-      put $gate $slot
-      if {$other ne ""} {
-        put $other $here
-      } else {
-        set slot_owner($here) ""
-      }
-      set after [expr {[signals_cost $signals] + [gate_penalty $gate]}]
-      if {$other ne ""} {
-        set after [expr {$after + [gate_penalty $other]}]
-      }
-      set gain [expr {$before - $after}]
-      put $gate $here
-      if {$other ne ""} {
-        put $other $slot
-      } else {
-        set slot_owner($slot) ""
-      }
-      if {$gain > $best_gain} {
-        set best_gain $gain
-        set best_slot $slot
-      }
+# Annealing first, so that a gate can leave a cluster that a chain of others holds, then
+# descent. Most moves go to a slot within 20 um. Four fixed seeds start from the same first
+# placement, so that the result repeats, and the lowest cost is kept.
+set gates $patch_gates
+for {set slot 0} {$slot < $slot_count} {incr slot} {
+  lassign $slot_place($slot) x y
+  set near($slot) {}
+  for {set other 0} {$other < $slot_count} {incr other} {
+    lassign $slot_place($other) ox oy
+    if {abs($ox - $x) + abs($oy - $y) <= 20.0} {
+      lappend near($slot) $other
     }
-    if {$best_slot >= 0} {
-      set other $slot_owner($best_slot)
-      put $gate $best_slot
-      if {$other ne ""} {
-        put $other $here
-      } else {
-        set slot_owner($here) ""
-      }
-      incr moves
-    }
-  }
-  if {$moves == 0} {
-    break
   }
 }
-set placement_passes [expr {$pass + 1}]
+set first_slots [array get gate_slot]
+set first_owners [array get slot_owner]
+set best_total 1e12
+foreach seed {2 3 4 5} {
+  array set gate_slot $first_slots
+  array set slot_owner $first_owners
+  expr {srand($seed)}
+  set temperature 20.0
+  for {set step 0} {$step < 60000} {incr step} {
+    set gate [lindex $gates [expr {int(rand() * [llength $gates])}]]
+    if {rand() < 0.8} {
+      set nearby $near($gate_slot($gate))
+      set slot [lindex $nearby [expr {int(rand() * [llength $nearby])}]]
+    } else {
+      set slot [expr {int(rand() * $slot_count)}]
+    }
+    set gain [move_gain $gate $slot]
+    if {$gain ne "" && ($gain > 0 || rand() < exp($gain / $temperature))} {
+      swap_to $gate $slot
+    }
+    set temperature [expr {$temperature * 0.99991}]
+  }
+
+  # Then descent: a gate moves to a free slot or swaps with another gate where that lowers the
+  # cost of the nets that the two join, until no move helps.
+  for {set pass 0} {$pass < 30} {incr pass} {
+    set moves 0
+    foreach gate $gates {
+      set kind [dict get $gate_kind $gate]
+      set here $gate_slot($gate)
+      set best_gain 0.01
+      set best_slot -1
+      for {set slot 0} {$slot < $slot_count} {incr slot} {
+        if {$slot == $here || [option_for $kind [lindex $slots $slot 0]] < 0} {
+          continue
+        }
+        set other $slot_owner($slot)
+        if {$other ne "" && [option_for [dict get $gate_kind $other] [lindex $slots $here 0]] < 0} {
+          continue
+        }
+        set signals [gate_signals $gate]
+        set before [gate_penalty $gate]
+        if {$other ne ""} {
+          lappend signals {*}[gate_signals $other]
+          set before [expr {$before + [gate_penalty $other]}]
+        }
+        set before [expr {$before + [signals_cost $signals]}]
+        put $gate $slot
+        if {$other ne ""} {
+          put $other $here
+        } else {
+          set slot_owner($here) ""
+        }
+        set after [expr {[signals_cost $signals] + [gate_penalty $gate]}]
+        if {$other ne ""} {
+          set after [expr {$after + [gate_penalty $other]}]
+        }
+        set gain [expr {$before - $after}]
+        put $gate $here
+        if {$other ne ""} {
+          put $other $slot
+        } else {
+          set slot_owner($slot) ""
+        }
+        if {$gain > $best_gain} {
+          set best_gain $gain
+          set best_slot $slot
+        }
+      }
+      if {$best_slot >= 0} {
+        set other $slot_owner($best_slot)
+        put $gate $best_slot
+        if {$other ne ""} {
+          put $other $here
+        } else {
+          set slot_owner($here) ""
+        }
+        incr moves
+      }
+    }
+    if {$moves == 0} {
+      break
+    }
+  }
+  set total [total_cost]
+  puts [format "placement seed %d: cost %.1f after %d descent passes" $seed $total [expr {$pass + 1}]]
+  if {$total < $best_total} {
+    set best_total $total
+    set best_seed $seed
+    set best_slots [array get gate_slot]
+    set best_owners [array get slot_owner]
+    set placement_passes [expr {$pass + 1}]
+  }
+}
+array set gate_slot $best_slots
+array set slot_owner $best_owners
+
 
 # The chosen spares leave the free lists, so that later repairs don't take them.
 set assigned [dict create]
@@ -711,7 +827,7 @@ dict for {kind entries} $free {
   dict set free $kind $left
 }
 
-# Each tap is taken from its source nearest the gates that read it.
+# Each tap is taken from the source that gives the lowest transition into the gates that read it.
 set tap_report {}
 dict for {signal sources} $tap_sources {
   if {[dict exists $loads_of $signal]} {
@@ -725,7 +841,7 @@ dict for {signal sources} $tap_sources {
         lappend points $slot_place($gate_slot($load))
       }
     }
-    lassign [nearest_source $signal [centroid $points]] net inst place
+    lassign [best_source $signal $points] net inst place
     dict set signal_net $signal $net
     dict set signal_place $signal $place
     lappend tap_report [format "%-12s %-30s %-24s at %6.1f %6.1f um" $signal [$net getName] [[$inst getMaster] getName] {*}$place]
@@ -1058,7 +1174,7 @@ set clusters [dict create]
 dict for {gate entry} $assigned {
   dict incr clusters [lindex $entry 2]
 }
-report_line $report "placement passes $placement_passes, gates on a spare of another kind $substituted"
+report_line $report [format "placement seed %d of 2 to 5, cost %.1f, passes %d, gates on a spare of another kind %d" $best_seed $best_total $placement_passes $substituted]
 report_line $report "taps buffered [expr {[llength $tap_buffers] - [llength $wired]}] of [llength $tap_buffers], driven by their flop: $wired"
 report_line $report "gates [dict size $assigned], flops [llength $eco_flops], hold buffers [llength $hold_buffers], slew buffers [llength $slew_buffers], clusters [dict size $clusters]"
 dict for {gate entry} $assigned {
@@ -1073,6 +1189,12 @@ dict for {flop inst} $flop_of {
 }
 foreach line $tap_report {
   report_line $report "  tap $line"
+}
+report_line $report "transition by the placement model, ps:"
+foreach signal [lsort -unique [concat $patch_gates [dict keys $tap_sources]]] {
+  if {[info exists gate_slot($signal)] || [dict exists $loads_of $signal]} {
+    report_line $report [format "  model %-16s %5.1f over %5.1f um" $signal [signal_slew $signal] $::net_length]
+  }
 }
 report_line $report "hold buffers: $hold_buffers"
 report_line $report "slew buffers: [llength $slew_buffers]"
