@@ -127,3 +127,15 @@ eco-layers-bad: $(ECO_DIR)/final.def $(BUILD_DIR)/final.def
 	fi
 	@grep -q '^FAIL cells moved' $(OWN_DIR)/eco_layers/bad.log || { tail -n 5 $(OWN_DIR)/eco_layers/bad.log; exit 1; }
 	@echo "layer comparison rejected the copy: $$(grep '^FAIL' $(OWN_DIR)/eco_layers/bad.log)"
+
+# Close view of the register block with the spares that revision 02 uses (filled, outlined in
+# black) and the wires of their nets coloured by layer, M2 blue to M7 cyan.
+ECO_PICTURE_AREA ?= 122 0 182 52
+ECO_PICTURE_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+.PHONY: picture-eco
+
+picture-eco: $(ECO_DIR)/eco.png
+
+$(ECO_DIR)/eco.png: $(ECO_DIR)/final.def scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py $< $@ $(ECO_PICTURE_AREA) 12 $(ECO_PICTURE_LEFS)
