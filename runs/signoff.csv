@@ -46,10 +46,10 @@ manghen_zns_eco1,hold_slack_ns,0.004684
 manghen_zns_eco1,max_delays_ns,1.111
 manghen_zns_eco1,period_ns,1.111
 manghen_zns_eco1,power_mw,147.061
-manghen_zns_eco1,setup_slack_ns,0.086768
+manghen_zns_eco1,setup_slack_ns,0.085924
 manghen_zns_eco1,synth_cells,46650
 manghen_zns_eco1,timed_endpoints,67988
-manghen_zns_eco1,wire_length_um,659163
+manghen_zns_eco1,wire_length_um,659399
 manghen_zns_eco1_1ghz,bench_cycles,10655
 manghen_zns_eco1_1ghz,bench_hit_latency_cycles,5
 manghen_zns_eco1_1ghz,bench_map_ops_in_window_per_kcycle,500
@@ -63,7 +63,7 @@ manghen_zns_eco1_1ghz,hold_slack_ns,0.004684
 manghen_zns_eco1_1ghz,max_delays_ns,1
 manghen_zns_eco1_1ghz,period_ns,1
 manghen_zns_eco1_1ghz,power_mw,163.186
-manghen_zns_eco1_1ghz,setup_slack_ns,-0.024232
+manghen_zns_eco1_1ghz,setup_slack_ns,-0.025076
 manghen_zns_eco1_1ghz,synth_cells,46650
 manghen_zns_eco1_1ghz,timed_endpoints,67988
-manghen_zns_eco1_1ghz,wire_length_um,659163
+manghen_zns_eco1_1ghz,wire_length_um,659399
