@@ -218,7 +218,7 @@ Scan budget on ``clk``, mode ``func``      444.4 ps                             
 - In mode ``shift`` both clocks run at 100 MHz at both grades, and only the reset and crossing bound follows the grade.
 - The top applies the models as at 900 MHz, SS for setup and FF for hold, with the instance's cell delay derate at 1.0.
 
-Release 1.3 meets the 900 MHz grade with revision 01. Its layout, which carries the spare cells, misses setup at 1.0 GHz by 26.3 ps on ``noc_req_ready``, so a top of the 1.0 GHz grade must take release 1.2, which meets both grades but has no spare cells. Revision 02 meets setup and hold at 900 MHz, and its patch nets still break the slew limit (see the README).
+Release 1.3 meets the 900 MHz grade with revision 01. Its layout, which carries the spare cells, misses setup at 1.0 GHz by 26.3 ps on ``noc_req_ready``, so a top of the 1.0 GHz grade must take release 1.2, which meets both grades but has no spare cells. Revision 02 meets setup, hold and the slew limit at 900 MHz; sign-off does not pass it only because it counts the eight spare tie-high cells that the change connects as added cells (see the README).
 Sign-off's whole runs measured the following with each grade's constraints.
 
 =====================  ====================  =========================  =====================
@@ -228,8 +228,8 @@ Release and grade      Setup, ``func``, SS   Hold, SS / FF, both modes  Setup, `
 1.2, 1000              +0.4 ps               +2.9 / +4.0 ps             +835.9 ps
 1.3 revision 01, 900   +84.7 ps              +3.7 / +4.7 ps             +951.4 ps
 1.3 revision 01, 1000  -26.3 ps              +3.7 / +4.7 ps             +840.4 ps
-1.3 revision 02, 900   +84.3 ps              +3.3 / +4.7 ps             +951.4 ps
-1.3 revision 02, 1000  -26.7 ps              +3.3 / +4.7 ps             +840.4 ps
+1.3 revision 02, 900   +85.9 ps              +5.0 / +4.7 ps             +951.3 ps
+1.3 revision 02, 1000  -25.1 ps              +5.0 / +4.7 ps             +840.3 ps
 =====================  ====================  =========================  =====================
 
 At 1.0 GHz the worst path is ``noc_req_ready`` into the NoC request flops, which leaves the top no margin on that input beyond its 720 ps budget.

@@ -446,11 +446,13 @@ The patch is computed at the D pins of the read register ``misc_read``, beside t
 
 Copying the resynthesized cones instead would rebuild the zone queue's and the error queue's read muxes behind every changed bit, about 350 gates.
 The patch takes 76 gates and 6 flops (``eco/rev02_gates.tcl``).
-Only about ten clusters stand within 20 um of the read register, and an x1 spare gate at SS reaches the 70 ps transition limit with about 26 um of wire, so ``flow/eco_metal.tcl`` places the patch by cost and not by nearest kind:
+Only about ten clusters stand within 20 um of the read register, and an x1 spare gate at SS reaches the 70 ps transition limit with about 24 um of wire into one load, so ``flow/eco_metal.tcl`` places the patch by cost and not by nearest kind:
 
 - A gate may take a spare of another kind with its extra inputs on the cluster's tie cells (a NAND2 as an AOI21 with B low, an inverter as any two-input gate), which lets a cluster hold ten gates of the patch.
 - A signal with three loads or more gets a spare BUFx4. A tapped design flop already drives its own loads, so it may take a spare buffer beside it for the patch's loads, or drive them itself, whichever the placement finds cheaper.
-- Placement anneals over the free spares within 40 um of the read register against an estimate of each net's transition, with a fixed seed, and then descends until no move helps.
+- Each net's transition at SS is estimated from its driver's Liberty table at 40 ps input transition, as a straight line in the load between 2 and 6 fF. The load is the wire at 0.16 fF per um, the input pins and, on a tapped design net, the load that the frozen layout already gives it. A net costs its wire and a penalty that grows with the square of its excess over 55 ps, which leaves room for the estimate's error of a few picoseconds.
+- A tap is taken from the flop's own net or from a buffer of the same value behind it, whichever gives the lower transition, and the old read mux's output is reached from its driver.
+- Placement anneals over the free spares within 40 um of the read register, with most moves to a slot within 20 um, from four fixed seeds, keeps the cheapest result and then descends until no move helps.
 
 The gates are then wired up and routed on M2 to M7 with every cell, fill included, where it was.
 A net still over 55 ps in the ECO's own timing takes a free spare buffer within 12 um of its driver, and a hold miss at a patched end takes the nearest free spare buffer. No cell is sized or added.

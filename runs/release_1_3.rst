@@ -2,8 +2,8 @@ Release 1.3
 -----------
 
 Release 1.3 puts spare cells into the layout (revision 01, RTL unchanged) and makes the first functional change, revision 02, as a metal-only ECO on that layout.
-Its figures come from one ``make signoff`` on a clean checkout of commit 36ae8b7 with 8 threads, which built revision 01, signed it off at both grades, applied the ECO and signed off revision 02 at both grades, and from ``--release`` on the same build.
-An earlier run on commit 33bfd72 gave revision 01 the same figures; its revision 02 was stopped on the patch's slew.
+Its figures come from one ``make signoff`` on a clean checkout of commit eb7e318 with 8 threads, which built revision 01, signed it off at both grades, applied the ECO and signed off revision 02 at both grades, and from ``--release`` on the same build.
+Revision 01's final DEF of that build has the same sha256 as the one of the earlier run on commit 36ae8b7, and both that run and one on 33bfd72 gave revision 01 the same figures. Their revision 02 came from earlier versions of the ECO, stopped on the patch's slew (33bfd72) or open on 14 pins of it (36ae8b7).
 
 Spare cells
 ~~~~~~~~~~~
@@ -64,28 +64,31 @@ Revision 02
 
 The patch (``eco/rev02_gates.tcl``) takes 76 gates and the 6 flops of ``FREE_LOW_MARK``.
 ``flow/eco_metal.tcl`` places it on free spares within 40 um of the read register, rewires them and routes the changed nets with detailed routing between M2 and M7.
-The ECO of the release (commit 36ae8b7) used 115 spares:
+The ECO of the release (commit eb7e318) used 113 spares:
 
 ======  ====  ========================================================
 Spare   Used  Serving
 ======  ====  ========================================================
-INV     13    inverters and gates of other kinds with inputs tied
-AOI21   11
-AOI22   11
-OAI21   11
+INV     15    inverters and gates of other kinds with inputs tied
+AOI22   12
+NOR2    11
+AOI21   10
 NAND2   9
-NOR2    9
-XOR2    7
-XNOR2   5
-BUFx4   12    six signals of three loads or more, tap buffers, slew
-BUFx2   12    signals of three loads or more, tap buffers, slew
-TIEHI   9     inputs held high where a gate takes another kind
+OAI21   9
+XOR2    6
+XNOR2   4
+BUFx4   12    signals of three loads or more, tap buffers
+BUFx2   11    signals of three loads or more, tap buffers, slew
+TIEHI   8     inputs held high where a gate takes another kind
 flop    6     ``FREE_LOW_MARK``
 ======  ====  ========================================================
 
-The logic lies in 12 clusters between x = 129 and 173 um and y = 4 and 48 um, around the read register at (151, 21) um.
-27 gates sit on a spare of another kind, 7 of the 22 tapped design flops drive the patch through a spare buffer beside them, and 4 nets took a slew buffer after routing.
+The logic lies in 13 clusters between x = 129 and 181 um and y = 4 and 47 um, around the read register at (151, 21) um.
+25 gates sit on a spare of another kind, 9 of the 22 tapped design flops drive the patch through a spare buffer beside them, and one net took a slew buffer after routing.
 No spare buffer was needed for hold.
+The picture below (``make picture-eco``) shows that region of revision 02 with the used spares filled and outlined and the wires of their nets by layer (M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 cyan).
+
+.. image:: release_1_3_eco.png
 
 How the patch's slew came down, from sign-off's electrical check at SS:
 
@@ -97,57 +100,70 @@ the same, with a spare buffer beside each slow driver (a4813e5)        93       
 placed by cost with kind substitution and buffered broadcasts          46           115.8 ps
 the same, taps from buffer trees and a heavier tap cost (a00ee2b)      33           97.9 ps
 the same, with tap buffers and a BUFx4 on three loads (36ae8b7)        14           77.1 ps
+placed against the Liberty model, one seed, moves to any slot (trial)  0            68.6 ps
+the same, four seeds and moves mostly within 20 um (eb05a76)           0            67.1 ps, a port
 =====================================================================  ===========  ==========
 
 The first mapping spread the gates over 21 clusters up to 60 um apart, because each took the nearest free spare of its own kind, and a cluster holds only one NAND2.
 The reset net was worst at 250 ps, one x1 inverter driving seven loads across the block.
 A repair that took the nearest free buffer however far used 82 spare buffers and cost 1.5 ns of setup, so it was dropped.
 
-The mapping now gives every patch gate the spare kinds that can do its job with inputs tied, and anneals the placement against an estimate of each net's transition at SS, fitted to the slews of the earlier ECOs: about 42 ps into one load beside an x1 gate, 0.9 ps more for each micron and 5 ps for each further load.
+The mapping gives every patch gate the spare kinds that can do its job with inputs tied, and anneals the placement against an estimate of each net's transition at SS.
 The core reset is taken from a leaf of its buffer tree beside the patch instead of being made again from the synchronizers.
 The compare's stages 2 and 4 took the dual form (NOR2, AOI21) so that two stages share a cluster, and each bit of the mark has one inverter for the compare and one for the read.
 A trial without the dual form read 45 pins (93.8 ps), and one with the flops of the mark placed by the annealing read no better in the ECO's own timing, so neither was kept.
 
-The 14 pins left lie on six nets and miss by 1.8 to 7.1 ps.
-Two are taps of SDFHx1 design flops, ``acc_wdata[0]`` and ``free_count[1]``, whose nets read about 60 ps with their own loads before the change, and the two clusters beside them could not hold every gate and buffer that reads them.
-One is the old read mux's output for bit 3, which now also drives a spare AOI21, and three are nets of patch gates:
+Up to 36ae8b7 the estimate was a reach in microns for each spare kind, fitted to earlier ECOs, and a tapped flop was allowed 6 um for the patch whatever it already drove.
+The six nets that sign-off still found over 70 ps there showed three faults of that estimate:
+
+- The old read mux's output for bit 3 was placed as if it started at the read register, but the wire starts at the mux's OAI21 at (160.5, 22.3) um, and the AOI21 that reads it sat at (156.1, 47.4) um (72.0 ps).
+- ``free_count[1]`` fed two patch gates from its SDFHx1 flop, although a BUFx2 right beside it carries the same value; the tap source was chosen by distance alone (72.0 ps).
+- ``acc_wdata[0]`` and one NOR2 of the address decode drove loads 20 to 25 um away, which the reach took as in range (77.1 and 72.6 ps).
+
+Each net's transition is now estimated from its driver's Liberty table at 40 ps input transition, as a straight line in the load between 2 and 6 fF (an x1 NAND2 is 17.5 ps plus 10.7 ps per fF).
+The load is the wire at 0.16 fF per um, the input pins and, on a tapped design net, the load that the frozen layout's own extraction gives it.
+A net costs its wire and a penalty that grows with the square of its excess over 55 ps; a tap is taken from whichever source of its value gives the lowest transition, and a read-mux output from its driver.
+Annealing starts from four fixed seeds and keeps the cheapest result, and most of its moves go to a slot within 20 um. Both variants reached the same model cost, but the local moves read 67.1 ps worst in the ECO's own timing against 69.4 ps, and sign-off's worst patch pin fell below the worst port of revision 01.
+
+The estimate reads a few picoseconds high on tapped flops, whose new load joins their existing wires nearer than their pins, and low on gates fed by a slow input; the 15 ps between 55 ps and the limit covers both in this patch.
+Trials judged by the ECO's own timing and not kept: slots within 50 um (81.7 ps, the annealing found a worse placement among more slots), a 50 ps knee (73.0 ps) and annealing twice as long (70.1 ps), against 67.1 ps for the one kept.
+
+Sign-off's electrical check of revision 02 now passes at every corner; its worst pin at SS is an output port whose slew revision 01 has too:
 
 .. code-block:: text
 
-   spare_14_aoi22/A2                       0.070000    0.077098   -0.007098 (VIOLATED)
-   u_reg_bridge.acc_wdata[1]$_DFFE_PP_/SI  0.070000    0.076879   -0.006879 (VIOLATED)
-   u_reg_bridge.acc_wdata[0]$_DFFE_PP_/QN  0.070000    0.076870   -0.006870 (VIOLATED)
-   spare_87_aoi21/A2                       0.070000    0.073003   -0.003003 (VIOLATED)
-   spare_83_xnor2/A                        0.070000    0.072738   -0.002737 (VIOLATED)
-   spare_109_nor2/Y                        0.070000    0.072603   -0.002603 (VIOLATED)
-
-Metal alone can't strengthen those drivers, and no free spare buffer stands within 12 um of them, so the item stays on the pending list.
-On the two taps the flops' own loads (the next scan input, for one) see the same slew.
+   PASS  electrical   13 of 13 items passed
+   slew/func/SS         0 pins over; worst app_data[93] 0.06708 ns (at most 0.07)
+   capacitance/func/SS  0 pins over; worst spare_85_aoi21/Y 4.04 fF (at most 23.04)
 
 ``make eco-layers`` compares the two DEFs shape by shape::
 
-    nets changed       160, of them new 109 and removed 0
+    nets changed       159, of them new 107 and removed 0
     special nets changed 0
     layers touched     M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+    cells added 0, removed 0, resized 0, moved 0
 
-Sign-off's frozen check passed against revision 01's DEF for base layers, pins, pin order, outline and the M8, M9, V7 and V8 layers, and the ECO's goals read 0 cells removed, resized or moved and 160 nets rerouted (cells added: see below).
+Sign-off's frozen check passed against revision 01's DEF for base layers, pins, pin order, outline and the M8, M9, V7 and V8 layers, and the ECO's goals read 0 cells removed, resized or moved and 159 nets rerouted (cells added: see below).
 Revision 02 therefore costs the masks of M1 to M7 and V1 to V6; the router reaches the cells' pins on M1.
 
 ===========================  ==================  =======================
 Sign-off figure              Revision 01         Revision 02
 ===========================  ==================  =======================
-setup, SS, 900 MHz           +84.7 ps            +86.8 ps
-setup, SS, 1.0 GHz           -26.3 ps, 300 ends  -24.2 ps, 295 ends
-hold, SS / FF                +3.7 / +4.7 ps      +5.9 / +4.7 ps
+setup, SS, 900 MHz           +84.7 ps            +85.9 ps
+setup, SS, 1.0 GHz           -26.3 ps, 300 ends  -25.1 ps, 295 ends
+hold, SS / FF                +3.7 / +4.7 ps      +5.0 / +4.7 ps
 shift setup, SS, 900 / 1000  +951.4 / +840.4 ps  +951.3 / +840.3 ps
-data slew over 70 ps at SS   none                14 pins, worst 77.1 ps
+data slew over 70 ps at SS   none                none
 power, 900 MHz workload      147.08 mW           147.06 mW
 IR, VDD / VSS, 900 MHz       1.42 / 1.05%        1.42 / 1.05%
 ===========================  ==================  =======================
 
-Sign-off's goals count 9 cells added on revision 02.
-They are the nine spare tie-high cells whose outputs the change connects: revision 01 holds each of them at the same place with the same master, and the frozen check's own list of instances is equal for both layouts, so the count takes a cell with no connection for a missing one.
-The item stands on the pending list as a fault of the command, and ``make eco-layers`` now also compares the COMPONENTS of both DEFs (0 cells added, removed, resized or moved; ``make eco-layers-bad`` sees a copy with one tie-high cell moved by a site refused).
+In the ECO's own timing at 1.0 GHz the patch's ends meet setup by 248 ps or more and hold at FF by 7.3 ps or more; the miss at 1.0 GHz stays on ``noc_req_ready``.
+
+Sign-off's goals count 8 cells added on revision 02.
+They are the eight spare tie-high cells whose outputs the change connects: revision 01 holds each of them at the same place with the same master, and the frozen check's own list of instances is equal for both layouts, so the count takes a cell with no connection for a missing one.
+The count followed the tie-high cells through three ECOs: 9 at 36ae8b7, 7 on a trial ECO that connected seven, and 8 at eb7e318.
+The item stands on the pending list as a fault of the command, and ``make eco-layers`` compares the COMPONENTS of both DEFs in its place (0 cells added, removed, resized or moved; ``make eco-layers-bad`` sees a copy with one tie-high cell moved by a site refused).
 
 On the way:
 
@@ -183,28 +199,27 @@ The window run now catches mutant 101, which survived the 1.0 GHz draw of releas
 Sign-off
 ~~~~~~~~
 
-One ``make signoff`` on a clean checkout of 36ae8b7 with 8 threads (193 minutes, with the ``--release`` runs beside it):
+One ``make signoff`` on a clean checkout of eb7e318 with 8 threads (234 minutes, with the ``--release`` runs beside it):
 
-=========================  ================================================================  =======================
-Level                      Whole run                                                         ``--release``
-=========================  ================================================================  =======================
-``manghen_zns``            SIGNOFF PASS, 28 passed                                           SIGNOFF PASS, 29 passed
-``manghen_zns_1ghz``       SIGNOFF OPEN, 27 passed, slack open (-26.3 ps)                    not run
-``manghen_zns_eco1``       SIGNOFF FAIL, 27 passed, electrical open, goals failed            SIGNOFF FAIL, 28 passed
-``manghen_zns_eco1_1ghz``  SIGNOFF FAIL, 26 passed, slack and electrical open, goals failed  not run
-=========================  ================================================================  =======================
+=========================  ==================================================  =================================
+Level                      Whole run                                           ``--release``
+=========================  ==================================================  =================================
+``manghen_zns``            SIGNOFF PASS, 28 passed                             SIGNOFF PASS, 29 passed
+``manghen_zns_1ghz``       SIGNOFF OPEN, 27 passed, slack open (-26.3 ps)      not run
+``manghen_zns_eco1``       SIGNOFF OPEN, 28 passed, goals open                 SIGNOFF FAIL, 29 passed, goals
+``manghen_zns_eco1_1ghz``  SIGNOFF OPEN, 27 passed, slack and goals open       not run
+=========================  ==================================================  =================================
 
-The goals failed on the nine tie-high cells that sign-off counts as added (see `Revision 02`_); that row is on the pending list now as a fault of the command, and a run of the frozen and goals checks on the same build took it as open.
-Equivalence of revision 02 against its resynthesized and its patched RTL, gate simulation, the frozen check, DRC, LVS and mutants (100% of 30, 85% of control) passed at both grades.
-At 1.0 GHz revision 02 misses setup by 24.2 ps on the same ``noc_req_ready`` path (295 ends, -3.81 ns in all), so the patch did not take margin from it.
+The goals are open only on the tie-high cells that sign-off counts as added (see `Revision 02`_), a pending row with a ``tool:`` reason, and ``--release`` takes that row as a failure.
+Equivalence of revision 02 against its resynthesized and its patched RTL, gate simulation, the frozen check, the slew limit, DRC, LVS and mutants (100% of all, 85% of control) passed at both grades.
+At 1.0 GHz revision 02 misses setup by 25.1 ps on the same ``noc_req_ready`` path (295 ends, -4.05 ns in all), so the patch did not take margin from it.
 
-The own checks passed on both revisions: SDC and floorplan (revision 01, whose constraints and placement revision 02 keeps), clock layers, scan shift through 16 chains, four-state reset, SLVT share (12.65%, 12.38% with spares), register spread (49.1 / 42.3 ps) and response window, IR drop at both grades, hold-buffer count (2,301, with 24 spare buffers used apart) and the spare check (115 spares used in revision 02).
-The layer comparison, now with the COMPONENTS of both DEFs, was run on that build afterwards: 0 cells added, removed, resized or moved, 160 nets changed.
+The own checks passed on both revisions: SDC and floorplan (revision 01, whose constraints and placement revision 02 keeps), clock layers, scan shift through 16 chains, four-state reset, SLVT share (12.65%, 12.38% with spares), register spread (49.1 / 42.3 ps) and response window, IR drop at both grades (1.57 / 1.41% and 1.74 / 1.56%), hold-buffer count (2,301, with 23 spare buffers used apart), the spare check (113 spares used in revision 02) and the layer and cell comparison (0 cells added, removed, resized or moved, 159 nets changed).
 ``make handoff`` then wrote revision 02's views on that build, and the LEF, Liberty and SDC checks passed, the SDC check at both grades against the whole runs' reports.
 
 Not checked
 ~~~~~~~~~~~
 
-- ``--release`` was not run on the two 1.0 GHz levels, whose pending setup keeps the release bar closed. On revision 02 at 900 MHz it failed the electrical check on the pending slew and the goals on the tie-high count, since ``--release`` takes a pending row as a failure; its other 28 checks passed, the record among them.
-- The ``make signoff`` of 36ae8b7 ran revision 02's own checks without the layer comparison, which joined them in a later commit.
+- ``--release`` was not run on the two 1.0 GHz levels, whose pending setup keeps the release bar closed.
 - The row-end grid was not taken on, so its IR gain is not in the release.
+- The ECO's trials were judged by its own timing and, for the two kept as candidates, by sign-off's electrical check alone; only the ECO of eb7e318 went through the whole sign-off.

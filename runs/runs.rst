@@ -41,11 +41,14 @@ rev02-eco    a4813e5  sign-off, GDS       -26.7 s  -4,534 s   +3.3 s       n/a  
 rev02-map    a00ee2b  ECO, slew check     n/a      n/a        n/a          n/a       0    25,470  73,510  `Release 1.3`_
 release-1.3  36ae8b7  release at 900 MHz  -26.3 s  -4,425 s   +3.7 s       n/a       0    25,470  73,510  `Release 1.3`_
 rev02-eco    36ae8b7  sign-off, GDS       -24.2 s  -3,805 s   +5.9 s       n/a       0    25,470  73,510  `Release 1.3`_
+rev02-model  eb05a76  ECO, slew check     n/a      n/a        n/a          n/a       0    25,470  73,510  `Release 1.3`_
+release-1.3  eb7e318  release at 900 MHz  -26.3 s  -4,425 s   +3.7 s       n/a       0    25,470  73,510  `Release 1.3`_
+rev02-eco    eb7e318  sign-off, GDS       -25.1 s  -4,054 s   +5.0 s       n/a       0    25,470  73,510  `Release 1.3`_
 ===========  =======  ==================  =======  =========  ===========  ========  ===  ======  ======  ================================================
 
 An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets unbuffered.
 From run-zero on, WNS and TNS are at the 1.0 GHz grade: "s" marks sign-off's slack check and "g" the flow's extraction of the final database (``make timing-classes``).
-The grade runs were built from the working tree of the commit named, with the trial's change; grade-1 to grade-3 are the changes of commits c5b0c9f and 517bff3 in the order they were made. Grade-8 and later read hold at SS, where sign-off also checks it. The spares rows, release-1.3 and rev02-eco give setup at 1.0 GHz; at 900 MHz release-1.3 has +84.7 ps and rev02-eco of 36ae8b7 +86.8 ps. Rev02-map ran only sign-off's electrical check (33 patch pins over the slew limit); the ECO's trials are compared in the record.
+The grade runs were built from the working tree of the commit named, with the trial's change; grade-1 to grade-3 are the changes of commits c5b0c9f and 517bff3 in the order they were made. Grade-8 and later read hold at SS, where sign-off also checks it. The spares rows, release-1.3 and rev02-eco give setup at 1.0 GHz; at 900 MHz release-1.3 has +84.7 ps, rev02-eco of 36ae8b7 +86.8 ps and of eb7e318 +85.9 ps. Rev02-map ran only sign-off's electrical check (33 patch pins over the slew limit), and so did rev02-model, on two trial builds of the transition model from the working tree (no pin over; the second build's DEF equals the release ECO's); the ECO's trials are compared in the record.
 
 .. include:: synth_depth.rst
 .. include:: place_rvt.rst

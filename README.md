@@ -10,16 +10,16 @@ Revision 01 carries spare cells, and revision 02 adds a free-list low mark to th
 
 ## Targets and results
 
-Release 1.3 is commit 36ae8b7 for both revisions, beside release 1.2 at 5c7d35d; later commits change records, documents, the pending list and the own layer comparison. Its layout carries 110 clusters of spare cells (revision 01, RTL unchanged), and revision 02 adds the register `FREE_LOW_MARK` and `STATUS.FREE_LOW` as a metal-only change on that layout.
-Figures of 1.3 come from one `make signoff` on a clean checkout of 36ae8b7 with 8 threads, which built revision 01, signed it off at both grades, applied the ECO and signed off revision 02 at both grades.
+Release 1.3 is commit eb7e318 for both revisions, beside release 1.2 at 5c7d35d; later commits change only records and documents. Its layout carries 110 clusters of spare cells (revision 01, RTL unchanged), and revision 02 adds the register `FREE_LOW_MARK` and `STATUS.FREE_LOW` as a metal-only change on that layout. Revision 01's final DEF has the same sha256 as in the first 1.3 build (36ae8b7); revision 02 comes from a newer ECO mapper.
+Figures of 1.3 come from one `make signoff` on a clean checkout of eb7e318 with 8 threads, which built revision 01, signed it off at both grades, applied the ECO and signed off revision 02 at both grades.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
 | Target | Limit | Rev 01 at 900 MHz | Rev 01 at 1.0 GHz | Rev 02 at 900 MHz | Rev 02 at 1.0 GHz | 1.2 at 900 MHz | 1.2 at 1.0 GHz |
 |---|---|---|---|---|---|---|---|
-| Setup slack, slow corner with aging derate | >= 0 ps | +84.7 ps | **-26.3 ps, open** | +86.8 ps | **-24.2 ps, open** | +111.4 ps | +0.4 ps |
-| Hold slack, slow / fast corner | >= 0 ps | +3.7 / +4.7 ps | same | +5.9 / +4.7 ps | same | +2.9 / +4.0 ps | same |
+| Setup slack, slow corner with aging derate | >= 0 ps | +84.7 ps | **-26.3 ps, open** | +85.9 ps | **-25.1 ps, open** | +111.4 ps | +0.4 ps |
+| Hold slack, slow / fast corner | >= 0 ps | +3.7 / +4.7 ps | same | +5.0 / +4.7 ps | same | +2.9 / +4.0 ps | same |
 | Shift mode setup | >= 0 ps | +951.4 ps | +840.4 ps | +951.3 ps | +840.3 ps | +946.9 ps | +835.9 ps |
-| Data maximum transition | 70 ps | pass | pass | **77.1 ps on 14 pins of the patch, open** | same | 66.8 ps | same |
+| Data maximum transition | 70 ps | pass | pass | pass (67.1 ps, a port of revision 01) | same | 66.8 ps | same |
 | Port register skew, clk | <= 5% of period | 19.9 ps | 19.9 ps | 19.9 ps | 19.9 ps | 25.5 ps | 25.5 ps |
 | Register spread, clk, SS / FF (own check) | <= 50 ps | 49.1 / 42.3 ps | same | 49.1 / 42.3 ps | same | 42.4 / 29.5 ps | same |
 | Map operations per 1,000 cycles | >= 500 | 500 | 500 | 500 | 500 | 500 | 500 |
@@ -27,7 +27,7 @@ Every figure that involves the SRAMs rests on their typical-only views and is an
 | Cells at synthesis, planned 52,000 | <= 104,000 | 46,954 | same | 46,650 (resynthesized, for equivalence) | same | 46,954 | same |
 | SLVT share, spares left out (own check) | <= 35% | 12.65% (12.38% with spares) | same | 12.65% | same | 15.83% | same |
 | Standard cell area (sign-off) |  | 12,172.6 um2 | same | same (no cell changed) | same | 11,976.6 um2 | same |
-| Spare clusters, farthest row point (own check) | about 15 um | 110, 14.7 um | same | 115 spares used, 14.7 um | same | none | none |
+| Spare clusters, farthest row point (own check) | about 15 um | 110, 14.7 um | same | 113 spares used, 14.7 um | same | none | none |
 | Clock wires above the final stage | M5 to M7 | 760 of 760 trunks | same | 760 of 760 | same | 768 of 768 | same |
 | Static IR drop, VDD / VSS (sign-off) | <= 2%, 1.8% VDD share | 1.42 / 1.05% | 1.58 / 1.17% | 1.42 / 1.05% | 1.58 / 1.17% | 1.42 / 1.09% | 1.58 / 1.21% |
 | Static IR drop, VDD / VSS (own script) | <= 1.8% VDD share | 1.57 / 1.41% | 1.74 / 1.56% | 1.57 / 1.41% | 1.74 / 1.56% | 1.65 / 1.39% | 1.83 / 1.55% |
@@ -35,36 +35,35 @@ Every figure that involves the SRAMs rests on their typical-only views and is an
 | Router markers / DRC | none beyond a stock block's | 0 / 0 | same | 0 / 0 | same | 0 / 0 | same |
 | Line / branch coverage | >= 90% | 99.8% / 99.6% | same | 99.8% / 99.6% | same | 99.8% / 99.6% | same |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | pass |
-| Hold buffers (own count, spares left out) | <= 3,700 | 2,301 | same | 2,301 (24 spare buffers in the patch) | same | 2,174 | same |
-| ECO: cells added, removed, resized, moved / nets rerouted | 0 / recorded |  |  | 0, 0, 0, 0 / 160 (own comparison; sign-off counts the 9 tie-high cells used as added, **tool: open**) | same |  |  |
+| Hold buffers (own count, spares left out) | <= 3,700 | 2,301 | same | 2,301 (23 spare buffers in the patch) | same | 2,174 | same |
+| ECO: cells added, removed, resized, moved / nets rerouted | 0 / recorded |  |  | 0, 0, 0, 0 / 159 (own comparison; sign-off counts the 8 tie-high cells used as added, **tool: open**) | same |  |  |
 
 What changed in 1.3 and why (`runs/release_1_3.rst`):
 
 - Spare clusters are placed after global placement on a triangular lattice over the rows, so that every row point lies within 15 um of one (14.7 um measured), with 27 of the 110 over the control logic and none beyond coverage among the loads of `noc_req_ready`. They take 178 um2, 1.5% of the cell area, and are LVT, with gates at x1 drive or stronger.
 - The new placement put five NoC response clock twins on one leaf net 76 um long, which slewed 75 ps; far twins now hang on a clone of their feed's driver. The slow ECO round also pads ends within 2 ps of a hold miss, because sign-off read the request valid flops 1.8 ps below it.
-- Revision 02 is 76 gates and 6 flops on spares around the register block, wired at the D pins of the read register beside its old mux, and routed on M1 to M7: no cell added, removed, resized or moved, 160 nets rerouted, M8 and M9 unchanged. With about ten clusters near the read register and x1 gates that reach the slew limit with about 26 um of wire, the patch is placed by annealing on a transition estimate, a gate may take a spare of another kind with inputs tied, and broadcasts and tapped flops get spare buffers. That took the pins over the slew limit from 93 (144.4 ps) to 14 (77.1 ps).
+- Revision 02 is 76 gates and 6 flops on spares around the register block, wired at the D pins of the read register beside its old mux, and routed on M1 to M7: no cell added, removed, resized or moved, 159 nets rerouted, M8 and M9 unchanged. With about ten clusters near the read register and x1 gates that reach the slew limit with about 24 um of wire, the patch is placed by annealing against each net's transition estimated from the kit's Liberty tables, a gate may take a spare of another kind with inputs tied, and broadcasts and tapped flops get spare buffers. The pins over the slew limit went from 93 (144.4 ps) through 14 (77.1 ps, the first 1.3 build) to none.
 - The 1.0 GHz grade was not closed again with spares: six builds, each with its cause recorded, ranged from +3.4 ps (with other failures) to -41.7 ps on `noc_req_ready`, and the release layout misses by 26.3 ps.
 
 ## Status
 
-Release 1.3 is **signed off at 900 MHz for revision 01 only**. One `make signoff` on a clean checkout of 36ae8b7 gave SIGNOFF PASS for `manghen_zns` (28 passed), and `signoff run signoff/manghen_zns.toml --release` on that build gave SIGNOFF PASS (29 passed, the record check among them). `manghen_zns_1ghz` gave SIGNOFF OPEN with 27 passed and only the slack check open.
+Release 1.3 is **signed off at 900 MHz for revision 01 only**. One `make signoff` on a clean checkout of eb7e318 gave SIGNOFF PASS for `manghen_zns` (28 passed), and `signoff run signoff/manghen_zns.toml --release` on that build gave SIGNOFF PASS (29 passed, the record check among them). `manghen_zns_1ghz` gave SIGNOFF OPEN with 27 passed and only the slack check open.
 
-Revision 02 is **not signed off**. In the same run `manghen_zns_eco1` gave SIGNOFF FAIL with 27 passed, and `manghen_zns_eco1_1ghz` SIGNOFF FAIL with 26 passed: the electrical check is open on 14 pins of the patch over the 70 ps transition at SS (worst 77.1 ps), and the goals failed because sign-off counts 9 cells added. Those are the nine spare tie-high cells whose outputs the patch connects; they stand in revision 01 at the same place with the same master, and sign-off's own frozen check lists every instance equal, so the count is a fault of the command, listed with a `tool:` reason in `signoff/pending`, where `make eco-layers` stands in (0 added, removed, resized or moved). A run of the frozen and goals checks on that build took the item as open with that row. Frozen (base layers, pins, pin order, outline, M8, M9 and their vias), both equivalence checks, gate simulation, DRC, LVS, mutants and the 900 MHz timing passed. `--release` on `manghen_zns_eco1` gave SIGNOFF FAIL with 28 passed, since it takes the pending rows as failures, and it was not run on the 1.0 GHz levels. Every own check passed on both revisions (SDC derates, outline and floorplan, clock layers, scan shift through 16 chains, four-state reset, SLVT share, register spread and response window, IR drop at both grades, hold-buffer count and the spare check).
+Revision 02 is **not signed off**. In the same run `manghen_zns_eco1` gave SIGNOFF OPEN with 28 passed and only the goals open, and `manghen_zns_eco1_1ghz` gave SIGNOFF OPEN with 27 passed, open on the slack and the goals. The goals are open because sign-off counts 8 cells added. Those are the eight spare tie-high cells whose outputs the patch connects; they stand in revision 01 at the same place with the same master, and sign-off's own frozen check lists every instance equal, so the count is a fault of the command, listed with a `tool:` reason in `signoff/pending`, where `make eco-layers` stands in (0 added, removed, resized or moved). The count was tried again on this ECO and on a trial ECO and followed the number of tie-high cells connected each time. Frozen (base layers, pins, pin order, outline, M8, M9 and their vias), both equivalence checks, gate simulation, DRC, LVS, mutants, the slew limit and the 900 MHz timing passed. `--release` on `manghen_zns_eco1` gave SIGNOFF FAIL with 29 passed and only the goals failed, since it takes the pending rows as failures; it was not run on the 1.0 GHz levels. Every own check passed on both revisions (SDC derates, outline and floorplan, clock layers, scan shift through 16 chains, four-state reset, SLVT share, register spread and response window, IR drop at both grades, hold-buffer count, the spare check and, on revision 02, the layer and cell comparison).
 
-`make handoff` on that build wrote revision 02's views, and `check-handoff-lef`, `check-handoff-liberty` and `check-handoff-sdc` passed, the SDC check now at both grades.
+`make handoff` on that build wrote revision 02's views, and `check-handoff-lef` and `check-handoff-liberty` passed; `check-handoff-sdc` passed too, at both grades against the whole runs' reports.
 
 Open at 1.3:
 
-- **The 1.0 GHz grade is not signed off** at either revision: setup at SS misses by 26.3 ps on `noc_req_ready` into the NoC request flops, 300 ends, and by 24.2 ps at revision 02 (`signoff/pending`).
-- **Revision 02's patch slew**: 14 pins on six nets miss the 70 ps limit at SS by 1.8 to 7.1 ps, two of them taps of SDFHx1 design flops with no free spare buffer within 12 um. Metal alone can't strengthen those drivers (`signoff/pending`, `runs/release_1_3.rst`).
-- **Sign-off's count of cells added** takes the nine connected tie-high spares for new cells (`tool:` row in `signoff/pending`). About 60 ps of that input's 280 ps go to clock OCV between the port's reference register and the capture, and the rest depends on how the setup repair buffers the ready net, which moved by 40 ps between layouts that differed only in their spare cells or one clock-tree rule.
+- **The 1.0 GHz grade is not signed off** at either revision: setup at SS misses by 26.3 ps on `noc_req_ready` into the NoC request flops, 300 ends, and by 25.1 ps (295 ends) at revision 02 (`signoff/pending`). About 60 ps of that input's 280 ps go to clock OCV between the port's reference register and the capture, and the rest depends on how the setup repair buffers the ready net, which moved by 40 ps between layouts that differed only in their spare cells or one clock-tree rule.
+- **Sign-off's count of cells added** takes the eight connected tie-high spares for new cells (`tool:` row in `signoff/pending`).
 - The row-end M5 pairs that cure our IR script's hot spot on the 1.2 layout moved the placement and failed hold at SS by 6.3 ps in a trial, so 1.3 does not carry them; on the 1.3 layout both analyses read under 1.8% without them (`runs/ir_row_ends.rst`).
 - Revision 02 costs the masks of M1 to M7 and V1 to V6, because the router reaches the cells' M1 pins. The ECO keeps no layer below M8 fixed.
 - Mutant 95, the register bridge's early read-data load, is proved equal to the RTL only with `reg_clk` held to its ratio with `clk` (7 to 11 `clk` edges in a `reg_clk` cycle), as the integration notes require (`runs/mutants.rst`).
 - Sign-off's IR check adds the specification's macro power to each SRAM's Liberty power, so it judges the grid at more macro current than the specification names, while our own script gives the cells about six times the workload's power. Both are reported.
 - There are no TT views and no shift-mode Liberty models, and the FF SPEF equals the SS one (the kit has one set of extraction rules).
 
-Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass on both revisions, also on the gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, the spare cells, the metal-only ECO of revision 02 with its frozen check, every sign-off check at 900 MHz on revision 01 and all but slew and the cell count on revision 02, the own checks that `make signoff` runs on both revisions, and proofs of the three mutation survivors (`make mutant-proofs`, release 1.2; the RTL of revision 01 is unchanged).
+Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass on both revisions, also on the gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, the spare cells, the metal-only ECO of revision 02 with its frozen check, every sign-off check at 900 MHz on revision 01 and all but the cell count on revision 02, the own checks that `make signoff` runs on both revisions, and proofs of the three mutation survivors (`make mutant-proofs`, release 1.2; the RTL of revision 01 is unchanged).
 
 Earlier releases are recorded in `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release.rst`.
 
@@ -86,6 +85,7 @@ The block is flat, so no flat timing across a hierarchy is needed. Tool details 
 | `make hold-buffers`, `make worst-paths` | Count the hold buffers of the final netlist; report the tag-to-data, NoC response and NoC request ready paths with their hold buffers |
 | `make model` | Runs the two Murphi protocol models (needs the Debian package `rumur`) |
 | `make eco-layout`, `make eco-layers` | Revision 02: the metal-only ECO on revision 01's final database, and the layers, nets and cells that it changed (it fails on a cell added, removed, resized or moved; `make eco-layers-bad` must see a moved cell refused) |
+| `make picture-eco` | Draws revision 02's register block from its DEF: the spares that the change uses and the wires of their nets by layer (`runs/release_1_3_eco.png` was made by it) |
 | `make check-spares` | Spare cells by cell and unit, their reach, and that unused spares are tied and open |
 | `make eco-src`, `make eco-synth`, `make eco-bench` | Revision 02: copies `rtl/` and `tb/` into `build/manghen_zns_eco1/src/` with the patches in `eco/` applied, then synthesizes that copy or runs the twelve testbench runs on it; `make eco-src-bad` must see a patch with fuzz or an offset refused |
 
