@@ -190,6 +190,8 @@ File                                   Content
   After its chip-wide ``set_timing_derate`` commands it sets the instance's cell delay derate to 1.0, early and late, since a derate applied to the instance would count the block's derates twice.
   The models of release 1.0 lack the derates in their clock-to-output arcs, so a top that reads them applies the block's derates to the instance as well.
 - The FF model is for hold and takes no aging.
+- Each model is written in a session that loads its own corner alone, because with both corners loaded the FF model would take the SS clock-to-output arcs and hide hold misses at the top.
+  On revision 02 of release 1.3 the first entry of ``app_valid``'s rising clock-to-output table is 384.4 ps in the SS model and 223.2 ps in the FF model.
 - Resets have no timing arcs in the models. They enter synchronizers, and their bound inside the block ignores clock latency.
 
 The SRAM macros have a typical view only. Every figure in these views that rests on it, the model arcs through the macros among them, is an estimate.
@@ -233,6 +235,8 @@ Release and grade      Setup, ``func``, SS   Hold, SS / FF, both modes  Setup, `
 =====================  ====================  =========================  =====================
 
 At 1.0 GHz the worst path is ``noc_req_ready`` into the NoC request flops, which leaves the top no margin on that input beyond its 720 ps budget.
+The worst hold slack is only 3.7 ps at SS and 4.7 ps at FF on revision 01 of release 1.3, and 5.0 and 4.7 ps on revision 02.
+A top that times the block flat, from its netlist and SPEF, reaches the block's clock pin with its own tree and transition, so it can read hold a few picoseconds lower than the block alone does and must not take these figures as margin.
 
 Three checks hold the views to the layout, each with a planted-fault twin that must fail:
 

@@ -199,18 +199,20 @@ The window run now catches mutant 101, which survived the 1.0 GHz draw of releas
 Sign-off
 ~~~~~~~~
 
-One ``make signoff`` on a clean checkout of eb7e318 with 8 threads (234 minutes, with the ``--release`` runs beside it):
+One ``make signoff`` on a clean checkout of eb7e318 with 8 threads (234 minutes, with the ``--release`` runs of the 900 MHz levels beside it).
+``--release`` of the two 1.0 GHz levels ran later on the same build, side by side with 3 jobs each (98 and 94 minutes), with the pending list of eb7e318:
 
-=========================  ==================================================  =================================
+=========================  ==================================================  =========================================
 Level                      Whole run                                           ``--release``
-=========================  ==================================================  =================================
+=========================  ==================================================  =========================================
 ``manghen_zns``            SIGNOFF PASS, 28 passed                             SIGNOFF PASS, 29 passed
-``manghen_zns_1ghz``       SIGNOFF OPEN, 27 passed, slack open (-26.3 ps)      not run
+``manghen_zns_1ghz``       SIGNOFF OPEN, 27 passed, slack open (-26.3 ps)      SIGNOFF FAIL, 28 passed, slack
 ``manghen_zns_eco1``       SIGNOFF OPEN, 28 passed, goals open                 SIGNOFF FAIL, 29 passed, goals
-``manghen_zns_eco1_1ghz``  SIGNOFF OPEN, 27 passed, slack and goals open       not run
-=========================  ==================================================  =================================
+``manghen_zns_eco1_1ghz``  SIGNOFF OPEN, 27 passed, slack and goals open       SIGNOFF FAIL, 28 passed, slack and goals
+=========================  ==================================================  =========================================
 
 The goals are open only on the tie-high cells that sign-off counts as added (see `Revision 02`_), a pending row with a ``tool:`` reason, and ``--release`` takes that row as a failure.
+The 1.0 GHz ``--release`` runs repeat the whole runs' figures: setup -26.3 ps (300 ends) and -25.1 ps (295 ends) on ``noc_req_ready``, and 8 cells added on revision 02, so the tie-high count was tried once more with the same sign-off version (1.6d) and gave the same figure. Their record check passed, and nothing else failed.
 Equivalence of revision 02 against its resynthesized and its patched RTL, gate simulation, the frozen check, the slew limit, DRC, LVS and mutants (100% of all, 85% of control) passed at both grades.
 At 1.0 GHz revision 02 misses setup by 25.1 ps on the same ``noc_req_ready`` path (295 ends, -4.05 ns in all), so the patch did not take margin from it.
 
@@ -220,6 +222,5 @@ The own checks passed on both revisions: SDC and floorplan (revision 01, whose c
 Not checked
 ~~~~~~~~~~~
 
-- ``--release`` was not run on the two 1.0 GHz levels, whose pending setup keeps the release bar closed.
 - The row-end grid was not taken on, so its IR gain is not in the release.
 - The ECO's trials were judged by its own timing and, for the two kept as candidates, by sign-off's electrical check alone; only the ECO of eb7e318 went through the whole sign-off.

@@ -49,7 +49,7 @@ What changed in 1.3 and why (`runs/release_1_3.rst`):
 
 Release 1.3 is **signed off at 900 MHz for revision 01 only**. One `make signoff` on a clean checkout of eb7e318 gave SIGNOFF PASS for `manghen_zns` (28 passed), and `signoff run signoff/manghen_zns.toml --release` on that build gave SIGNOFF PASS (29 passed, the record check among them). `manghen_zns_1ghz` gave SIGNOFF OPEN with 27 passed and only the slack check open.
 
-Revision 02 is **not signed off**. In the same run `manghen_zns_eco1` gave SIGNOFF OPEN with 28 passed and only the goals open, and `manghen_zns_eco1_1ghz` gave SIGNOFF OPEN with 27 passed, open on the slack and the goals. The goals are open because sign-off counts 8 cells added. Those are the eight spare tie-high cells whose outputs the patch connects; they stand in revision 01 at the same place with the same master, and sign-off's own frozen check lists every instance equal, so the count is a fault of the command, listed with a `tool:` reason in `signoff/pending`, where `make eco-layers` stands in (0 added, removed, resized or moved). The count was tried again on this ECO and on a trial ECO and followed the number of tie-high cells connected each time. Frozen (base layers, pins, pin order, outline, M8, M9 and their vias), both equivalence checks, gate simulation, DRC, LVS, mutants, the slew limit and the 900 MHz timing passed. `--release` on `manghen_zns_eco1` gave SIGNOFF FAIL with 29 passed and only the goals failed, since it takes the pending rows as failures; it was not run on the 1.0 GHz levels. Every own check passed on both revisions (SDC derates, outline and floorplan, clock layers, scan shift through 16 chains, four-state reset, SLVT share, register spread and response window, IR drop at both grades, hold-buffer count, the spare check and, on revision 02, the layer and cell comparison).
+Revision 02 is **not signed off**. In the same run `manghen_zns_eco1` gave SIGNOFF OPEN with 28 passed and only the goals open, and `manghen_zns_eco1_1ghz` gave SIGNOFF OPEN with 27 passed, open on the slack and the goals. The goals are open because sign-off counts 8 cells added. Those are the eight spare tie-high cells whose outputs the patch connects; they stand in revision 01 at the same place with the same master, and sign-off's own frozen check lists every instance equal, so the count is a fault of the command, listed with a `tool:` reason in `signoff/pending`, where `make eco-layers` stands in (0 added, removed, resized or moved). The count was tried again on this ECO and on a trial ECO and followed the number of tie-high cells connected each time. Frozen (base layers, pins, pin order, outline, M8, M9 and their vias), both equivalence checks, gate simulation, DRC, LVS, mutants, the slew limit and the 900 MHz timing passed. `--release` on `manghen_zns_eco1` gave SIGNOFF FAIL with 29 passed and only the goals failed, since it takes the pending rows as failures. Later `--release` runs on the same build gave SIGNOFF FAIL for `manghen_zns_1ghz` (28 passed, slack failed, -26.3 ps) and for `manghen_zns_eco1_1ghz` (28 passed, slack failed at -25.1 ps and goals at 8 cells added, the count tried again with the same sign-off version). Every own check passed on both revisions (SDC derates, outline and floorplan, clock layers, scan shift through 16 chains, four-state reset, SLVT share, register spread and response window, IR drop at both grades, hold-buffer count, the spare check and, on revision 02, the layer and cell comparison).
 
 `make handoff` on that build wrote revision 02's views, and `check-handoff-lef` and `check-handoff-liberty` passed; `check-handoff-sdc` passed too, at both grades against the whole runs' reports.
 
