@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(ECO_CORNER)
-read_db $build_dir/[dict get {slow eco fast eco_slow} $corner].odb
+set input [dict get {slow eco fast eco_slow} $corner]
+read_db $build_dir/$input.odb
 
 # ONE CORNER
 # The port budgets count from a register at the mean clock arrival. With both corners in one
@@ -11,6 +12,11 @@ read_db $build_dir/[dict get {slow eco fast eco_slow} $corner].odb
 foreach file [corner_liberty_files [dict get {slow SS fast FF} $corner]] {
   read_liberty $file
 }
+
+# The constraints pick that register when they are read, so the parasitics come first, as in
+# sign-off. Read before them, the register was picked on unloaded clock wires: the ready
+# input's hold then read 7.5 ps high at SS and 3.9 ps low at FF on the release 1.3 layout.
+read_spef $build_dir/$input.spef
 set ::SIGNOFF_MODE func
 set ::SIGNOFF_ROLE $corner
 set ::clock_tree_built 1
@@ -20,14 +26,18 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_sram_hold_margin
 set_routing_layers -signal M2-M7 -clock M5-M7
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 proc worst {side} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
   return [format %.1f [get_property [lindex $paths 0] slack]]
 }
+proc ready_path {side} {
+  set paths [find_timing_paths -path_delay $side -from [get_ports noc_req_ready] -group_path_count 1 -sort_by_slack]
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
 set report [open $report_dir/eco_$corner.rpt w]
 report_line $report "before: setup [worst max] ps, hold [worst min] ps"
+report_line $report "before: noc_req_ready setup [ready_path max] ps, hold [ready_path min] ps"
 set before [eco_snapshot]
 
 # REPAIR
@@ -38,12 +48,9 @@ if {$corner eq "slow"} {
 repair_timing -hold -hold_margin 5 -hold_missed_only
 
 # HOLD PADS
-# At the slow corner noc_req_ready reaches the selects of the request flops nearest its pin
-# early enough to miss hold, while its longest branches have no setup to spare at 1.0 GHz.
-# The repair, let loose on setup, padded shared branches and cost those 15 ps. An end that
-# still misses hold gets a buffer right at its data pin, which delays no other end, in up to
-# three rounds. Sign-off read the request valid flops 1.8 ps below this session, so an end
-# within 2 ps of a miss is padded too, where its setup slack leaves room for the buffer.
+# An end that still misses hold gets a buffer right at its data pin, which delays no other end,
+# in up to three rounds. Sign-off read the request valid flops 1.8 ps below this session, so an
+# end within 2 ps of a miss is padded too, where its setup slack leaves room for the buffer.
 set pads 0
 for {set round 0} {$round < 3} {incr round} {
   set missing [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 1000 -endpoint_path_count 1]
@@ -54,6 +61,11 @@ for {set round 0} {$round < 3} {incr round} {
   foreach path $missing {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} {
+      continue
+    }
+    # The request registers' data pins belong to the ready tree, which no pad may delay.
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
       continue
     }
     if {[get_property $path slack] >= 0.0 && [get_property $pin slack_max] < 30.0} {
@@ -76,6 +88,7 @@ write_stage eco_$corner
 # REPORT
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_line $report "after: $touched cells new, resized or moved, $nets nets routed again, $pads hold pads"
-report_line $report "after: setup [worst max] ps, hold [worst min] ps"
+report_line $report "after, router's extraction: setup [worst max] ps, hold [worst min] ps"
+report_line $report "after, router's extraction: noc_req_ready setup [ready_path max] ps, hold [ready_path min] ps"
 report_line $report "router markers: $markers, after the trunk reroute: $trunk_markers"
 close $report

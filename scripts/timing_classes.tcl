@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 foreach file [corner_liberty_files [dict get {slow SS fast FF} $corner]] {
   read_liberty $file
 }
-read_sdc [file join [file dirname [info script]] .. constraints manghen_zns.sdc]
 if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
   read_spef $::env(CLASSES_SPEF)
   set parasitics "read from $::env(CLASSES_SPEF)"
@@ -16,6 +15,8 @@ if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   set parasitics "extracted by the flow"
 }
+# The constraints pick the port reference register on the parasitics read above.
+read_sdc [file join [file dirname [info script]] .. constraints manghen_zns.sdc]
 set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 900}]
 
 # CLASSES

@@ -1,14 +1,27 @@
-read_db $::env(PATHS_DB)
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set corner $::env(PATHS_CORNER)
-set ::SIGNOFF_MODE func
-set ::SIGNOFF_ROLE $corner
-set ::clock_tree_built 1
+
+# LAYOUT AND PARASITICS
+# The open timer reads the DEF and sign-off's extraction in sign-off's order, and chooses the
+# port's reference register by the same rule as sign-off. The router's session chose another
+# register among the many within a femtosecond of the mean, which put the ready input's setup
+# on the first ready-tree layout 14 ps below sign-off's.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach cell $macro_cells {
+  read_lef $platform_dir/lef/$cell.lef
+}
 foreach file [corner_liberty_files [dict get {slow SS fast FF} $corner]] {
   read_liberty $file
 }
+read_def $::env(PATHS_DEF)
+read_spef $::env(PATHS_SPEF)
+set ::SIGNOFF_MODE func
+set ::SIGNOFF_ROLE $corner
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 # PATH SUMMARY
 # Slack, the data time from the start point (from the port for an input), and the count and
@@ -58,11 +71,12 @@ if {[llength $response_flops] != 256} {
   error "expected 256 NoC response registers, found [llength $response_flops]"
 }
 
-puts "corner $corner, mode func, parasitics extracted"
+puts "corner $corner, mode func, parasitics from $::env(PATHS_SPEF)"
+summary noc_req_ready max [get_ports noc_req_ready] {}
+summary noc_req_ready min [get_ports noc_req_ready] {}
 if {$corner eq "slow"} {
   summary tag-to-data max $tags $data_inputs
   summary noc_rsp_data max [get_ports noc_rsp_data*] $response_flops
-  summary noc_req_ready max [get_ports noc_req_ready] {}
 } else {
   summary tag-to-data min $tags $data_inputs
   summary noc_rsp_data min [get_ports noc_rsp_data*] $response_flops
