@@ -3,6 +3,7 @@
   "files": [
     "rtl/zns_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/data_select.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_sp_256x64.sv",

@@ -126,21 +126,44 @@ module zns_noc_if
     .gated_clk   (request_clk)
   );
 
-  // The valid flop picks what the registers keep when the stop takes no beat, so that the ready
-  // port drives the last select alone.
+  // Each register takes the next word while the port is open and keeps its own otherwise. The
+  // selects are kit cells behind a wrapper, so that the layout can give the select a tree of its
+  // own in both polarities, with one gate between the tree and every data pin.
   logic [KEY_BITS-1:0]       request_addr_next;
   logic [LINE_DATA_BITS-1:0] request_data_next;
-  logic [KEY_BITS-1:0]       request_addr_kept;
-  logic [LINE_DATA_BITS-1:0] request_data_kept;
+  logic [KEY_BITS-1:0]       request_addr_d;
+  logic [LINE_DATA_BITS-1:0] request_data_d;
+  logic                      request_select;
+  logic                      request_select_n;
 
   assign request_addr_next = send_write ? victim_key[victim_send] : fill_key_q;
   assign request_data_next = send_write ? victim_line[victim_send] : '0;
-  assign request_addr_kept = request_valid_q ? noc_req_addr : request_addr_next;
-  assign request_data_kept = request_valid_q ? noc_req_data : request_data_next;
+  assign request_select = !request_valid_q || noc_req_ready;
+  assign request_select_n = request_valid_q && !noc_req_ready;
+
+  for (genvar bit_index = 0; bit_index < KEY_BITS; bit_index++) begin : g_addr_select
+    data_select u_select (
+      .select   (request_select),
+      .select_n (request_select_n),
+      .a_n      (!request_addr_next[bit_index]),
+      .b_n      (!noc_req_addr[bit_index]),
+      .y        (request_addr_d[bit_index])
+    );
+  end
+
+  for (genvar bit_index = 0; bit_index < LINE_DATA_BITS; bit_index++) begin : g_data_select
+    data_select u_select (
+      .select   (request_select),
+      .select_n (request_select_n),
+      .a_n      (!request_data_next[bit_index]),
+      .b_n      (!noc_req_data[bit_index]),
+      .y        (request_data_d[bit_index])
+    );
+  end
 
   always_ff @(posedge request_clk) begin
-    noc_req_addr <= noc_req_ready ? request_addr_next : request_addr_kept;
-    noc_req_data <= noc_req_ready ? request_data_next : request_data_kept;
+    noc_req_addr <= request_addr_d;
+    noc_req_data <= request_data_d;
   end
 
   always_ff @(posedge clk) begin
