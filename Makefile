@@ -26,7 +26,7 @@ include handoff.mk
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: synth floorplan pins macros pdn scan_swap global_place spares scan_stitch detail_place place \
-  cts global_route detail_route route eco finish gds ir-drop ir-drop-bad picture-route clock-layers clock-layers-bad worst-paths \
+  ready_tree cts global_route detail_route route eco finish gds ir-drop ir-drop-bad picture-route clock-layers clock-layers-bad worst-paths \
   picture check-floorplan check-floorplan-bad clean-layout timing-classes
 
 synth: $(NETLIST)
@@ -54,12 +54,15 @@ $(BUILD_DIR)/spares.odb: $(BUILD_DIR)/global_place.odb
 $(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/spares.odb
 $(BUILD_DIR)/detail_place.odb: $(BUILD_DIR)/scan_stitch.odb $(SDC_FILE)
 
+ready_tree: $(BUILD_DIR)/ready_tree.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detail_route: $(BUILD_DIR)/detail_route.odb
 route: detail_route
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/detail_place.odb $(SDC_FILE)
+# The select of the request registers gets its tree once they are placed, ahead of the clock.
+$(BUILD_DIR)/ready_tree.odb: $(BUILD_DIR)/detail_place.odb $(SDC_FILE)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/ready_tree.odb $(SDC_FILE)
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(SDC_FILE)
 $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(SDC_FILE)
 
@@ -70,9 +73,20 @@ eco: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(SDC_FILE)
 
-# Each corner is then repaired again in a session of its own, slow first.
-$(BUILD_DIR)/eco_slow.odb: $(BUILD_DIR)/eco.odb flow/eco_corner.tcl flow/setup.tcl $(SDC_FILE)
-$(BUILD_DIR)/eco_fast.odb: $(BUILD_DIR)/eco_slow.odb flow/eco_corner.tcl flow/setup.tcl $(SDC_FILE)
+# Each corner is then repaired again in a session of its own, slow first, on parasitics
+# extracted as sign-off extracts them.
+$(BUILD_DIR)/eco_slow.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/eco_corner.tcl flow/setup.tcl $(SDC_FILE)
+$(BUILD_DIR)/eco_fast.odb: $(BUILD_DIR)/eco_slow.odb $(BUILD_DIR)/eco_slow.spef flow/eco_corner.tcl flow/setup.tcl \
+  $(SDC_FILE)
+
+# PARASITICS
+# A stage's DEF extracted by the open engine that sign-off runs, for the timing rounds and the
+# path reports. The DEF has no recipe of its own, so the file follows the stage's database.
+%.spef: %.odb flow/extract.tcl
+	@mkdir -p $(@D)/logs
+	@echo "== parasitics of $*"
+	@EXTRACT_DEF=$*.def EXTRACT_SPEF=$@ $(OPENROAD) -threads 1 -no_splash -exit flow/extract.tcl \
+	  > $(@D)/logs/extract_$(notdir $*).log 2>&1 || { tail -n 20 $(@D)/logs/extract_$(notdir $*).log; exit 1; }
 
 $(BUILD_DIR)/eco_%.odb:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -138,37 +152,61 @@ clock-layers-bad: $(BUILD_DIR)/final.odb
 # IR DROP
 # Static drop on each rail at the final database at both speed grades, with the SRAMs at the
 # macro power for IR analysis of each grade's limits and the supplies fed at bumps over the M9
-# straps. It also writes the feed points for sign-off. The second target must see the check
-# fail on both rails at both grades with the bumps 80 um apart, half as dense as the tile's.
+# straps. It also writes the feed points for sign-off. Besides the limit of each grade, VDD is
+# held to the block's share of it (MANGHEN-ZNS integration notes, section Supply) in our own
+# analysis and in sign-off's, read from the report of each level in IR_SIGNOFF_DIRS. A level
+# without a readable report fails.
 IR_GRADES := 900 signoff/manghen_zns.limits.toml 1000 signoff/manghen_zns_1ghz.limits.toml
+IR_VDD_SHARE := 1.8
+IR_SIGNOFF_DIRS ?= build/signoff/$(DESIGN) build/signoff/$(DESIGN)_1ghz
 
 IR_FINAL_DB ?= $(BUILD_DIR)/final.odb
 
 ir-drop: $(IR_FINAL_DB)
 	@mkdir -p $(dir $<)reports/ir $(dir $<)logs
-	IR_DB=$< IR_DIR=$(dir $<)reports/ir IR_GRADES="$(IR_GRADES)" $(PNR_RUN) scripts/ir_drop.tcl \
-	  > $(dir $<)logs/ir_drop.log 2>&1 || { tail -n 5 $(dir $<)logs/ir_drop.log; exit 1; }
-	@cat $(dir $<)reports/ir/ir_drop.rpt
+	@rm -f $(dir $<)reports/ir/ir_drop.rpt
+	@failed=0; \
+	IR_DB=$< IR_DIR=$(dir $<)reports/ir IR_GRADES="$(IR_GRADES)" IR_VDD_SHARE=$(IR_VDD_SHARE) \
+	  $(PNR_RUN) scripts/ir_drop.tcl > $(dir $<)logs/ir_drop.log 2>&1 || failed=1; \
+	cat $(dir $<)reports/ir/ir_drop.rpt 2>/dev/null || { tail -n 5 $(dir $<)logs/ir_drop.log; failed=1; }; \
+	$(PYTHON) scripts/ir_signoff.py --share $(IR_VDD_SHARE) $(IR_SIGNOFF_DIRS) || failed=1; \
+	exit $$failed
+
+# The second target must see our own analysis fail on both rails at both grades, and VDD fail
+# its share at both, with the bumps 80 um apart, half as dense as the tile's. Sign-off's figure
+# must fail on a level without a report, on a report cut short and on a VDD drop of 1.9%,
+# which sign-off's own limit passes.
+IR_BAD_DIR = $(BUILD_DIR)/reports/ir_bad
 
 ir-drop-bad: $(BUILD_DIR)/final.odb
-	@mkdir -p $(BUILD_DIR)/reports/ir_bad
-	@if IR_DB=$< IR_DIR=$(BUILD_DIR)/reports/ir_bad IR_GRADES="$(IR_GRADES)" IR_BUMP_PITCH=80 \
+	@mkdir -p $(IR_BAD_DIR)
+	@if IR_DB=$< IR_DIR=$(IR_BAD_DIR) IR_GRADES="$(IR_GRADES)" IR_VDD_SHARE=$(IR_VDD_SHARE) IR_BUMP_PITCH=80 \
 	    $(PNR_RUN) scripts/ir_drop.tcl > $(BUILD_DIR)/logs/ir_drop_bad.log 2>&1; then \
 	  echo "ir_drop passed the bumps at 80 um"; exit 1; \
 	fi; \
-	for result in "900 VDD" "900 VSS" "1000 VDD" "1000 VSS"; do \
-	  grep -q "^FAIL $$result " $(BUILD_DIR)/reports/ir_bad/ir_drop.rpt \
+	for result in "900 VDD worst" "900 VSS worst" "1000 VDD worst" "1000 VSS worst" "900 VDD share" "1000 VDD share"; do \
+	  grep -q "^FAIL $$result " $(IR_BAD_DIR)/ir_drop.rpt \
 	    || { echo "ir_drop missed the fault at $$result"; tail -n 5 $(BUILD_DIR)/logs/ir_drop_bad.log; exit 1; }; \
 	done; \
-	echo "ir_drop rejected the bumps at 80 um:"; grep "^FAIL" $(BUILD_DIR)/reports/ir_bad/ir_drop.rpt
+	echo "ir_drop rejected the bumps at 80 um:"; grep "^FAIL" $(IR_BAD_DIR)/ir_drop.rpt
+	@if $(PYTHON) scripts/ir_signoff.py --share $(IR_VDD_SHARE) --plant $(IR_BAD_DIR)/signoff \
+	    $(firstword $(IR_SIGNOFF_DIRS)) > $(IR_BAD_DIR)/signoff.log 2>&1; then \
+	  echo "sign-off's IR figure passed the faulty reports"; cat $(IR_BAD_DIR)/signoff.log; exit 1; \
+	fi; \
+	for fault in "missing: no sign-off report" "cut: cannot read" "VDD above the share.*over_share)"; do \
+	  grep -q "^FAIL sign-off .*$$fault" $(IR_BAD_DIR)/signoff.log \
+	    || { echo "sign-off's IR figure missed the fault: $$fault"; cat $(IR_BAD_DIR)/signoff.log; exit 1; }; \
+	done; \
+	echo "sign-off's IR figure rejected the faulty reports:"; grep "^FAIL" $(IR_BAD_DIR)/signoff.log
 
 # WORST PATHS
 # The tag-to-data paths, the NoC response inputs and the NoC request ready at each corner,
 # with the hold buffers that each carries and the time it spends inside the block.
-worst-paths: $(BUILD_DIR)/final.odb
+worst-paths: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 	@mkdir -p $(BUILD_DIR)/reports
 	@for corner in slow fast; do \
-	  PATHS_DB=$< PATHS_CORNER=$$corner $(PNR_RUN) scripts/worst_paths.tcl > $(BUILD_DIR)/reports/worst_paths_$$corner.rpt 2>&1 \
+	  PATHS_DEF=$(BUILD_DIR)/final.def PATHS_SPEF=$(BUILD_DIR)/final.spef PATHS_CORNER=$$corner \
+	    $(OPENROAD) -threads 2 -no_splash -exit scripts/worst_paths.tcl > $(BUILD_DIR)/reports/worst_paths_$$corner.rpt 2>&1 \
 	    || { tail -n 5 $(BUILD_DIR)/reports/worst_paths_$$corner.rpt; exit 1; }; \
 	  grep -E '^(corner|tag|noc|response)' $(BUILD_DIR)/reports/worst_paths_$$corner.rpt; \
 	done
@@ -195,6 +233,35 @@ timing-classes: $(BUILD_DIR)/final.odb
 	      || { tail -n 5 $(CLASSES_DIR)/$${mode}_$$corner.rpt; exit 1; }; \
 	  done; \
 	done
+
+# EQUIVALENCE WITH RELEASE 1.3
+# The request registers' selects moved behind a wrapper in release 1.4. The NoC interface is
+# proved equal to its release 1.3 source, register for register, with the kit cells by their
+# models. The second target must see the proof fail with the two data inputs of the selects
+# exchanged.
+RELEASE_1_3 := eb7e318
+EQUIV_RELEASE_DIR := build/equiv_release
+
+.PHONY: equivalence-release equivalence-release-bad
+
+equivalence-release:
+	@mkdir -p $(EQUIV_RELEASE_DIR)
+	git show $(RELEASE_1_3):rtl/zns_noc_if.sv > $(EQUIV_RELEASE_DIR)/zns_noc_if_1_3.sv
+	cp rtl/zns_noc_if.sv $(EQUIV_RELEASE_DIR)/zns_noc_if.sv
+	yosys -q -l $(EQUIV_RELEASE_DIR)/equiv.log scripts/equiv_release.ys > /dev/null 2>&1 \
+	  || { grep -i 'unproven\|error' $(EQUIV_RELEASE_DIR)/equiv.log | tail -n 5; exit 1; }
+	@grep 'Equivalence successfully proven' $(EQUIV_RELEASE_DIR)/equiv.log
+
+equivalence-release-bad:
+	@mkdir -p $(EQUIV_RELEASE_DIR)
+	git show $(RELEASE_1_3):rtl/zns_noc_if.sv > $(EQUIV_RELEASE_DIR)/zns_noc_if_1_3.sv
+	sed -e 's/\.a_n      (!request_data_next/.a_n      (!noc_req_data/' rtl/zns_noc_if.sv > $(EQUIV_RELEASE_DIR)/zns_noc_if.sv
+	@! cmp -s rtl/zns_noc_if.sv $(EQUIV_RELEASE_DIR)/zns_noc_if.sv || { echo "no select input to exchange"; exit 1; }
+	@if yosys -q -l $(EQUIV_RELEASE_DIR)/equiv_bad.log scripts/equiv_release.ys > /dev/null 2>&1; then \
+	  echo "the proof passed selects with their data inputs exchanged"; exit 1; \
+	fi
+	@grep -q 'unproven' $(EQUIV_RELEASE_DIR)/equiv_bad.log || { tail -n 5 $(EQUIV_RELEASE_DIR)/equiv_bad.log; exit 1; }
+	@echo "the proof refused the exchanged selects: $$(grep -m1 'unproven' $(EQUIV_RELEASE_DIR)/equiv_bad.log)"
 
 # PICTURE
 picture: $(BUILD_DIR)/layout.png

@@ -7,7 +7,7 @@ OWN_DIR := build/own_checks
 PYTHON ?= python3
 
 .PHONY: signoff check-spares check-spares-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
-  check-clock-tree check-clock-tree-bad hold-buffers hold-buffers-bad
+  check-clock-tree check-clock-tree-bad hold-buffers hold-buffers-bad check-ready-tree check-ready-tree-bad
 
 # SCAN SHIFT
 # Chains are traced in the netlist and checked against the lengths that stitching reported.
@@ -151,6 +151,32 @@ check-spares-bad:
 	done; \
 	echo "spare check rejected the broken copy: $$(grep -c '^FAIL' $(OWN_DIR)/spares/bad.log) failures"
 
+# READY TREE
+# The tree of noc_req_ready on the final database: every select reached from the port through
+# one tree cell at each level, each with the master the tree gave it, and the branch spread at
+# SS on sign-off's parasitics. The second target must see a resized group inverter, a buffer
+# between the tree and a select, and a select fed from outside the tree refused.
+READY_TREE_DB ?= $(BUILD_DIR)/final.odb
+READY_TREE_SPEF ?= $(basename $(READY_TREE_DB)).spef
+
+check-ready-tree: $(READY_TREE_SPEF)
+	@mkdir -p $(OWN_DIR)/ready_tree
+	READY_TREE_DB=$(READY_TREE_DB) READY_TREE_SPEF=$(READY_TREE_SPEF) $(PNR_RUN) scripts/ready_tree.tcl \
+	  > $(OWN_DIR)/ready_tree/check.log 2>&1 || { grep -v '^read\|generated-by' $(OWN_DIR)/ready_tree/check.log; exit 1; }
+	@grep -E '^(selects|level|path|branch|PASS|FAIL)' $(OWN_DIR)/ready_tree/check.log
+
+check-ready-tree-bad: $(READY_TREE_SPEF)
+	@mkdir -p $(OWN_DIR)/ready_tree
+	@if READY_TREE_DB=$(READY_TREE_DB) READY_TREE_SPEF=$(READY_TREE_SPEF) READY_TREE_BREAK=1 $(PNR_RUN) \
+	    scripts/ready_tree.tcl > $(OWN_DIR)/ready_tree/bad.log 2>&1; then \
+	  echo "ready tree check passed a broken tree"; exit 1; \
+	fi; \
+	for fault in "ready_tree_group2_true is INVx11" "reaches planted_tree_pad" "reaches no driver"; do \
+	  grep -q "^FAIL .*$$fault" $(OWN_DIR)/ready_tree/bad.log \
+	    || { echo "ready tree check missed: $$fault"; grep '^FAIL\|rror' $(OWN_DIR)/ready_tree/bad.log | head; exit 1; }; \
+	done; \
+	echo "ready tree check rejected the broken tree: $$(grep -c '^FAIL' $(OWN_DIR)/ready_tree/bad.log) failures"
+
 # SIGN-OFF
 # Every stage is built from the sources: revision 01's layout, then revision 02 as the
 # metal-only ECO on it, with its patched RTL synthesized anew for the equivalence check. The
@@ -162,30 +188,38 @@ check-spares-bad:
 # so the SDC and floorplan checks run once. A failure does not stop the rest, and the exit
 # status tells whether anything failed. Only SIGNOFF PASS counts as a pass: an open verdict
 # leaves the design not signed off, whatever the pending list holds. Each run writes its
-# figures to runs/signoff.csv, to be committed with the layout they come from.
-SIGNOFF_JOBS ?= 8
+# figures to runs/signoff.csv, to be committed with the layout they come from. The two grades
+# of a revision run side by side, about 11 GB each.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1ghz $(DESIGN)_eco1 $(DESIGN)_eco1_1ghz
 SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop \
-  hold-buffers check-spares
+  hold-buffers check-spares check-ready-tree
 REV02_CHECKS := clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop hold-buffers check-spares \
-  eco-layers
+  eco-layers check-ready-tree
 REV02_CHECK_VARS = OWN_DIR=$(OWN_DIR)/rev02 CLOCK_LAYERS_DB=$(ECO_DIR)/final.odb IR_FINAL_DB=$(ECO_DIR)/final.odb \
+  IR_SIGNOFF_DIRS="build/signoff/$(DESIGN)_eco1 build/signoff/$(DESIGN)_eco1_1ghz" \
   SCAN_NETLIST=$(ECO_DIR)/final.v RESET_X_FILE_LIST=$(ECO_RTL_FILE_LIST) SLVT_DESIGN=$(ECO_DIR)/final.def \
   CLOCK_TREE_DB=$(ECO_DIR)/final.odb HOLD_NETLIST=$(ECO_DIR)/final.v SPARE_CHECK_DB=$(ECO_DIR)/final.odb \
-  SPARE_USED_MAX=120
+  SPARE_USED_MAX=120 READY_TREE_DB=$(ECO_DIR)/final.odb
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST) $(ECO_DIR)/final.gds $(ECO_DIR)/final.def \
     $(ECO_DIR)/synth/synth.v
 	@mkdir -p $(OWN_DIR)/signoff
 	@failed=0; \
 	summary=""; \
-	for grade in $(SIGNOFF_GRADES); do \
+	for pair in "$(DESIGN) $(DESIGN)_1ghz" "$(DESIGN)_eco1 $(DESIGN)_eco1_1ghz"; do \
 	  start=$$(date +%s); \
-	  log=$(OWN_DIR)/signoff/$$grade.log; \
-	  $(SIGNOFF) run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$grade > $$log 2>&1; \
-	  grep -q '^SIGNOFF PASS' $$log && verdict=pass || { verdict=FAIL; failed=$$((failed + 1)); }; \
-	  summary="$$summary"$$(printf '%-24s %-5s %6d s  %s' $$grade $$verdict $$(( $$(date +%s) - start )) \
-	    "$$(grep -E '^SIGNOFF ' $$log | tail -n 1)")$$'\n'; \
+	  for grade in $$pair; do \
+	    $(SIGNOFF) run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$grade \
+	      > $(OWN_DIR)/signoff/$$grade.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for grade in $$pair; do \
+	    log=$(OWN_DIR)/signoff/$$grade.log; \
+	    grep -q '^SIGNOFF PASS' $$log && verdict=pass || { verdict=FAIL; failed=$$((failed + 1)); }; \
+	    summary="$$summary"$$(printf '%-24s %-5s %6d s  %s' $$grade $$verdict $$(( $$(date +%s) - start )) \
+	      "$$(grep -E '^SIGNOFF ' $$log | tail -n 1)")$$'\n'; \
+	  done; \
 	done; \
 	for check in $(SIGNOFF_CHECKS) $(addprefix rev02:,$(REV02_CHECKS)); do \
 	  start=$$(date +%s); \

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_scenes detail_place
+load_scenes ready_tree
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -10,7 +10,10 @@ set block [ord::get_db_block]
 # BUFx4 is left out of the tree. Routed, a branch of two BUFx4 stages in the crowded north
 # strip came out 20 ps later than the rest, past the 55.6 ps register spread, where the
 # estimates had balanced it.
-set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The buffers are SLVT. Port paths lose the clock's OCV between the reference register and
+# the capture, which grows with the insertion delay: with LVT buffers the tree took about
+# 300 ps to the registers' mean at SS and the ready input lost 71 ps to it, with SLVT about 254.
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own and clocks them well ahead of the
@@ -32,7 +35,7 @@ foreach inst [$block getInsts] {
 # TREE
 # Slew is aimed 20% under the 45 ps clock limit, which routed trunks lose to detours around the
 # grid's via stacks.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 \
   -max_slew 36 -apply_ndr none -no_gate_clones
 
 # Follows a net up through buffers and inverters to its port, counting inversions. Clock
@@ -109,7 +112,7 @@ foreach {iterm old_net} $sram_clock_pins {
   dict set sram_port $iterm [lindex [clock_root $old_net] 0]
 }
 # An SRAM clock pin loads 25 fF, fifty flops' worth, so its buffer is a large one.
-set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set feed_reach [expr {20 * $dbu}]
 set sram_report {}
@@ -262,7 +265,7 @@ if {[dict size $response_groups] == 0} {
 }
 set response_report {}
 set index 0
-set twin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set twin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 dict for {leaf_net flops} $response_groups {
   set leaf [driver_of $leaf_net]
   if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {

@@ -45,6 +45,20 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 connect_supplies
 
+# DATA SELECTS
+# The request registers' selects keep their cell until the ready tree takes them over after
+# placement; a repair at placement had swapped or remapped them.
+set selects 0
+foreach inst [$block getInsts] {
+  if {[regexp {u_noc_if\.g_(addr|data)_select\\?\[\d+\\?\]\.u_select\.u_select$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr selects
+  }
+}
+if {$selects != 296} {
+  error "expected 296 request selects, found $selects"
+}
+
 # REPORT
 set report [open $report_dir/floorplan.rpt w]
 report_line $report [format "std cell area    %10.1f um2" $cell_area]
