@@ -56,6 +56,67 @@ foreach row $macro_rows next [lrange $macro_rows 1 end] {
     [expr {round(($rail_pair_x + 1.5) * $dbu)}] $fence_top]
 }
 
+# ROW-END PAIRS
+# Rows beside a map macro also end 2 um from it, and there too the nearest core straps fall
+# inside the macro grids, so the rows of a channel hang on one pair along 18 nm rails. Every
+# row end beside a map macro gets a pair of its own, placed as the completion macro's. Each
+# pair is blocked outside the rows that end there, so the map channel, the north strip and
+# the logic band keep their grid.
+set map_macros {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in {fakeram_256x64 fakeram7_256x34}} {
+    lappend map_macros [$inst getBBox]
+  }
+  if {$master in $macro_cells} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set row_reach [expr {round(2.5 * $dbu)}]
+set row_ends [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $map_macros {
+    if {[$box yMax] < [$macro yMin] - $row_reach || [$box yMin] > [$macro yMax] + $row_reach} {
+      continue
+    }
+    if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] <= $row_reach} {
+      set pair_x [expr {[um [$macro xMax]] + 2.3}]
+    } elseif {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] <= $row_reach} {
+      set pair_x [expr {[um [$macro xMin]] - 2.3 - ($strap_pair - 0.12)}]
+    } else {
+      continue
+    }
+    dict lappend row_ends [format %.3f $pair_x] [list [$box yMin] [$box yMax]]
+  }
+}
+
+# A blockage over another macro's grid would take its straps out, so the blockages stop at
+# the macro halos that the pair crosses.
+set die [$block getDieArea]
+foreach {pair_x spans} $row_ends {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset [format %.3f [expr {$pair_x - [um [$core xMin]]}]] -number_of_straps 1
+  set fence_left [expr {round(($pair_x - 0.4) * $dbu)}]
+  set fence_right [expr {round(($pair_x + $strap_pair + 0.28) * $dbu)}]
+  foreach macro $macro_boxes {
+    if {[$macro xMin] - $dbu < $fence_right && [$macro xMax] + $dbu > $fence_left} {
+      lappend spans [list [expr {[$macro yMin] - $dbu}] [expr {[$macro yMax] + $dbu}]]
+    }
+  }
+  set fence_bottom [$die yMin]
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list [$die yMax] [$die yMax]]]] {
+    lassign $span span_bottom span_top
+    if {$span_bottom > $fence_bottom} {
+      lappend fences [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        $fence_left $fence_bottom $fence_right $span_bottom]
+    }
+    set fence_bottom [expr {max($fence_bottom, $span_top)}]
+  }
+}
+puts "row-end pairs: [dict size $row_ends] at x = [dict keys $row_ends]"
+
 # M8 straps keep their 6.4 um pitch north of the lower macro row and close to 5.76 um below
 # it, where the reorder macros draw their current 40 um from the nearest VDD bumps. Both
 # pitches are whole numbers of M6 tracks and every strap centre lies on one. Ten pairs at

@@ -6,11 +6,12 @@
 # the strap under the pad. At each grade the SRAMs draw the macro power for IR analysis that
 # the grade's limits give, and the cells draw what the typical corner gives at the grade's
 # clocks with default activity. The limit, also from the limits, holds for each rail at each
-# grade. The script also writes the feed points as the sign-off configuration takes them.
+# grade, and VDD is also held to the block's share of it. The script also writes the feed
+# points as the sign-off configuration takes them.
 #
 # IR_DB names the database and IR_DIR the folder for the reports. IR_GRADES lists the grades
-# as pairs of speed grade and limits file. IR_BUMP_PITCH replaces the 40 um bump pitch, for
-# the run that must fail.
+# as pairs of speed grade and limits file, and IR_VDD_SHARE gives the share in percent.
+# IR_BUMP_PITCH replaces the 40 um bump pitch, for the run that must fail.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 read_db $::env(IR_DB)
@@ -18,6 +19,10 @@ set ir_dir $::env(IR_DIR)
 file mkdir $ir_dir
 set block [ord::get_db_block]
 set grades $::env(IR_GRADES)
+set vdd_share $::env(IR_VDD_SHARE)
+if {![string is double -strict $vdd_share]} {
+  error "IR_VDD_SHARE '$vdd_share' is not a percentage"
+}
 
 # GRADE LIMITS
 # The macro power and the limit are read from each grade's locked limits, so that the check
@@ -145,8 +150,8 @@ foreach {grade limits_file} $grades {
   set ::SPEED_GRADE $grade
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
-  report_line $summary [format "grade %s: clk period %.0f ps, limit %s %% (%s)" $grade \
-    [get_property [get_clocks clk] period] $limit $limits_file]
+  report_line $summary [format "grade %s: clk period %.0f ps, limit %s %% (%s), VDD share %s %%" $grade \
+    [get_property [get_clocks clk] period] $limit $limits_file $vdd_share]
 
   set macro_total 0.0
   foreach inst [$block getInsts] {
@@ -197,6 +202,13 @@ foreach {grade limits_file} $grades {
     report_line $summary [format "%s %s %-3s worst drop %.2f mV (%.2f %% of %.2f V) at %s, %d feed points" \
       $verdict $grade $net_name [expr {1000 * $worst}] $percent $supply [join $worst_at " "] \
       $feed_count($net_name)]
+    if {$net_name eq "VDD"} {
+      set verdict [expr {$percent <= $vdd_share ? "PASS" : "FAIL"}]
+      if {$verdict eq "FAIL"} {
+        incr failures
+      }
+      report_line $summary [format "%s %s VDD share %.2f %% (at most %s %%)" $verdict $grade $percent $vdd_share]
+    }
   }
   report_line $summary [format "grade %s: macros %.1f mW" $grade [expr {1000 * $macro_total}]]
   report_power > $ir_dir/power.$grade.rpt
@@ -204,5 +216,5 @@ foreach {grade limits_file} $grades {
 report_line $summary [format "bumps %d x %d at %.0f um, pads %.0f um" $columns $rows $bump_pitch $bump_size]
 close $summary
 if {$failures > 0} {
-  error "$failures rail results drop more than the limit"
+  error "$failures rail results drop more than the limit or the VDD share"
 }
