@@ -121,6 +121,51 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - medium
      - Spare logic gates are x1 or stronger (53 to 57 ps at the same load), in 110 clusters with every row point within 15 um of one.
      - sign-off slew check of revision 02 at both grades (passes; no pin of the patch above the 67.1 ps of revision 01's worst port); own spare check (reach)
+   * - DR-25
+     - The go or no-go for the ready tree was the flow's own timing, but on the row-end grid trial the flow read SS hold on ``noc_req_ready`` 11.8 ps above sign-off and setup 13 ps below, with the cause unknown, so a tree passed by the flow at +5 ps of hold would fail sign-off at both grades.
+     - high
+     - Two causes found: the flow read its constraints, which choose the port's reference register, before its parasitics, and its extraction gave 9% more capacitance than sign-off's. The corner rounds read a SPEF written by sign-off's extraction engine before the constraints, and the path report runs in the open timer, which chooses the reference register as sign-off does. The go or no-go is sign-off's slack and clock checks on a trial build.
+     - correlation record (release 1.4): the path report equals sign-off's readings on the 1.3 layout and on the first tree build; sign-off slack at both grades on the trial builds and the release
+   * - DR-26
+     - The corner rounds pad every end with negative hold at its D pin, and a pad on a request register undoes the tree at its leaf (31 pads took the ready path from +0.7 to -20.5 ps in release 1.2).
+     - high
+     - The tree's cells and nets, and the nets from each select to its data pin, are dont_touch from the tree stage on; the corner rounds skip data pins on a dont_touch net, and the one hold pad of the path stands at the root.
+     - own ready tree check on both revisions (every select reached through one tree cell a level, each at its own master); sign-off hold at SS and FF
+   * - DR-27
+     - The window arithmetic used 150 ps for 180 and 60 ps of hold OCV for the 79 ps measured, and a hand estimate of the tree with 71 ps of OCV gives only about +9 ps, so building the tree first and the other options after would cost a round.
+     - medium
+     - The plan gives 180 ps and 79 ps; the tree, split clock gates and a shallower clock tree were estimated side by side before building. The estimate put the tree below the release's net, and the shallower clock tree (with split gates) highest; the first build showed the tree faster than estimated, and the release combines the tree with SLVT clock buffers, the cheapest way to a shallower clock tree.
+     - estimate record (ready path estimate at 1.0 GHz); build records of release 1.4
+   * - DR-28
+     - The plan kept revision 01's RTL as in 1.3 while allowing a select wrapper in it, but revision 02's patch and its equivalence checks are made against revision 01's RTL.
+     - medium
+     - The wrapper is a revision 01 RTL change with the 1.3 miss as its reason: the request interface of 1.4 is proved equal to 1.3's, the locked testbench passes on it, and revision 02's patch, which touches only the register file, applies to it unchanged.
+     - ``make equivalence-release`` (the two RTLs of the NoC interface); testbench on both; ``make eco-src``; sign-off equivalence of revision 02
+   * - DR-29
+     - An equal-depth tree from the ready pin at mid-edge reaches groups 14 to 110 um away, so the nearest and farthest differ by 14 to 36 ps of wire, which fills the window before any clock spread; a root pad cannot mend an uneven spread.
+     - high
+     - The tree is H-type along the strip: each level's cells sit at the centres of what they drive, halves, quarters and groups, so the wires of a level are about equal, and the sizes were chosen against the slowest and fastest branch at placement.
+     - own ready tree check (branch spread at SS); sign-off slack at both grades
+   * - DR-30
+     - The kit has no 2:1 mux, so each select is an AND-OR gate that needs the open signal in both polarities, about 600 tree pins, and one polarity behind an extra inverter costs about the whole window; the loads of the port were synthesis's cone gates, not selects.
+     - high
+     - The select is one AOI22 behind a wrapper in the RTL, with the next word inverted and the register's QN; two trees, one for each polarity, alike cell for cell below an OR2 and a NOR2 root. The mismatch is the roots' own.
+     - sign-off equivalence and RTL checks on both revisions; own ready tree check
+   * - DR-31
+     - Tree cells sized to 70 ps at SS and then frozen: a group of 24 select pins can route to about 75 ps with nothing allowed to resize it.
+     - medium
+     - Groups of 18 or 19 selects on INVx13; every tree transition was under 50 ps at SS at placement. The tree script does not resize after routing; sign-off's slew check stands for it.
+     - sign-off electrical check at SS on both revisions
+   * - DR-32
+     - The 1.8% VDD share published in the integration notes was judged by nothing: our script and sign-off both held 2%.
+     - medium
+     - ``make ir-drop`` fails above 1.8% on VDD at each grade, from its own figure and from sign-off's report of each level.
+     - ``make ir-drop`` on both revisions; ``make ir-drop-bad`` (bumps 80 um apart, missing and cut sign-off reports, a report at 1.9%)
+   * - DR-33
+     - A shallower clock to the north strip alone makes the request registers capture earlier than the mean that the port budget counts from; a shallower tree as a whole gains at most about 15 ps with the south clock pin.
+     - medium
+     - The north-strip option was dropped. The whole tree was made shallower by SLVT buffers, which gained 17 ps of setup on the ready path at the clock tree stage and 46 ps of insertion to the mean at SS.
+     - build records of release 1.4; sign-off slack and clock checks at both grades
 
 The reviews also worked through these and found them sound: read after write through the window, a retire in the same cycle as the hold decision, the one-cycle tag read, compare and way select, the window compare, the hit latency of six cycles, the pin counts on each edge, the macro row width (with narrow joints between groups, see MANGHEN-ZNS plan, Floorplan), the four-phase register bridge under either reset, and scan chains split by clock domain.
 

@@ -506,7 +506,27 @@ A larger spread would come out of that net, and a smaller one can't be had witho
 On hold, late capture on an input with 0 ps outside delay is covered by the input's own wire and buffers, which hold repair sizes against the 10 ps hold uncertainty on top.
 The same clock OCV counts on hold at SS, where the reference is taken early and the capture late, so the slow corner, not the fast one, binds hold on such inputs.
 The flow repairs each corner last in a session of its own, because with both corners in one session the reference register is a compromise that lay 16 ps from the slow corner's mean.
-For ``noc_req_ready`` at 1.0 GHz the two bounds leave its selects a window barely wider than the spread of its tree's branches: release 1.2 meets it by 0.4 ps of setup and 2.9 ps of hold.
+
+Ready tree
+~~~~~~~~~~
+
+``noc_req_ready`` selects between the next and the kept word at 296 request registers along the north strip, between x = 42 and 214 um, and the valid, write and count flops of the port take it too.
+At 1.0 GHz its share is 1,000 less 720 ps outside and 30 ps of uncertainty, 250 ps, counted from the reference register's late clock, while the capture takes its early clock.
+With LVT clock buffers the tree took about 300 ps to the registers' mean at SS, and the OCV between reference and capture came to 71 ps on setup and 79 ps on hold, where the outside delay can be 0 ps.
+With 10 ps of setup and 4 ps of hold kept, a branch from the port to a data pin must read at most about 150 ps late and at least about 95 ps early, which is 100 to 130 ps of nominal delay once the late (1.05 x 1.08) and early (0.95) derates are applied.
+Release 1.3 left that net to the setup repair, whose branches came out 158 to 184 ps long from build to build, so the grade missed by 26 ps.
+
+We build the net as a tree instead, in the layout stage after detailed placement (``flow/ready_tree.tcl``):
+
+- Each register's select is one AOI22 cell behind the ``data_select`` wrapper in the RTL, taking the select, its complement, the next word inverted and the register's own QN. The kit has no 2:1 mux, and an AND-OR cell is two stages from select to output where the AOI22 is one.
+- The selects are grouped by x into 16 groups of 18 or 19. Each polarity has its own tree, alike cell for cell below the root: an OR2x6 (select) or a NOR2x2 (complement) beside the port buffer, an INVx13 beside it that drives the strip, two INVx11 at the centres of the halves, four INVx13 at the quarters and sixteen INVx13 at the groups, all SLVT. The halves, quarters and groups sit at the centres of what they drive, so the wires of a level are of about one length.
+- Both roots hang on one BUFx6f pad after the port buffer. Every branch needs the same hold margin, so the pad stands once, ahead of both trees.
+- The port buffer feeds the pad and one BUFx4f, which takes the nine control flops of the port, so that no repair can put a stage between the port and the tree.
+- Every cell and net of the tree, and the nets from the selects to the data pins, are dont_touch from that stage on, and the corner rounds pad no data pin that a tree net drives. The selects are dont_touch from the floorplan on, since a placement repair had swapped or remapped them.
+- The clock tree's buffers are SLVT, which took the insertion to the mean at SS from about 300 to about 254 ps, and the OCV of every port path with it.
+
+Each level was sized at placement for the fastest branch that keeps every transition under 50 ps at SS, short of the 60 ps aim, and the tree is not resized after routing. The router takes the tree's nets on M2 to M7 like any signal, and no tracks are reserved for them.
+The tree check (``make check-ready-tree``) traces every select back to the port through one tree cell at each level, holds each cell to the master that the tree gave it, and reports the branch spread at SS.
 
 The NoC response registers are the one exception.
 Their inputs can change 0 ps after the mean, and on a leaf like any other register they were clocked 20 to 40 ps after the port's reference at FF once OCV was counted, so each bit took seven hold buffers, 160 ps of its setup at SS.

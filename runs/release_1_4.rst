@@ -1,0 +1,168 @@
+Release 1.4
+-----------
+
+Release 1.4 gives ``noc_req_ready`` a distribution of its own, so that the 1.0 GHz grade no longer rests on whatever the setup repair builds on the ready net, and puts the row-end M5 pairs into the supply grid.
+Before any of that, the flow's timing was brought in line with sign-off's on this input.
+
+Correlation
+~~~~~~~~~~~
+
+On the row-end grid trial of release 1.2 the flow read the ready path's SS hold 11.8 ps above sign-off and its setup 13 ps below (`IR drop at the row ends beside the map macros`_).
+We took the release 1.3 database and timed the worst ready path in single-corner sessions, changing one thing at a time, against sign-off's own figures for the same layout (1.0 GHz level, ``timing/func/*/sta.tsv``).
+
+Two causes were found:
+
+- The corner rounds (``flow/eco_corner.tcl``), the path report and the class report read the constraints before the parasitics. The constraints choose the port's reference register, the one nearest the mean clock arrival, when they are read, so the flow chose it on unloaded clock wires. Sign-off reads its parasitics first. The register chosen that way is clocked a few picoseconds away from the mean once the wires are loaded, and every input path moves with it.
+- The router's own extraction gives the layout 110.9 pF in all where sign-off's extraction gives 101.4 pF, 9% more, so the flow's data paths read slow on setup and fast on hold. Sign-off extracts the DEF with the open engine and the platform's via resistances. Our extraction script ``flow/extract.tcl`` does the same (``make BUILD_DIR/STAGE.spef``), and on the release DEF its SPEF equals sign-off's line for line below the header.
+
+The corner rounds, ``make worst-paths`` and ``make timing-classes`` now read the stage's SPEF from that script, then the constraints.
+The figures below are the worst path from ``noc_req_ready`` at 1.0 GHz on the release 1.3 layout:
+
+=================================================  ==========  =========  ==========  =========
+Reading                                            Setup SS    Hold SS    Setup FF    Hold FF
+=================================================  ==========  =========  ==========  =========
+sign-off                                           -26.3 ps    +14.9 ps   +105.5 ps   +15.3 ps
+flow of 1.3 (constraints, then own extraction)     -29.6 ps    +22.4 ps   +105.8 ps   +11.4 ps
+own extraction, then constraints                   -25.9 ps    +18.0 ps   +102.6 ps   +14.7 ps
+sign-off's extraction, then constraints (kept)     -26.6 ps    +15.3 ps   +102.7 ps   +14.7 ps
+=================================================  ==========  =========  ==========  =========
+
+The first row after sign-off is what the slow ECO round of 1.3 reported (``after: setup -29.6 ps``).
+With the change the flow reads setup at SS and hold at both corners within 0.6 ps of sign-off.
+Setup at FF stays 2.8 ps low: the router's session takes its reference register by its own copy of the same rule, which ranks the many registers that lie within a femtosecond of the mean in another order, and it chose ``u_window.g_entry[52].mask[1]`` where sign-off chose ``u_window.g_entry[78].key[23]``. The two differ in their late clock at FF. That path has 100 ps of slack, and we left it.
+Sign-off's Liberty (with the clock gates' conditional arcs removed) changed none of these figures.
+
+With the path report in the open timer the flow's reading of the first tree build below equals sign-off's to a tenth of a picosecond (setup +7.0 ps, hold +6.6 ps at SS, hold +8.8 ps at FF on ``noc_req_ready``), where the router's session had read setup -7.4 ps and hold +4.3 ps.
+The corner rounds still run in the router and choose their reference register by its copy of the rule, so their own figures can lie that far from sign-off's; their repairs now start from sign-off's parasitics, and their reports are no longer the readings that decide a build.
+
+Estimates
+~~~~~~~~~
+
+`Ready path estimate at 1.0 GHz`_ estimated the three options on the 1.3 database before any build.
+It put the designed tree 32 ps below the release's net, because its cells came to about 30 ps a stage, and ranked a shallower clock tree with split clock gates highest, still 6 ps short.
+The first build below read the tree's stages at 15 to 33 ps each with their real loads and the tree about 20 ps faster than the release's net, so the estimate was pessimistic by about 50 ps on the tree; we did not look further into the estimate's stage delays.
+We built the tree first anyway, because it is the only option that fixes the spread between branches, and then took the clock tree's OCV down with SLVT buffers, the cheapest form of a shallower tree. Split clock gates were not built: their estimated gain was 4 ps.
+
+Builds
+~~~~~~
+
+Every build ran the whole flow with 8 threads from synthesis (tree-1) or from the placed database of tree-1 (tree-2), and sign-off ran ``--only slack,clocks`` at 1.0 GHz on it.
+
+=======  ==================================================  ==============  ==============  ===============  ==============
+Build    Change                                              Tree setup SS   Tree hold SS    Control flops    Hold FF
+=======  ==================================================  ==============  ==============  ===============  ==============
+1.3      repair-built net, OA331 and inverter per register   -26.3 ps        +14.9 ps        (in the net)     +4.7 ps
+tree-1   AOI22 selects, ready tree, row-end pairs            +14.5 ps        +7.9 ps         +7.0 / +6.6 ps   +4.3 ps
+tree-2   tree-1 with SLVT clock buffers                      +30.4 ps        +3.7 ps         +12.3 / +8.6 ps  +5.0 ps
+=======  ==================================================  ==============  ==============  ===============  ==============
+
+Tree setup and hold are the worst of the 296 request registers at SS at 1.0 GHz; the control flops are the nine valid, write and count flops of the port, which take the port buffer over a side buffer, setup and hold at SS. Hold at FF is the worst of the whole design.
+Sign-off's clock checks passed on tree-1 (16 of 16, the response registers listed apart).
+
+- tree-1: the tree's branches read 14.5 to 20.2 ps of setup, a spread of 5.7 ps over 592 select pins, against 158 to 184 ps of repair-built net in 1.3. The worst ready path moved to the control flops (+7.0 ps), and the worst hold at FF to ``reg_wdata[24]`` (+4.3 ps), below 1.3's +4.7 ps. The first sizing at placement, with LVT buffers at every level, read 47 ps short at placement before the clock tree and was replaced by SLVT inverters before this build.
+- tree-2: the insertion to the registers' mean at SS fell from about 303 to 254 ps, and the tree gained 16 ps of setup; its hold fell to +3.7 ps, because the reference register that sign-off chose lies elsewhere in the clock tree. The control flops met setup by 12.3 ps.
+- The release adds a BUFx6f pad ahead of both roots, which moved about 16 ps from the tree's setup to its hold at placement, to keep its hold above the 3.7 ps of 1.3 with setup to spare.
+
+Row-end pairs
+~~~~~~~~~~~~~
+
+The row-end pairs were first built alone, on the release 1.3 layout, to see what they cost (build ir-2 in the run table: synthesis to macros of release 1.3, the new pdn stage and everything after it).
+
+The pdn stage now gives every row end beside a map macro an M5 pair of its own, as the rows east of the completion macro already had.
+The stage finds the data and tag macros by master and the rows by their extent, and centres the near strap of each pair 2.3 um from the macro edge, as for the completion pair.
+That gives twelve positions across the block, five channels with two ends each and the two core edges, and each position carries one pair in each macro row, so 24 pairs in all.
+Blockages held only while pdngen runs keep every pair to the rows that end beside the macro, so the map channel, the north strip and the logic band keep their grid.
+A first version also blocked M5 over the issue record and took that macro's own straps out, so the blockages now stop at the halo of every macro that a pair crosses.
+The feed points and the M8 and M9 straps are unchanged.
+
+We compared the new pdn DEF with the release one.
+No shape was removed, and all 19,848 new shapes lie on the twelve positions inside the two macro rows (y = 56.4 to 102.3 um and 116.7 to 162.6 um).
+The stage's own check passed::
+
+    check_power_grid VDD: pass
+    check_power_grid VSS: pass
+    grid markers: 0
+
+The IR check now also holds VDD to the block's share of 1.8% (MANGHEN-ZNS integration notes, section Supply) at both grades.
+It applies the share to our own figure and to sign-off's VDD drop, which it reads from the report of each sign-off level.
+A level without a readable report fails.
+
+
+
+The trial started from the release 1.3 build, with synthesis, floorplan, pins and macros kept, and reran the pdn stage and everything after it at 4 threads (15.6 minutes).
+The router left 0 markers after detailed routing and after every ECO round.
+Sign-off ran ``--only power,ir`` and ``--only slack`` at each grade on the new layout.
+The workload drew 147.2 and 163.4 mW, against 147.1 and 163.2 mW on the release.
+
+==========  =====  ====  =================================================  ==================================================
+Analysis    Grade  Rail  Release 1.3                                        Row-end pairs
+==========  =====  ====  =================================================  ==================================================
+own         900    VDD   1.57%, 10.98 mV, slice channel 0 (32.8, 161.2)     1.22%, 8.54 mV, north strip (44.6, 173.1)
+own         900    VSS   1.41%, 9.84 mV, north strip (44.6, 173.3)          1.35%, 9.42 mV, north strip (44.6, 173.3)
+own         1000   VDD   1.74%, 12.20 mV, slice channel 0 (32.8, 161.2)     1.36%, 9.49 mV, north strip (44.6, 173.1)
+own         1000   VSS   1.56%, 10.93 mV, north strip (44.6, 173.3)         1.49%, 10.46 mV, north strip (44.6, 173.3)
+sign-off    900    VDD   1.42%, 9.96 mV, completion macro (225.8, 29.9)     1.42%, 9.95 mV, completion macro (225.8, 29.9)
+sign-off    900    VSS   1.05%, 7.35 mV, slice channel 3 (216.4, 160.9)     0.96%, 6.72 mV, data macro D1.3 (227.4, 139.6)
+sign-off    1000   VDD   1.58%, 11.06 mV, completion macro (225.8, 29.9)    1.58%, 11.05 mV, completion macro (225.8, 29.9)
+sign-off    1000   VSS   1.17%, 8.16 mV, slice channel 3 (216.4, 160.9)     1.07%, 7.46 mV, data macro D1.3 (227.4, 139.6)
+==========  =====  ====  =================================================  ==================================================
+
+Our script's worst VDD point was ``sram_clock_buffer_5`` at the north end of slice channel 0, and it is now ``rebuffer31181`` in the north strip.
+At 1.0 GHz the north end of slice channel 0 fell from 12.20 to 8.09 mV, and the rows west of D0.0 from 11.47 to 8.16 mV.
+The north strip, whose grid this change leaves alone, read 9.86 mV on the release and 9.49 mV now, so it sets the figure.
+On VSS the script's worst point stays in the north strip.
+
+Sign-off's VDD figure stays at the completion macro, whose pair came with release 1.2, so it did not move.
+On VSS the north end of slice channel 3 (``sram_clock_buffer_8``) fell from 8.16 to 6.09 mV at 1.0 GHz, and the worst point is now on the supply pins of D1.3, which read 7.46 mV on both layouts.
+Every figure is under 1.8% on VDD at both grades.
+
+
+
+=======================  ====================  ====================  ====================  ====================
+Sign-off slack           Release, 900 MHz      Row-end, 900 MHz      Release, 1.0 GHz      Row-end, 1.0 GHz
+=======================  ====================  ====================  ====================  ====================
+setup SS                 +84.7 ps              +91.4 ps              -26.3 ps, 300 ends    -19.6 ps, 147 ends
+hold SS                  +3.7 ps               +2.6 ps               +3.7 ps               +2.6 ps
+setup FF                 +216.5 ps             +224.9 ps             +105.5 ps             +113.9 ps
+hold FF                  +4.7 ps               +4.3 ps               +4.7 ps               +4.3 ps
+=======================  ====================  ====================  ====================  ====================
+
+``noc_req_ready`` is the worst setup path at SS and FF at both grades and now also the worst hold path at SS::
+
+    fail setup/func/SS: -0.019634 ns (at least 0), noc_req_ready to u_map_pipe.u_noc_if.request_write_twin$_DFFE_PP_/D; 147 of 33457 endpoints miss, by 0.5597 ns in all
+    pass hold/func/SS 0.002595 ns (at least 0), noc_req_ready to u_map_pipe.u_noc_if.noc_req_data[172]$_DFFE_PP_/D
+
+The worst hold path at FF is ``u_map_pipe.s2_count[2]`` to ``u_map_pipe.s3_count[2]``.
+Unlike the trial on the 1.2 layout, hold passes at both corners, but the SS margin is 1.1 ps below the release.
+The 1.0 GHz grade is still open on setup.
+
+=============================================  ================  ================
+Flow figure (1.0 GHz constraints)              Release 1.3       Row-end pairs
+=============================================  ================  ================
+global route overflow                          15 edges          31 edges
+post-route ECO, cells / nets                   124 / 249         115 / 266
+setup / hold SS after the slow ECO             -29.6 / +7.6 ps   -17.0 / +0.6 ps
+setup / hold FF after the fast ECO             +105.8 / +5.1 ps  +111.9 / +5.3 ps
+router markers / grid markers                  0 / 0             0 / 0
+clock trunks, all on M5 to M7                  716               706
+=============================================  ================  ================
+
+
+
+``make ir-drop-bad`` failed every rail at both grades with the bumps 80 um apart, VDD's share among them (4.37% and 4.85%).
+It also failed sign-off's figure on a level without a report, on a report cut short, and on a copy whose VDD drop was set to 1.9% with sign-off's own check passed.
+To see the share fail while the limit passes, we ran the script once by hand with the bumps 56 um apart::
+
+    PASS 1000 VDD worst drop 13.47 mV (1.92 % of 0.70 V) at u_map_pipe.u_noc_if.noc_req_data\[43\]$_DFFE_PP_ VDD M1 49.8960 171.9900, 216 feed points
+    FAIL 1000 VDD share 1.92 % (at most 1.8 %)
+
+The same check failed on the new layout's sign-off folders before sign-off had written them.
+
+
+
+- No whole sign-off ran on the new grid, so DRC, LVS, equivalence, gate simulation, the scan chains, the electrical and clock checks and the hand-off views are unchecked.
+- Of our own checks only the IR drop and the clock layers ran.
+- Revision 02 was not rebuilt on the new grid.
+- Current density is not judged.
+
+These points hold for that trial alone. The ready tree builds above carry the same grid, and the release ran the whole sign-off on it.
