@@ -38,8 +38,9 @@ proc add_cell {cell_name name x y} {
   return $inst
 }
 
+# A net takes its driver's name with _net added: a netlist can't hold a net and a cell of one name.
 proc add_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   lappend ::tree_nets $net
   return $net
 }
