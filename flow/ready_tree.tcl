@@ -158,9 +158,9 @@ foreach iterm [$ready_net getITerms] {
   }
 }
 lassign [inst_centre $port_buffer] port_x port_y
-set side_buffer [odb::dbInst_create $block [master BUFx4f_ASAP7_75t_L] ready_tree_side]
-$side_buffer setLocation [expr {round($port_x * $dbu)}] [expr {round(($port_y - 1.0) * $dbu)}]
-$side_buffer setPlacementStatus PLACED
+# The side buffer is kept too: a repair had turned it into a BUFx2, and the nine flops behind
+# it met setup at 1.0 GHz by 9.2 ps.
+set side_buffer [add_cell BUFx6f_ASAP7_75t_SL ready_tree_side $port_x [expr {$port_y - 1.0}]]
 [$side_buffer findITerm A] connect $ready_net
 [$side_buffer findITerm Y] connect $others
 
@@ -192,23 +192,14 @@ set half_centres [list [centre [lrange $quarter_centres 0 1]] [centre [lrange $q
 set cells {
   root_true OR2x6_ASAP7_75t_SL root_complement NOR2x2_ASAP7_75t_SL driver INVx13_ASAP7_75t_SL
   half INVx11_ASAP7_75t_SL quarter INVx13_ASAP7_75t_SL group INVx13_ASAP7_75t_SL select AOI22x1_ASAP7_75t_SL
-  pad BUFx6f_ASAP7_75t_SL
 }
 foreach select $selects {
   $select swapMaster [master [dict get $cells select]]
 }
-# HOLD PAD
-# Every branch needs the same hold margin, so the pad that gives it stands once, ahead of both
-# roots. With the tree alone the shortest branch met hold at SS by 3.7 ps in sign-off and the
-# longest setup at 1.0 GHz by 30 ps; the pad moves about 16 ps from the one to the other.
 set root_y [expr {$port_y - 2.0}]
-set pad [add_cell [dict get $cells pad] ready_tree_pad $port_x [expr {$port_y - 1.0}]]
-[$pad findITerm A] connect $ready_net
-set pad_net [add_net ready_tree_pad]
-[$pad findITerm Y] connect $pad_net
 foreach polarity {true complement} pin {A1 B1} {
   set root [add_cell [dict get $cells root_$polarity] ready_tree_root_$polarity $port_x $root_y]
-  [$root findITerm A] connect $pad_net
+  [$root findITerm A] connect $ready_net
   [$root findITerm B] connect $valid_low_net
   set root_net [add_net ready_tree_root_$polarity]
   [$root findITerm Y] connect $root_net

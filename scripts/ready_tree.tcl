@@ -40,8 +40,10 @@ if {[info exists ::env(READY_TREE_BREAK)]} {
     if {![$iterm isOutputSignal]} {
       set stray [$iterm getInst]
       $stray setDoNotTouch 0
+      set port_net [[$block findBTerm noc_req_ready] getNet]
+      $port_net setDoNotTouch 0
       [$stray findITerm A1] disconnect
-      [$stray findITerm A1] connect [[$block findBTerm noc_req_ready] getNet]
+      [$stray findITerm A1] connect $port_net
       break
     }
   }
@@ -50,7 +52,7 @@ if {[info exists ::env(READY_TREE_BREAK)]} {
 # STRUCTURE
 # Each select's A1 and B1 must trace back to the port through the tree's own cells, one cell
 # at each level, every cell with the master that the tree gave it.
-set levels {group quarter half driver root pad}
+set levels {group quarter half driver root}
 proc driver_cell {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -106,7 +108,7 @@ foreach select $selects {
     set iterm [$select findITerm $pin]
     foreach level $levels {
       set cell [driver_cell $iterm]
-      set pattern [expr {$level eq "pad" ? {^ready_tree_pad$} : "^ready_tree_${level}\\d*_$polarity\$"}]
+      set pattern "^ready_tree_${level}\\d*_$polarity\$"
       if {$cell eq "" || ![regexp $pattern [$cell getName]]} {
         fail "[$select getName]/$pin reaches [expr {$cell eq "" ? "no driver" : [$cell getName]}] where the tree's $level level should be"
         set ok 0
