@@ -65,7 +65,7 @@ MUTANTS = {
             '(!G.u_zone_alloc.scan_active && !G.u_zone_alloc.scan_done && !M.u_zone_alloc.scan_done)',
         ],
     },
-    '106': {
+    '107': {
         'change': ('zns_map_pipe.sv', 563,
                    '!sweep_busy && !s2_valid && !miss_active && !flush_active && !flush_push_pending',
                    "1'b1"),
@@ -252,8 +252,9 @@ def write_sources(work, mutant, spec):
     lines[line_number - 1] = lines[line_number - 1].replace(old, new)
     changed['rtl/' + file_name] = '\n'.join(lines)
 
-    cell_models = [os.path.join(ROOT, 'models', 'ICGx1_ASAP7_75t_L.v')]
-    renamed = [name for name in modules if name != 'zns_pkg'] + ['ICGx1_ASAP7_75t_L']
+    cells = ['ICGx1_ASAP7_75t_L', 'AOI22x1_ASAP7_75t_L']
+    cell_models = [os.path.join(ROOT, 'models', cell + '.v') for cell in cells]
+    renamed = [name for name in modules if name != 'zns_pkg'] + cells
     written = []
     for side, side_texts in (('original', texts), ('mutant', changed)):
         folder = os.path.join(work, side)

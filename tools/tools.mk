@@ -55,7 +55,7 @@ equivalence: $(EQ_PLACED_NETLIST) $(SYNTH_DIR)/synth.v
 # RTL, and a mutant that the testbench catches has to fail the same proof. Mutant 95 holds only
 # with the clock ratio of the interface, and control 4 fails under that same clock rule.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
-MUTANT_PROOFS ?= 92 106 95
+MUTANT_PROOFS ?= 92 107 95
 MUTANT_CONTROLS ?= 2 4
 
 mutant-proofs:
