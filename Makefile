@@ -154,11 +154,13 @@ clock-layers-bad: $(BUILD_DIR)/final.odb
 # macro power for IR analysis of each grade's limits and the supplies fed at bumps over the M9
 # straps. It also writes the feed points for sign-off. Besides the limit of each grade, VDD is
 # held to the block's share of it (MANGHEN-ZNS integration notes, section Supply) in our own
-# analysis and in sign-off's, read from the report of each level in IR_SIGNOFF_DIRS. A level
+# analysis and in sign-off's, read from the report of each level in IR_SIGNOFF_DIRS, by default both
+# grades of IR_SIGNOFF_LEVEL. A level
 # without a readable report fails.
 IR_GRADES := 900 signoff/manghen_zns.limits.toml 1000 signoff/manghen_zns_1ghz.limits.toml
 IR_VDD_SHARE := 1.8
-IR_SIGNOFF_DIRS ?= build/signoff/$(DESIGN) build/signoff/$(DESIGN)_1ghz
+IR_SIGNOFF_LEVEL ?= $(DESIGN)
+IR_SIGNOFF_DIRS ?= build/signoff/$(IR_SIGNOFF_LEVEL) build/signoff/$(IR_SIGNOFF_LEVEL)_1ghz
 
 IR_FINAL_DB ?= $(BUILD_DIR)/final.odb
 

@@ -197,7 +197,7 @@ SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-
 REV02_CHECKS := clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop hold-buffers check-spares \
   eco-layers check-ready-tree
 REV02_CHECK_VARS = OWN_DIR=$(OWN_DIR)/rev02 CLOCK_LAYERS_DB=$(ECO_DIR)/final.odb IR_FINAL_DB=$(ECO_DIR)/final.odb \
-  IR_SIGNOFF_DIRS="build/signoff/$(DESIGN)_eco1 build/signoff/$(DESIGN)_eco1_1ghz" \
+  IR_SIGNOFF_LEVEL=$(DESIGN)_eco1 \
   SCAN_NETLIST=$(ECO_DIR)/final.v RESET_X_FILE_LIST=$(ECO_RTL_FILE_LIST) SLVT_DESIGN=$(ECO_DIR)/final.def \
   CLOCK_TREE_DB=$(ECO_DIR)/final.odb HOLD_NETLIST=$(ECO_DIR)/final.v SPARE_CHECK_DB=$(ECO_DIR)/final.odb \
   SPARE_USED_MAX=120 READY_TREE_DB=$(ECO_DIR)/final.odb

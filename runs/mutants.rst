@@ -8,7 +8,8 @@ Mutant 95 does show once ``reg_clk`` stops for longer than two core resets, so i
 the two clocks to the ratio that the interface gives.
 The testbench was not changed for them.
 The RTL of the 1.0 GHz grade changed the draw: the same change of ``map_idle`` is drawn as mutant 106 there, and 92 and 95 keep their numbers.
-``make mutant-proofs`` proves it under that number; the records below keep the numbers of the run they come from.
+With the data selects of release 1.4 it is drawn as 107 again, and 92 and 95 keep theirs; sign-off's mutation check of 1.4 leaves exactly these three alive (CI draw on 3acc590).
+``make mutant-proofs`` proves it under the number of the current draw; the records below keep the numbers of the run they come from.
 
 ======  ==========================  =====================================================  ==========
 Mutant  Place                       Change                                                 Outcome

@@ -61,7 +61,14 @@ Sign-off's clock checks passed on tree-1 (16 of 16, the response registers liste
 
 - tree-1: the tree's branches read 14.5 to 20.2 ps of setup, a spread of 5.7 ps over 592 select pins, against 158 to 184 ps of repair-built net in 1.3. The worst ready path moved to the control flops (+7.0 ps), and the worst hold at FF to ``reg_wdata[24]`` (+4.3 ps), below 1.3's +4.7 ps. The first sizing at placement, with LVT buffers at every level, read 47 ps short at placement before the clock tree and was replaced by SLVT inverters before this build.
 - tree-2: the insertion to the registers' mean at SS fell from about 303 to 254 ps, and the tree gained 16 ps of setup; its hold fell to +3.7 ps, because the reference register that sign-off chose lies elsewhere in the clock tree. The control flops met setup by 12.3 ps.
-- The release adds a BUFx6f pad ahead of both roots, which moved about 16 ps from the tree's setup to its hold at placement, to keep its hold above the 3.7 ps of 1.3 with setup to spare.
+- The first release build added a BUFx6f pad ahead of both roots, which moved about 16 ps from the tree's setup to its hold at placement, to keep its hold above the 3.7 ps of 1.3 with setup to spare.
+
+The tree figures of tree-1 and tree-2 are too good.
+The tree script named each net as its driving cell, and in the SPEF a node of such a net (``ready_tree_group7_true:38``) reads as a pin of the cell: the timer dropped those nodes with warning STA-1652 and timed the tree's nets without most of their wire.
+Sign-off read the same SPEF and passed with the same gap, and the first release build then stopped in sign-off's netlist reader, which refuses a net and a cell of one name.
+The nets now take the driver's name with ``_net`` added, and the SPEF of the next build read without a warning.
+On that build (``release-1`` below) the tree took about 20 ps more than the trials showed: setup at 1.0 GHz -3.2 to +10.0 ps and hold +31.9 to +43.6 ps at SS, so the pad that the trials asked for cost the grade.
+The control flops met setup by 9.2 ps behind a side buffer that a repair had shrunk to a BUFx2.
 
 Row-end pairs
 ~~~~~~~~~~~~~

@@ -81,8 +81,11 @@ The block is flat, so no flat timing across a hierarchy is needed. Tool details 
 | `make signoff` | Rebuilds revision 01 and the ECO of revision 02 from a clean checkout, runs the sign-off command whole on both grades of both revisions, then every own check on both revisions |
 | `make handoff` | Writes revision 02's hand-off views (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC of each grade, mode and corner, clock-layer report) into `build/handoff/`; `HANDOFF_REVISION=01` writes revision 01's into `build/handoff_rev01/` |
 | `make check-handoff-sdc`, `-liberty`, `-lef` | Hold the hand-off views to the sign-off run and the floorplan |
-| `make mutant-proofs` | Proves the surviving mutants 92, 106 and 95 equal to the RTL, and sees the proof fail on two caught mutants (about 45 minutes) |
-| `make hold-buffers`, `make worst-paths` | Count the hold buffers of the final netlist; report the tag-to-data, NoC response and NoC request ready paths with their hold buffers |
+| `make mutant-proofs` | Proves the surviving mutants 92, 107 and 95 equal to the RTL, and sees the proof fail on two caught mutants (about 45 minutes) |
+| `make hold-buffers`, `make worst-paths` | Count the hold buffers of the final netlist; report the tag-to-data, NoC response and NoC request ready paths with their hold buffers, in the open timer on sign-off's extraction, which reads the ready path as sign-off does |
+| `make check-ready-tree` | Traces each of the 296 request selects back to `noc_req_ready` through one tree cell a level, holds every tree cell to the master the tree gave it, and reports the branch spread at SS (`make check-ready-tree-bad` must see a resized, a padded and a stray branch refused) |
+| `make equivalence-release` | Proves the NoC interface equal to release 1.3's source (`make equivalence-release-bad` must see exchanged select inputs refused) |
+| `make ir-drop` | Our own static IR analysis at both grades, and the 1.8% VDD share held to our figure and to sign-off's report of each level (`make ir-drop-bad` must see sparse bumps and missing, cut and high sign-off reports refused) |
 | `make model` | Runs the two Murphi protocol models (needs the Debian package `rumur`) |
 | `make eco-layout`, `make eco-layers` | Revision 02: the metal-only ECO on revision 01's final database, and the layers, nets and cells that it changed (it fails on a cell added, removed, resized or moved; `make eco-layers-bad` must see a moved cell refused) |
 | `make picture-eco` | Draws revision 02's register block from its DEF: the spares that the change uses and the wires of their nets by layer (`runs/release_1_3_eco.png` was made by it) |
