@@ -70,6 +70,46 @@ The nets now take the driver's name with ``_net`` added, and the SPEF of the nex
 On that build (``release-1`` below) the tree took about 20 ps more than the trials showed: setup at 1.0 GHz -3.2 to +10.0 ps and hold +31.9 to +43.6 ps at SS, so the pad that the trials asked for cost the grade.
 The control flops met setup by 9.2 ps behind a side buffer that a repair had shrunk to a BUFx2.
 
+Release build
+~~~~~~~~~~~~~
+
+One ``make signoff`` ran on a clean checkout of b31b6c0 with 8 layout threads and the two grades of a revision side by side (``release-1`` in the run table).
+It did not give the four verdicts:
+
+- The two revision 01 runs stopped at once (SIGNOFF ERROR): an earlier run of the same checkout, stopped on the net names above, had written tracebacks into their output folders after the checkout was made again. Revision 01 at 900 MHz was then run whole by hand on the same build; revision 01 at 1.0 GHz was not run whole.
+- The revision 02 run at 900 MHz was killed by the kernel for memory, at 9.5 GB, while five sign-off runs and a layout build shared the machine's 47 GB. It was not run again.
+- Revision 02 at 1.0 GHz ran whole: SIGNOFF FAIL, 26 passed, failed on slack (-4.7 ps on ``noc_req_ready``, the tree behind its pad) and on the patch's slew, goals open on the listed tie-high count. Frozen, equivalence, gate simulation, DRC, LVS, clocks, IR and mutants passed.
+
+The ECO of 1.3 placed revision 02's patch on the new layout's spares without a change, and sign-off's slew check found 61 pins over 70 ps at SS, worst ``spare_2_buf2/A`` at 167.9 ps and ``u_reg_bridge.acc_wdata[8]`` at 166.7 ps, against none on the 1.3 layout.
+The mapper's transition model was fitted on the 1.3 placement and was not looked into again.
+Revision 02 kept every cell of revision 01 in place (``make eco-layers`` passed) and its tree reached every select (``make check-ready-tree`` passed on both revisions).
+
+Own checks of the same run on revision 01 and 02: the SDC, floorplan, clock layers, scan shift, four-state reset, SLVT share, hold-buffer count, spare, layer comparison and tree checks passed.
+The clock tree check failed at FF on both: the NoC response registers, which must be clocked at or before the registers' mean, came up to 5.2 ps after it, because the SLVT buffers moved the mean earlier at FF than the twins' branches; sign-off's own clock check passed.
+Our IR analysis passed at both grades on revision 01 (VDD 1.37% at 900 MHz and 1.52% at 1.0 GHz, VSS 1.27% and 1.42%), and the IR check failed on sign-off's figure for want of the revision 01 reports; on revision 02 it read revision 01's folders, which ``IR_SIGNOFF_LEVEL`` now corrects.
+
+Trial without the pad
+~~~~~~~~~~~~~~~~~~~~~
+
+On the release build the tree met hold at SS by 31.9 ps and missed setup at 1.0 GHz by 3.2 ps, so the pad came out, and the side buffer of the nine control flops became a kept BUFx6f (SLVT).
+The trial (``trial-3``) was built from the release build's placed database with the flow of d890f40, and sign-off's slack check passed at 1.0 GHz::
+
+    figures: period_ns=1 setup_slack_ns=0.009975 hold_slack_ns=0.00524
+
+==========================================  ====================  ====================
+Sign-off at 1.0 GHz, trial-3                Worst                 End
+==========================================  ====================  ====================
+setup SS                                    +9.975 ps             ``noc_req_data[45]`` from ``noc_req_ready``
+hold SS                                     +6.3 ps               ``request_valid_q`` from ``noc_req_ready``
+setup FF                                    +112.7 ps             ``noc_req_data[24]`` from ``noc_req_ready``
+hold FF                                     +5.2 ps               ``u_reg_bridge.held_wdata[22]`` from ``reg_wdata[22]``
+==========================================  ====================  ====================
+
+In the open timer the 296 tree ends read +10.0 to +23.4 ps of setup and +17.6 to +31.1 ps of hold at SS, and the control flops +12.6 and +6.3 ps.
+The tree check passed: all 296 selects reached through one cell a level, two roots, two drivers, four halves, eight quarters and 32 groups, and a branch delay at SS from the port to the select pins of 122.4 to 136.9 ps, a spread of 14.5 ps.
+``READY_TREE_BREAK=1`` on the same database failed it on all three planted faults (a group inverter resized, a buffer between a group and a select, a select fed from the port).
+The setup figure is 0.03 ps short of the 10 ps that the ready path should keep, and the FF window of the response registers fails our clock tree check on this trial too (3.6 ps after the mean).
+
 Row-end pairs
 ~~~~~~~~~~~~~
 

@@ -10,6 +10,8 @@ Revision 01 carries spare cells, and revision 02 adds a free-list low mark to th
 
 ## Targets and results
 
+The signed-off release is still 1.3 (commit eb7e318), at 900 MHz for revision 01; its table follows. Work towards release 1.4 is on `main` and is not released: its first whole build and the trial after it are summarized in the next section and recorded in `runs/release_1_4.rst`.
+
 Release 1.3 is commit eb7e318 for both revisions, beside release 1.2 at 5c7d35d; later commits change only records and documents. Its layout carries 110 clusters of spare cells (revision 01, RTL unchanged), and revision 02 adds the register `FREE_LOW_MARK` and `STATUS.FREE_LOW` as a metal-only change on that layout. Revision 01's final DEF has the same sha256 as in the first 1.3 build (36ae8b7); revision 02 comes from a newer ECO mapper.
 Figures of 1.3 come from one `make signoff` on a clean checkout of eb7e318 with 8 threads, which built revision 01, signed it off at both grades, applied the ECO and signed off revision 02 at both grades.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
@@ -45,7 +47,40 @@ What changed in 1.3 and why (`runs/release_1_3.rst`):
 - Revision 02 is 76 gates and 6 flops on spares around the register block, wired at the D pins of the read register beside its old mux, and routed on M1 to M7: no cell added, removed, resized or moved, 159 nets rerouted, M8 and M9 unchanged. With about ten clusters near the read register and x1 gates that reach the slew limit with about 24 um of wire, the patch is placed by annealing against each net's transition estimated from the kit's Liberty tables, a gate may take a spare of another kind with inputs tied, and broadcasts and tapped flops get spare buffers. The pins over the slew limit went from 93 (144.4 ps) through 14 (77.1 ps, the first 1.3 build) to none.
 - The 1.0 GHz grade was not closed again with spares: six builds, each with its cause recorded, ranged from +3.4 ps (with other failures) to -41.7 ps on `noc_req_ready`, and the release layout misses by 26.3 ps.
 
+## Release 1.4 in progress
+
+Release 1.4 gives `noc_req_ready` a tree of its own, so that the 1.0 GHz grade no longer rests on the setup repair, and puts M5 pairs at every row end beside a map macro.
+
+- The 296 NoC request registers take their next word through an AOI22 select behind the `data_select` wrapper (RTL change, proved equal to 1.3's NoC interface by `make equivalence-release`; the locked testbench passes on it).
+- A layout stage after detailed placement (`flow/ready_tree.tcl`) builds two trees, one for the select and one for its complement, of SLVT inverters at the centres of halves, quarters and 16 groups, all dont_touch, and `make check-ready-tree` holds it on both revisions.
+- The clock tree's buffers are SLVT, which cut the insertion to the registers' mean at SS from about 300 to 254 ps, and the clock OCV of every port path with it.
+- The flow now reads the ready path as sign-off does: the ECO corner rounds take sign-off's extraction engine's SPEF before the constraints, and `make worst-paths` runs in the open timer (on the 1.3 layout -26.6 / +15.3 / +14.7 ps against sign-off's -26.3 / +14.9 / +15.3 ps; on the first tree build equal to the tenth of a picosecond).
+- `make ir-drop` fails above the 1.8% VDD share, from its own figure and from sign-off's report.
+
+| Figure (1.0 GHz unless named) | Target | 1.3 release (eb7e318) | release-1 build (b31b6c0) | trial (d890f40 flow) |
+|---|---|---|---|---|
+| Setup, SS, worst on `noc_req_ready` | >= 10 ps | -26.3 ps | -3.2 ps (tree behind a hold pad), open timer | +9.975 ps, sign-off slack check passes; 0.03 ps short of the target |
+| Hold, SS / FF, worst of the design | >= 3.7 / 4.7 ps | +3.7 / +4.7 ps | see record | +6.3 / +5.2 ps, sign-off slack check |
+| Ready tree setup / hold at SS | | n/a | -3.2 to +10.0 / +31.9 to +43.6 ps | +10.0 to +23.4 / +17.6 to +31.1 ps (open timer) |
+| Branch spread at SS, port to select pins (own check) | <= 15 ps | n/a | | 14.5 ps |
+| IR drop VDD / VSS, own script, 900 / 1000 MHz | <= 1.8% VDD | 1.57 / 1.41%, 1.74 / 1.56% | 1.37 / 1.27%, 1.52 / 1.42% | not run |
+| SLVT share (own check) | <= 35% | 12.65% | | 14.48% (tree-2 build) |
+| Revision 02 patch slew at SS | <= 70 ps | 67.1 ps (port) | 61 pins over, worst 167.9 ps | not rebuilt |
+
+The release-1 build came from one `make signoff` on a clean checkout of b31b6c0. Its two revision 01 sign-offs stopped at once on files that an earlier, killed run had left in their output folders, and its revision 02 run at 900 MHz was killed by the kernel when five sign-offs ran at once; revision 01 at 900 MHz was then run whole by hand on the same build, and revision 02 at 1.0 GHz ran whole in the make run (SIGNOFF FAIL: slack -4.7 ps and the patch's slew). The trial's tree figures in this table come from the open timer, which read sign-off's figures exactly on every build compared; its setup and hold of the whole design come from sign-off's slack check.
+
 ## Status
+
+Figures in this README come from the builds of eb7e318 (release 1.3), b31b6c0 (first 1.4 build) and d890f40 (trial of the flow on `main`), as each row names.
+
+Open for release 1.4, each in `signoff/pending` or below:
+
+- **No 1.4 release has been signed off.** The first `make signoff` of b31b6c0 did not give the four verdicts (two runs stopped on stale output folders, one was killed for memory), and its ready tree, behind a hold pad, missed setup at 1.0 GHz by 3.2 to 4.7 ps. The flow on `main` drops the pad; its trial passes sign-off's slack check at 1.0 GHz (+9.975 ps setup, +6.3 / +5.2 ps hold) but was not signed off whole.
+- **Revision 02 on the 1.4 layout fails the slew limit**: the ECO of 1.3 leaves 61 patch pins over 70 ps at SS (worst 167.9 ps). The mapper needs to be fitted to the new placement.
+- The ready path keeps 9.975 ps of setup at 1.0 GHz on the trial, 0.03 ps short of the 10 ps target.
+- Our clock tree check fails at FF: the NoC response registers come up to 3.6 ps after the registers' mean since the SLVT clock buffers (sign-off's clock check passes).
+- `--release` was not run on any 1.4 level, and `make handoff` was not run on the 1.4 layout.
+- The tree's layer is left to the router and no tracks are reserved; the tree is not resized after routing (its transitions stay under 50 ps at SS at placement).
 
 Release 1.3 is **signed off at 900 MHz for revision 01 only**. One `make signoff` on a clean checkout of eb7e318 gave SIGNOFF PASS for `manghen_zns` (28 passed), and `signoff run signoff/manghen_zns.toml --release` on that build gave SIGNOFF PASS (29 passed, the record check among them). `manghen_zns_1ghz` gave SIGNOFF OPEN with 27 passed and only the slack check open.
 
