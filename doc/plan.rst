@@ -520,12 +520,11 @@ We build the net as a tree instead, in the layout stage after detailed placement
 
 - Each register's select is one AOI22 cell behind the ``data_select`` wrapper in the RTL, taking the select, its complement, the next word inverted and the register's own QN. The kit has no 2:1 mux, and an AND-OR cell is two stages from select to output where the AOI22 is one.
 - The selects are grouped by x into 16 groups of 18 or 19. Each polarity has its own tree, alike cell for cell below the root: an OR2x6 (select) or a NOR2x2 (complement) beside the port buffer, an INVx13 beside it that drives the strip, two INVx11 at the centres of the halves, four INVx13 at the quarters and sixteen INVx13 at the groups, all SLVT. The halves, quarters and groups sit at the centres of what they drive, so the wires of a level are of about one length.
-- Both roots hang on one BUFx6f pad after the port buffer. Every branch needs the same hold margin, so the pad stands once, ahead of both trees.
-- The port buffer feeds the pad and one BUFx4f, which takes the nine control flops of the port, so that no repair can put a stage between the port and the tree.
+- The port buffer feeds both roots and one kept BUFx6f, which takes the nine control flops of the port, so that no repair can put a stage between the port and the tree. Every branch needs the same hold margin, so a hold pad, where one is needed, stands once ahead of both roots; with the tree's wires annotated none is needed (+17.6 ps of hold at SS on the trial).
 - Every cell and net of the tree, and the nets from the selects to the data pins, are dont_touch from that stage on, and the corner rounds pad no data pin that a tree net drives. The selects are dont_touch from the floorplan on, since a placement repair had swapped or remapped them.
 - The clock tree's buffers are SLVT, which took the insertion to the mean at SS from about 300 to about 254 ps, and the OCV of every port path with it.
 
-Each level was sized at placement for the fastest branch that keeps every transition under 50 ps at SS, short of the 60 ps aim, and the tree is not resized after routing. The router takes the tree's nets on M2 to M7 like any signal, and no tracks are reserved for them.
+Each level was sized at placement for the fastest branch that keeps every transition under 50 ps at SS, short of the 60 ps aim (the worst routed branch reads 36 ps), and the tree is not resized after routing. The router takes the tree's nets on M2 to M7 like any signal, and no tracks are reserved for them.
 The tree check (``make check-ready-tree``) traces every select back to the port through one tree cell at each level, holds each cell to the master that the tree gave it, and reports the branch spread at SS.
 
 The NoC response registers are the one exception.
