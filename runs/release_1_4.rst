@@ -78,6 +78,7 @@ It did not give the four verdicts:
 
 - The two revision 01 runs stopped at once (SIGNOFF ERROR): an earlier run of the same checkout, stopped on the net names above, had written tracebacks into their output folders after the checkout was made again. Revision 01 at 900 MHz was then run whole by hand on the same build; revision 01 at 1.0 GHz was not run whole.
 - The revision 02 run at 900 MHz was killed by the kernel for memory, at 9.5 GB, while five sign-off runs and a layout build shared the machine's 47 GB. It was not run again.
+- Revision 01 at 900 MHz, run whole by hand: SIGNOFF FAIL, 27 passed, failed only on the slew limit at SS (one pin, ``rebuffer33082/Y`` at 92.4 ps, a buffer of the setup repair). Setup +107.9 ps, hold +7.4 ps at SS and +4.7 ps at FF, cell area 11,953.4 um2 (1.3: 12,172.6), workload power 147.0 mW, IR 1.43% on VDD and 1.00% on VSS, mutants 100% / 85%, coverage 99.8% / 99.6%, 0 router markers and DRC errors.
 - Revision 02 at 1.0 GHz ran whole: SIGNOFF FAIL, 26 passed, failed on slack (-4.7 ps on ``noc_req_ready``, the tree behind its pad) and on the patch's slew, goals open on the listed tie-high count. Frozen, equivalence, gate simulation, DRC, LVS, clocks, IR and mutants passed.
 
 The ECO of 1.3 placed revision 02's patch on the new layout's spares without a change, and sign-off's slew check found 61 pins over 70 ps at SS, worst ``spare_2_buf2/A`` at 167.9 ps and ``u_reg_bridge.acc_wdata[8]`` at 166.7 ps, against none on the 1.3 layout.
@@ -108,6 +109,7 @@ hold FF                                     +5.2 ps               ``u_reg_bridge
 In the open timer the 296 tree ends read +10.0 to +23.4 ps of setup and +17.6 to +31.1 ps of hold at SS, and the control flops +12.6 and +6.3 ps.
 The tree check passed: all 296 selects reached through one cell a level, two roots, two drivers, four halves, eight quarters and 32 groups, and a branch delay at SS from the port to the select pins of 122.4 to 136.9 ps, a spread of 14.5 ps.
 ``READY_TREE_BREAK=1`` on the same database failed it on all three planted faults (a group inverter resized, a buffer between a group and a select, a select fed from the port).
+Sign-off's electrical check passed on the trial (13 of 13, no pin over the slew limit at any corner).
 The setup figure is 0.03 ps short of the 10 ps that the ready path should keep, and the FF window of the response registers fails our clock tree check on this trial too (3.6 ps after the mean).
 
 Row-end pairs

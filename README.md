@@ -60,12 +60,17 @@ Release 1.4 gives `noc_req_ready` a tree of its own, so that the 1.0 GHz grade n
 | Figure (1.0 GHz unless named) | Target | 1.3 release (eb7e318) | release-1 build (b31b6c0) | trial (d890f40 flow) |
 |---|---|---|---|---|
 | Setup, SS, worst on `noc_req_ready` | >= 10 ps | -26.3 ps | -3.2 ps (tree behind a hold pad), open timer | +9.975 ps, sign-off slack check passes; 0.03 ps short of the target |
-| Hold, SS / FF, worst of the design | >= 3.7 / 4.7 ps | +3.7 / +4.7 ps | see record | +6.3 / +5.2 ps, sign-off slack check |
+| Hold, SS / FF, worst of the design | >= 3.7 / 4.7 ps | +3.7 / +4.7 ps | +7.4 / +4.7 ps (rev 01, sign-off) | +6.3 / +5.2 ps, sign-off slack check |
 | Ready tree setup / hold at SS | | n/a | -3.2 to +10.0 / +31.9 to +43.6 ps | +10.0 to +23.4 / +17.6 to +31.1 ps (open timer) |
 | Branch spread at SS, port to select pins (own check) | <= 15 ps | n/a | | 14.5 ps |
 | IR drop VDD / VSS, own script, 900 / 1000 MHz | <= 1.8% VDD | 1.57 / 1.41%, 1.74 / 1.56% | 1.37 / 1.27%, 1.52 / 1.42% | not run |
 | SLVT share (own check) | <= 35% | 12.65% | | 14.48% (tree-2 build) |
 | Revision 02 patch slew at SS | <= 70 ps | 67.1 ps (port) | 61 pins over, worst 167.9 ps | not rebuilt |
+| Revision 01 slew at SS (sign-off electrical) | <= 70 ps | pass | 1 pin over, 92.4 ps | pass (13 of 13) |
+| Setup at 900 MHz, SS (sign-off) | >= 0 ps | +84.7 ps | +107.9 ps | not run |
+| Sign-off IR, VDD / VSS | <= 1.8% VDD | 1.42 / 1.05% (900), 1.58 / 1.17% (1000) | 1.43 / 1.00% (rev 01, 900), 1.59 / 1.11% (rev 02, 1000) | not run |
+| Standard cell area, sign-off | | 12,172.6 um2 | 11,953.4 um2 | |
+| Verdicts | SIGNOFF PASS | rev 01 900: PASS | rev 01 900: FAIL (slew, 1 pin); rev 02 1000: FAIL (slack, slew); the other two not run whole | slack check at 1.0 GHz and electrical at 900 MHz pass |
 
 The release-1 build came from one `make signoff` on a clean checkout of b31b6c0. Its two revision 01 sign-offs stopped at once on files that an earlier, killed run had left in their output folders, and its revision 02 run at 900 MHz was killed by the kernel when five sign-offs ran at once; revision 01 at 900 MHz was then run whole by hand on the same build, and revision 02 at 1.0 GHz ran whole in the make run (SIGNOFF FAIL: slack -4.7 ps and the patch's slew). The trial's tree figures in this table come from the open timer, which read sign-off's figures exactly on every build compared; its setup and hold of the whole design come from sign-off's slack check.
 
