@@ -109,7 +109,7 @@ hold FF                                     +5.2 ps               ``u_reg_bridge
 In the open timer the 296 tree ends read +10.0 to +23.4 ps of setup and +17.6 to +31.1 ps of hold at SS, and the control flops +12.6 and +6.3 ps.
 The tree check passed: all 296 selects reached through one cell a level, two roots, two drivers, four halves, eight quarters and 32 groups, and a branch delay at SS from the port to the select pins of 122.4 to 136.9 ps, a spread of 14.5 ps.
 ``READY_TREE_BREAK=1`` on the same database failed it on all three planted faults (a group inverter resized, a buffer between a group and a select, a select fed from the port).
-Sign-off's electrical check passed on the trial (13 of 13, no pin over the slew limit at any corner).
+Sign-off's electrical check passed on the trial (13 of 13, no pin over the slew limit at any corner), and so did its clock checks (16 of 16, the response registers listed apart), both run with the 900 MHz configuration.
 The setup figure is 0.03 ps short of the 10 ps that the ready path should keep, and the FF window of the response registers fails our clock tree check on this trial too (3.6 ps after the mean).
 
 Row-end pairs

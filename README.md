@@ -70,7 +70,7 @@ Release 1.4 gives `noc_req_ready` a tree of its own, so that the 1.0 GHz grade n
 | Setup at 900 MHz, SS (sign-off) | >= 0 ps | +84.7 ps | +107.9 ps | not run |
 | Sign-off IR, VDD / VSS | <= 1.8% VDD | 1.42 / 1.05% (900), 1.58 / 1.17% (1000) | 1.43 / 1.00% (rev 01, 900), 1.59 / 1.11% (rev 02, 1000) | not run |
 | Standard cell area, sign-off | | 12,172.6 um2 | 11,953.4 um2 | |
-| Verdicts | SIGNOFF PASS | rev 01 900: PASS | rev 01 900: FAIL (slew, 1 pin); rev 02 1000: FAIL (slack, slew); the other two not run whole | slack check at 1.0 GHz and electrical at 900 MHz pass |
+| Verdicts | SIGNOFF PASS | rev 01 900: PASS | rev 01 900: FAIL (slew, 1 pin); rev 02 1000: FAIL (slack, slew); the other two not run whole | slack check at 1.0 GHz, electrical and clock checks at 900 MHz pass |
 
 The release-1 build came from one `make signoff` on a clean checkout of b31b6c0. Its two revision 01 sign-offs stopped at once on files that an earlier, killed run had left in their output folders, and its revision 02 run at 900 MHz was killed by the kernel when five sign-offs ran at once; revision 01 at 900 MHz was then run whole by hand on the same build, and revision 02 at 1.0 GHz ran whole in the make run (SIGNOFF FAIL: slack -4.7 ps and the patch's slew). The trial's tree figures in this table come from the open timer, which read sign-off's figures exactly on every build compared; its setup and hold of the whole design come from sign-off's slack check.
 
@@ -80,7 +80,7 @@ Figures in this README come from the builds of eb7e318 (release 1.3), b31b6c0 (f
 
 Open for release 1.4, each in `signoff/pending` or below:
 
-- **No 1.4 release has been signed off.** The first `make signoff` of b31b6c0 did not give the four verdicts (two runs stopped on stale output folders, one was killed for memory), and its ready tree, behind a hold pad, missed setup at 1.0 GHz by 3.2 to 4.7 ps. The flow on `main` drops the pad; its trial passes sign-off's slack check at 1.0 GHz (+9.975 ps setup, +6.3 / +5.2 ps hold) but was not signed off whole.
+- **No 1.4 release has been signed off.** The first `make signoff` of b31b6c0 did not give the four verdicts (two runs stopped on stale output folders, one was killed for memory), and its ready tree, behind a hold pad, missed setup at 1.0 GHz by 3.2 to 4.7 ps. The flow on `main` drops the pad; its trial passes sign-off's slack check at 1.0 GHz (+9.975 ps setup, +6.3 / +5.2 ps hold) and its electrical and clock checks, but was not signed off whole.
 - **Revision 02 on the 1.4 layout fails the slew limit**: the ECO of 1.3 leaves 61 patch pins over 70 ps at SS (worst 167.9 ps). The mapper needs to be fitted to the new placement.
 - The ready path keeps 9.975 ps of setup at 1.0 GHz on the trial, 0.03 ps short of the 10 ps target.
 - Our clock tree check fails at FF: the NoC response registers come up to 3.6 ps after the registers' mean since the SLVT clock buffers (sign-off's clock check passes).
