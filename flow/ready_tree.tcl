@@ -11,6 +11,7 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report [open $report_dir/ready_tree.rpt w]
 set tree_cells {}
+set placed_cells {}
 set tree_nets {}
 
 proc master {name} {
@@ -35,6 +36,7 @@ proc add_cell {cell_name name x y} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   lappend ::tree_cells $inst
+  lappend ::placed_cells $inst
   return $inst
 }
 
@@ -158,11 +160,13 @@ foreach iterm [$ready_net getITerms] {
   }
 }
 lassign [inst_centre $port_buffer] port_x port_y
-# The side buffer is kept too: a repair had turned it into a BUFx2, and the nine flops behind
-# it met setup at 1.0 GHz by 9.2 ps.
+# The side buffer and its net are kept too: a repair had turned it into a BUFx2, and the nine
+# flops behind it met setup at 1.0 GHz by 9.2 ps, and the hold repair later put buffers on its
+# net that all of those flops shared.
 set side_buffer [add_cell BUFx6f_ASAP7_75t_SL ready_tree_side $port_x [expr {$port_y - 1.0}]]
 [$side_buffer findITerm A] connect $ready_net
 [$side_buffer findITerm Y] connect $others
+lappend tree_nets $others
 
 # GROUPS
 # The selects are split by x into sixteen groups of 18 or 19, each with a buffer for each
@@ -185,26 +189,34 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
 set half_centres [list [centre [lrange $quarter_centres 0 1]] [centre [lrange $quarter_centres 2 3]]]
 
 # TREES
-# One tree for each polarity, alike from the root's output down, so that A1 and B1 of every
-# select arrive together. The roots take the port buffer and the valid flop's QN: an OR gate
-# for the true select and a NOR gate for its complement, each followed by four inverting
-# levels (a driver beside the root, halves, quarters and groups).
+# One tree for each polarity, alike from the driver down, so that A1 and B1 of every select
+# arrive together. Each tree starts at a NOR2x2 that takes the port buffer and the valid flop's
+# QN. The true tree inverts it once more beside the gate, then both pass four inverting levels
+# (a driver beside the gate, halves, quarters and groups). An OR2x6 in the true gate's place
+# took 26 to 32 ps against the complement gate's 23 ps, and brought the true select to every
+# group 6 to 10 ps after its complement.
 set cells {
-  root_true OR2x6_ASAP7_75t_SL root_complement NOR2x2_ASAP7_75t_SL driver INVx13_ASAP7_75t_SL
-  half INVx11_ASAP7_75t_SL quarter INVx13_ASAP7_75t_SL group INVx13_ASAP7_75t_SL select AOI22x1_ASAP7_75t_SL
+  gate NOR2x2_ASAP7_75t_SL invert INVx4_ASAP7_75t_SL driver INVx13_ASAP7_75t_SL
+  half INVx11_ASAP7_75t_SL quarter INVx13_ASAP7_75t_SL group INVx11_ASAP7_75t_SL select AOI22x1_ASAP7_75t_SL
 }
 foreach select $selects {
   $select swapMaster [master [dict get $cells select]]
 }
-set root_y [expr {$port_y - 2.0}]
+set gate_y [expr {$port_y - 2.0}]
 foreach polarity {true complement} pin {A1 B1} {
-  set root [add_cell [dict get $cells root_$polarity] ready_tree_root_$polarity $port_x $root_y]
-  [$root findITerm A] connect $ready_net
-  [$root findITerm B] connect $valid_low_net
-  set root_net [add_net ready_tree_root_$polarity]
-  [$root findITerm Y] connect $root_net
-  report_line $report "root $polarity: [[$root getMaster] getName] at [format "%.1f %.1f" $port_x $root_y]"
-  set driver [add_cell [dict get $cells driver] ready_tree_driver_$polarity $port_x [expr {$root_y - 1.0}]]
+  set gate [add_cell [dict get $cells gate] ready_tree_gate_$polarity $port_x $gate_y]
+  [$gate findITerm A] connect $ready_net
+  [$gate findITerm B] connect $valid_low_net
+  set root_net [add_net ready_tree_gate_$polarity]
+  [$gate findITerm Y] connect $root_net
+  report_line $report "gate $polarity: [[$gate getMaster] getName] at [format "%.1f %.1f" $port_x $gate_y]"
+  if {$polarity eq "true"} {
+    set invert [add_cell [dict get $cells invert] ready_tree_invert_true $port_x [expr {$gate_y - 0.5}]]
+    [$invert findITerm A] connect $root_net
+    set root_net [add_net ready_tree_invert_true]
+    [$invert findITerm Y] connect $root_net
+  }
+  set driver [add_cell [dict get $cells driver] ready_tree_driver_$polarity $port_x [expr {$gate_y - 1.0}]]
   [$driver findITerm A] connect $root_net
   set root_net [add_net ready_tree_driver_$polarity]
   [$driver findITerm Y] connect $root_net
@@ -262,6 +274,91 @@ foreach net $tree_nets {
 foreach group $groups centre $group_centres {
   report_line $report [format "group centre %.1f %.1f, %d selects" {*}$centre [llength $group]]
 }
+
+# PLACEMENT
+# The tree's cells are put on legal sites next to the points chosen above and held there, and
+# the placer moves the other cells around them. Left to the legalizer, they had moved up to 17
+# um from their selects and 10 um from their twin of the other polarity, which undid the equal
+# wires of a level.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    set margin [expr {[[$inst getMaster] isBlock] ? 5 * $dbu : 0}]
+    lappend fixed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc free_site {x_low y_low x_high y_high} {
+  foreach box $::fixed_boxes {
+    lassign $box left bottom right top
+    if {$x_low < $right && $x_high > $left && $y_low < $top && $y_high > $bottom} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc place_held {inst} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] target_x target_y
+  set target_x [expr {$target_x - $width / 2}]
+  set target_y [expr {$target_y - $height / 2}]
+  set best ""
+  set best_cost 0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set cost_y [expr {abs([$box yMin] - $target_y)}]
+    if {$cost_y > 4 * $height || [$box yMax] - [$box yMin] != $height} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x
+    set column [expr {round(double($target_x - $origin_x) / $site_width)}]
+    for {set step 0} {$step <= 200} {incr step} {
+      set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
+      set x [expr {$origin_x + ($column + $offset) * $site_width}]
+      set cost [expr {abs($x - $target_x) + $cost_y}]
+      if {$best ne "" && $cost >= $best_cost} {
+        if {$step > 1} {
+          break
+        }
+        continue
+      }
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+        continue
+      }
+      if {[free_site $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+        set best [list $x [$box yMin] [$row getOrient]]
+        set best_cost $cost
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site near [$inst getName]"
+  }
+  lassign $best x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::fixed_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  return [expr {double($best_cost) / $::dbu}]
+}
+
+set moved 0.0
+foreach inst $placed_cells {
+  set moved [expr {max($moved, [place_held $inst])}]
+}
+report_line $report [format "tree cells held on legal sites, at most %.2f um from their points" $moved]
 
 # LEGALIZE
 connect_supplies

@@ -51,8 +51,12 @@ if {[info exists ::env(READY_TREE_BREAK)]} {
 
 # STRUCTURE
 # Each select's A1 and B1 must trace back to the port through the tree's own cells, one cell
-# at each level, every cell with the master that the tree gave it.
-set levels {group quarter half driver root}
+# at each level, every cell with the master that the tree gave it. The true tree has one
+# inverter more, between its gate and its driver.
+set levels {
+  true {group quarter half driver invert gate}
+  complement {group quarter half driver gate}
+}
 proc driver_cell {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -106,7 +110,7 @@ foreach select $selects {
   foreach pin {A1 B1} polarity {true complement} {
     set chain [list [$select getName]]
     set iterm [$select findITerm $pin]
-    foreach level $levels {
+    foreach level [dict get $levels $polarity] {
       set cell [driver_cell $iterm]
       set pattern "^ready_tree_${level}\\d*_$polarity\$"
       if {$cell eq "" || ![regexp $pattern [$cell getName]]} {
@@ -127,7 +131,7 @@ foreach select $selects {
     if {$ok} {
       set buffer [driver_cell $iterm]
       if {$buffer eq "" || [[[$buffer findITerm A] getNet] getName] ne [$port_net getName]} {
-        fail "the $polarity root of [$select getName] is not fed by the port buffer"
+        fail "the $polarity gate of [$select getName] is not fed by the port buffer"
         set ok 0
       }
       lappend chain [$buffer getName] noc_req_ready
@@ -139,7 +143,7 @@ foreach select $selects {
   }
 }
 puts "selects reached through the tree: $reached of [llength $selects]"
-foreach level [lreverse $levels] {
+foreach level [lreverse [dict get $levels true]] {
   set count [llength [lsearch -all [dict values $cells_seen] $level]]
   puts [format "level %-8s %3d cells" $level $count]
 }
