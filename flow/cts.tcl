@@ -333,6 +333,44 @@ dict for {leaf_net flops} $response_groups {
 # 76 um and slewed 75 ps at SS. Twins more than 40 um from their feed's driver move to a clone
 # of that driver, a BUFx16f fed from the driver's input and placed at their centre, so that
 # they keep their stage count and the tree's own branches stay as the tree builder made them.
+proc clone_feed {feed twins index reason {levels_up 0}} {
+  set driver [driver_of $feed]
+  set source $driver
+  for {set level 0} {$level < $levels_up} {incr level} {
+    set upper [driver_of [[$source findITerm A] getNet]]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      break
+    }
+    set source $upper
+  }
+  set clone [odb::dbInst_create $::block $::twin_master "response_clock_feed_$index"]
+  set clone_net [odb::dbNet_create $::block "response_clock_feed_net_$index"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$source findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach twin $twins {
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect $clone_net
+    lassign [$twin getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$levels_up == 0} {
+    $clone setLocation [expr {$sum_x / [llength $twins]}] [expr {$sum_y / [llength $twins]}]
+  } else {
+    $clone setLocation {*}[$source getLocation]
+  }
+  $clone setPlacementStatus PLACED
+  if {[llength [$feed getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $feed
+  }
+  return [format "%-26s %3d twins moved off %s, fed beside %s, %s" [$clone getName] [llength $twins] \
+    [$feed getName] [$source getName] $reason]
+}
+
 set far_twins [dict create]
 foreach twin [$block getInsts] {
   if {![string match response_clock_buffer_* [$twin getName]]} {
@@ -349,28 +387,51 @@ foreach twin [$block getInsts] {
     dict lappend far_twins $feed $twin
   }
 }
-set index 0
+set clone_index 0
 dict for {feed twins} $far_twins {
-  set driver [driver_of $feed]
-  set clone [odb::dbInst_create $block $twin_master "response_clock_feed_$index"]
-  set clone_net [odb::dbNet_create $block "response_clock_feed_net_$index"]
-  $clone_net setSigType CLOCK
-  [$clone findITerm A] connect [[$driver findITerm A] getNet]
-  [$clone findITerm Y] connect $clone_net
-  set sum_x 0
-  set sum_y 0
-  foreach twin $twins {
-    [$twin findITerm A] disconnect
-    [$twin findITerm A] connect $clone_net
-    lassign [$twin getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  lappend response_report [clone_feed $feed $twins $clone_index "far from it"]
+  incr clone_index
+}
+estimate_parasitics -placement
+
+# The prediction above leaves out the load that the twins add to their feed. Five twins hung on
+# one BUFx12 came 6 to 10 ps ahead of the mean where 18 to 32 ps had been predicted, and 2 to 4
+# ps after it at the fast corner once routed, and a clone of that BUFx12 alone gained about 1
+# ps. Twins whose registers still sit less than 20 ps ahead at the slow corner, with the twins
+# in place, move to a clone of the buffer one level above their feed's driver, which takes one
+# stage off their clock. Routed, two groups read 15 ps ahead here came 8 to 10 ps ahead at SS
+# and at the mean at FF, hence 20 ps. A twin that the stage would take more than 45 ps ahead
+# stays, to keep 5 ps of the 50 ps window. The clone stands beside that buffer: at the twins'
+# centre its input slewed 49 ps at the end of the upper net, over the 45 ps clock limit.
+set register_mean [mean_late_arrival $clock_pins]
+set late_twins [dict create]
+foreach twin [$block getInsts] {
+  if {![string match response_clock_buffer_* [$twin getName]]} {
+    continue
   }
-  $clone setLocation [expr {$sum_x / [llength $twins]}] [expr {$sum_y / [llength $twins]}]
-  $clone setPlacementStatus PLACED
-  lappend response_report [format "%-26s %3d twins moved off %s, fed beside %s" [$clone getName] [llength $twins] \
-    [$feed getName] [$driver getName]]
-  incr index
+  set latest 0.0
+  foreach iterm [[[$twin findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set latest [expr {max($latest, [pin_late_arrival [$iterm getInst] CLK])}]
+    }
+  }
+  set feed [[$twin findITerm A] getNet]
+  set driver [driver_of $feed]
+  if {$latest <= $register_mean - 20.0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set upper [driver_of [[$driver findITerm A] getNet]]
+  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+    continue
+  }
+  set gain [expr {[pin_late_arrival $driver Y] - [pin_late_arrival $upper Y]}]
+  if {$register_mean - $latest + $gain <= 45.0} {
+    dict lappend late_twins $feed $twin
+  }
+}
+dict for {feed twins} $late_twins {
+  lappend response_report [clone_feed $feed $twins $clone_index "late on it" 1]
+  incr clone_index
 }
 estimate_parasitics -placement
 
@@ -389,8 +450,8 @@ repair_design_with_scan_enable -slew_margin 15
 upsize_clock_drivers 36
 repair_timing -setup
 repair_design_with_scan_enable -slew_margin 15
-repair_timing -hold -hold_margin 5 -hold_missed_only -setup_margin 120
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_hold_around_ready -hold_margin 5 -hold_missed_only -setup_margin 120
+repair_hold_around_ready -hold_margin 5 -hold_missed_only
 connect_supplies
 
 # LEGALIZE

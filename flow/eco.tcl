@@ -28,7 +28,7 @@ repair_design_with_scan_enable -slew_margin 15
 upsize_clock_drivers 40
 repair_timing -setup -setup_margin 40
 repair_design_with_scan_enable -slew_margin 15
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_hold_around_ready -hold_margin 5 -hold_missed_only
 buffer_bare_inputs
 
 # LEGALIZE AND ROUTE

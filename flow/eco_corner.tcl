@@ -45,7 +45,7 @@ global_route -start_incremental
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 10
 }
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_hold_around_ready -hold_margin 5 -hold_missed_only
 
 # HOLD PADS
 # An end that still misses hold gets a buffer right at its data pin, which delays no other end,

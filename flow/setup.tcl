@@ -386,6 +386,39 @@ proc repair_design_with_scan_enable {args} {
   hold_scan_enable 1
 }
 
+# Hold is repaired with every net behind noc_req_ready held, apart from nets into register data
+# pins, so that a hold buffer on that port's paths delays one register and never a branch that
+# others share. The repair had put one or two buffers behind the side buffer of the port's
+# control flops, which cost all of them 45 ps of setup at SS and took the 1.0 GHz grade.
+proc repair_hold_around_ready {args} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach pin [get_fanout -from [get_ports noc_req_ready]] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set into_register 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set into_register 1
+      }
+    }
+    if {!$into_register} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_timing -hold {*}$args
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return [llength $held]
+}
+
 # SCAN CHAINS
 # Cell whose output drives the net, or the port that drives it, through buffers and
 # inverters. Clock gates count as buffers of their clock when looking for a clock root.
