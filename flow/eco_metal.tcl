@@ -464,6 +464,26 @@ foreach kind {INV NAND2 NOR2 AOI21 OAI21 AOI22 XOR2 XNOR2 BUF4 BUF} {
     }
   }
 }
+# Spare buffers beside a tapped flop serve too, however far it sits from the read register, so
+# that a tap can be buffered where it starts. On a layout whose register port bridge spread
+# over 120 um, eight taps came from flops 60 to 100 um east of every slot, and their flops
+# drove that wire at 145 to 170 ps.
+set slot_names [dict create]
+foreach slot $slots {
+  dict set slot_names [lindex $slot 1] 1
+}
+foreach gate $tap_buffers {
+  lassign [dict get $signal_place [string range $gate 0 end-4]] tap_x tap_y
+  foreach kind {BUF4 BUF} {
+    foreach entry [dict get $free $kind] {
+      lassign [lindex $entry 1] x y
+      if {![dict exists $slot_names [lindex $entry 0]] && abs($x - $tap_x) + abs($y - $tap_y) <= 15.0} {
+        lappend slots [list $kind {*}$entry]
+        dict set slot_names [lindex $entry 0] 1
+      }
+    }
+  }
+}
 foreach gate $tap_buffers {
   set signal [string range $gate 0 end-4]
   set wire_slot($gate) [llength $slots]
@@ -586,12 +606,17 @@ proc put {gate slot} {
   set slot_owner($slot) $gate
 }
 
-# First placement: each gate in order on the free slot nearest the centre of what it joins,
-# and each tap buffer on its flop.
+# First placement: each gate on the free slot nearest the centre of what it joins, and each
+# tap buffer on its flop. Gates that fit the fewest spare kinds go first, so that a NAND2 or an
+# inverter can't take the last AOI21 that an AOI21 needs. In the patch's own order, one layout
+# left an AOI21 without a spare, with twelve AOI21 and twelve AOI22 in reach.
 foreach gate $tap_buffers {
   put $gate $wire_slot($gate)
 }
-foreach gate $patch_gates {
+proc option_count {gate} {
+  return [llength [dict get $::spare_options [dict get $::gate_kind $gate]]]
+}
+foreach gate [lsort -command {apply {{a b} {expr {[option_count $a] - [option_count $b]}}}} $patch_gates] {
   if {$gate in $tap_buffers} {
     continue
   }
