@@ -519,7 +519,8 @@ Release 1.3 left that net to the setup repair, whose branches came out 158 to 18
 We build the net as a tree instead, in the layout stage after detailed placement (``flow/ready_tree.tcl``):
 
 - Each register's select is one AOI22 cell behind the ``data_select`` wrapper in the RTL, taking the select, its complement, the next word inverted and the register's own QN. The kit has no 2:1 mux, and an AND-OR cell is two stages from select to output where the AOI22 is one.
-- The selects are grouped by x into 16 groups of 18 or 19. Each polarity has its own tree, alike cell for cell below the root: an OR2x6 (select) or a NOR2x2 (complement) beside the port buffer, an INVx13 beside it that drives the strip, two INVx11 at the centres of the halves, four INVx13 at the quarters and sixteen INVx13 at the groups, all SLVT. The halves, quarters and groups sit at the centres of what they drive, so the wires of a level are of about one length.
+- The selects are grouped by x into 16 groups of 18 or 19. Each polarity has its own tree, alike cell for cell from the driver down: a NOR2x2 gate beside the port buffer that takes the port and the valid flop's QN, an INVx13 beside it that drives the strip, two INVx11 at the centres of the halves, four INVx13 at the quarters and sixteen INVx11 at the groups, all SLVT. The select's tree has an INVx4 between its gate and its driver. An OR2x6 in that place took 26 to 32 ps where the complement's NOR2x2 takes 23 ps, and brought the select to every group 6 to 10 ps after its complement.
+- The halves, quarters and groups sit at the centres of what they drive, so the wires of a level are of about one length. The stage puts every tree cell on the legal site nearest its point and holds it there (FIRM), and the placer moves the other cells around it. The legalizer had moved group inverters up to 17 um from their selects, and a true cell up to 10 um from its complement.
 - The port buffer feeds both roots and one kept BUFx6f, which takes the nine control flops of the port, so that no repair can put a stage between the port and the tree. Every branch needs the same hold margin, so a hold pad, where one is needed, stands once ahead of both roots; with the tree's wires annotated none is needed (+17.6 ps of hold at SS on the trial).
 - Every cell and net of the tree, and the nets from the selects to the data pins, are dont_touch from that stage on, and the corner rounds pad no data pin that a tree net drives. The selects are dont_touch from the floorplan on, since a placement repair had swapped or remapped them.
 - The clock tree's buffers are SLVT, which took the insertion to the mean at SS from about 300 to about 254 ps, and the OCV of every port path with it.
@@ -530,6 +531,7 @@ The tree check (``make check-ready-tree``) traces every select back to the port 
 The NoC response registers are the one exception.
 Their inputs can change 0 ps after the mean, and on a leaf like any other register they were clocked 20 to 40 ps after the port's reference at FF once OCV was counted, so each bit took seven hold buffers, 160 ps of its setup at SS.
 They hang on strong buffers fed one or two levels above their leaves, are listed as offset in the sign-off configuration, and are held by the clock tree check to a window of their own: at or before the mean of the other registers and at most 50 ps ahead of it.
+The level is chosen from the arrivals before the twins are hung, which leave out the load that the twins add to their feed. The clock stage therefore times the twins again once they are in place, and a twin whose registers sit less than 20 ps ahead of the mean at SS moves, with the others on its feed, to a clone of the buffer one level above the feed's driver, one stage nearer the root. Five twins on one BUFx12 had come 6 to 10 ps ahead at SS and 2 to 4 ps after the mean at FF, and a clone of that BUFx12 itself gained about 1 ps.
 Their early launch is counted against the paths that they start, which run into the data macros through the fill select, and hold repair covers those.
 
 The limit is set here once and is not moved to pass a run. ``reg_clk`` gets 5% of its 10 ns, 500 ps.
