@@ -53,7 +53,7 @@ foreach pin [get_fanout -from [get_ports noc_req_ready] -endpoints_only] {
   if {![regexp {^hold\d+$} [get_full_name $buffer]] || [get_property $pin slack_max] >= 15.0} {
     continue
   }
-  set master [get_name [get_property $buffer lib_cell]]
+  set master [get_property $buffer ref_name]
   replace_cell $buffer BUFx2_ASAP7_75t_SL
   if {[get_property $pin slack_min] < 5.0} {
     replace_cell $buffer $master
