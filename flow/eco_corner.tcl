@@ -52,6 +52,10 @@ repair_hold_around_ready -hold_margin 5 -hold_missed_only
 # in up to three rounds. Sign-off read the request valid flops 1.8 ps below this session, so an
 # end within 2 ps of a miss is padded too, where its setup slack leaves room for the buffer.
 set pads 0
+set ready_ends [dict create]
+foreach pin [get_fanout -from [get_ports noc_req_ready] -endpoints_only] {
+  dict set ready_ends [get_full_name $pin] 1
+}
 for {set round 0} {$round < 3} {incr round} {
   set missing [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $missing] == 0} {
@@ -71,8 +75,29 @@ for {set round 0} {$round < 3} {incr round} {
     if {[get_property $path slack] >= 0.0 && [get_property $pin slack_max] < 30.0} {
       continue
     }
+    # An end behind noc_req_ready is padded where its shortest path leaves its longest, so
+    # that the pad delays the short branch alone. At the data pin, two pads cost a control
+    # flop of the port 47 ps of setup at SS on a path that they did not lie on.
+    set load_pin $pin
+    if {[dict exists $ready_ends [get_full_name $pin]]} {
+      set long [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+      set on_long [dict create]
+      foreach point [get_property $long points] {
+        dict set on_long [get_full_name [get_property $point pin]] 1
+      }
+      foreach point [lreverse [get_property $path points]] {
+        set name [get_full_name [get_property $point pin]]
+        if {![dict exists $on_long $name]} {
+          set branch [[ord::get_db_block] findITerm $name]
+          if {$branch ne "NULL" && [$branch isInputSignal] && ![[$branch getNet] isDoNotTouch]} {
+            set load_pin [get_pins $name]
+          }
+          break
+        }
+      }
+    }
     incr padded
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $load_pin] \
       -buffer_name hold_pad_${corner}_$pads -net_name hold_pad_net_${corner}_$pads
     incr pads
   }

@@ -38,30 +38,6 @@ puts "hold buffers removed: [remove_excess_hold_buffers 15]"
 repair_design_with_scan_enable -slew_margin 15
 repair_hold_around_ready -hold_margin 5 -hold_missed_only -setup_margin 120
 repair_hold_around_ready -hold_margin 5 -hold_missed_only
-
-# A hold buffer at a data pin behind noc_req_ready costs that path about 2.4 ps of setup at SS
-# for each ps of hold that it gives at FF, and the path must keep 10 ps of setup at 1.0 GHz. A
-# BUFx2 there that leaves less than 15 ps of setup becomes the SLVT one, where hold then keeps
-# its 5 ps.
-set ready_pads 0
-foreach pin [get_fanout -from [get_ports noc_req_ready] -endpoints_only] {
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set buffer [get_cells -of_objects $driver]
-  if {![regexp {^hold\d+$} [get_full_name $buffer]] || [get_property $pin slack_max] >= 15.0} {
-    continue
-  }
-  set master [get_property $buffer ref_name]
-  replace_cell $buffer BUFx2_ASAP7_75t_SL
-  if {[get_property $pin slack_min] < 5.0} {
-    replace_cell $buffer $master
-  } else {
-    incr ready_pads
-  }
-}
-puts "hold buffers behind noc_req_ready made SLVT: $ready_pads"
 buffer_bare_inputs
 detailed_placement
 connect_supplies

@@ -386,10 +386,10 @@ proc repair_design_with_scan_enable {args} {
   hold_scan_enable 1
 }
 
-# Hold is repaired with every net behind noc_req_ready held, apart from nets into register data
-# pins, so that a hold buffer on that port's paths delays one register and never a branch that
-# others share. The repair had put one or two buffers behind the side buffer of the port's
-# control flops, which cost all of them 45 ps of setup at SS and took the 1.0 GHz grade.
+# Hold is repaired with every net behind noc_req_ready held, so that no hold buffer lands on a
+# branch that the port's registers share. The repair had put buffers behind the side buffer of
+# the port's control flops and at their data pins, which cost them up to 47 ps of setup at SS.
+# The corner rounds pad those ends on their short branch instead.
 proc repair_hold_around_ready {args} {
   set block [ord::get_db_block]
   set held {}
@@ -398,16 +398,7 @@ proc repair_hold_around_ready {args} {
       continue
     }
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL" || [$net isDoNotTouch]} {
-      continue
-    }
-    set into_register 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        set into_register 1
-      }
-    }
-    if {!$into_register} {
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held $net
     }
