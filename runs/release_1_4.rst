@@ -215,3 +215,29 @@ The same check failed on the new layout's sign-off folders before sign-off had w
 - Current density is not judged.
 
 These points hold for that trial alone. The ready tree builds above carry the same grid, and the release ran the whole sign-off on it.
+
+Held tree cells, later twins and hold at the ready port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial-3 left three faults: the tree's setup 0.03 ps under the 10 ps that the path should keep, the response registers up to 3.6 ps after the mean at FF, and the revision 02 patch slew.
+The builds below were made from the placed database of release-1 with the flow of the commit named, at 8 threads, and read in the open timer on the extraction that equals sign-off's (`Correlation`_), at SS and FF at 1.0 GHz.
+
+- trial-4 (flow of ea79406). The legalizer had moved group cells of the tree up to 17 um from the points that the script chose, and the select side had an OR2x6 that the complement side did not.
+  The select side now has a NOR2x2 gate and an INVx4, the groups are INVx11, and every tree cell is held (FIRM) on the legal site next to its point.
+  The tree's ends went from +10.0..+23.4 to +18.1..+24.5 ps of setup at SS, the group arrivals from a 9.3 to a 4.8 ps spread, and the true and complement trees met within 0.5 ps.
+  The worst ready path moved to the control flop ``victim_unsent[1]`` at +6.2 ps, behind a hold BUFx2 (``hold53407``, 22.6 ps at SS) at its data pin, where FF hold without the pad read about +1.3 ps.
+  The response registers on a clone of their feed driver still came 1.3 to 4.3 ps after the mean at FF.
+- trial-5. Response registers that stay less than 20 ps ahead of the mean once hung move to a clone one level up. A clone placed at the registers' centre had 49 ps of input transition at the clock tree stage, over the 45 ps clock limit. The control flops read -17.1 ps, behind a hold BUFx2 at a data pin (``hold58907``) and one after the side buffer (``hold49508``).
+- trial-6 (flow of 1d52818). The clone now stands beside the upper buffer. The moved registers came 40 to 45 ps ahead of the mean at SS and 14 to 20 ps at FF; two groups that read 15 ps or more ahead at the clock tree stage came 8.4 to 9.6 ps ahead at SS and -0.1 to +1.0 ps at FF once routed, so the threshold became 20 ps, with a guard that no moved register comes more than 45 ps ahead. The control flops read -11.1 ps, behind a hold buffer after the side buffer (``hold54216``). The hold repair then held every net behind the port except those into data pins, and a global route step made a hold BUFx2 at such a pin SLVT where it left under 15 ps of setup.
+
+Release-2 ran ``make signoff`` on a clean checkout of 0c7acd5 with 8 layout threads; it stopped at global route on a property name and went on from there with abc0abc.
+The flow and the ECO completed. On revision 01 the tree's ends read at least +17.8 ps of setup at SS and the response registers 9.2 to 47.9 ps ahead of the mean at SS and 0.5 to 22.0 ps at FF, so our clock tree check's window would pass.
+The control flops missed: ``request_write_twin`` -16.2 ps and ``noc_req_write`` -15.7 ps of setup at SS, behind two hold BUFx2 at the data pin (``hold57266``, ``hold57273``) and one after the side buffer (``hold53224``), while FF hold without the data-pin pads read -4.4 ps on a short branch (``rebuffer21586`` to ``_1365_``) that the port's long path does not take.
+The machine was replaced while its sign-off runs were under way, and its verdicts were lost with the build.
+
+So every hold repair now holds the whole fan-out of ``noc_req_ready``, data nets included, and the corner rounds pad an end behind the port on the first pin of its shortest path that its longest path does not take, or at the data pin where the two share every pin but the start. The SLVT step went (4e88d58).
+
+The ECO mapper of 1.3 had stopped on the release-1 layout with no free spare for an AOI21.
+It now places first the gates that fit the fewest spare kinds, and spare buffers within 15 um of a tapped flop count as slots (50c6ff1).
+On the d890f40 layout its cost fell from 63,412 to 14,566, but its own model still put 77 patch pins over 60 ps of transition, since the taps come from register bridge flops at x = 121 to 147 um while the read register sits at x = 47 um.
+A tap radius of 25 um and a slew radius of 20 um left 84 to 87 pins over and were not kept.
