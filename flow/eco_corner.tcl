@@ -45,7 +45,25 @@ global_route -start_incremental
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 10
 }
+# The fast round times no slow corner, so every cell that its hold repair resizes gets its
+# master back, and the pads below take over. A BUFx12f made a BUFx2 there had left 80 ps of
+# transition at SS on its 69 um net, against the limit of 70.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
 repair_hold_around_ready -hold_margin 5 -hold_missed_only
+set restored 0
+if {$corner eq "fast"} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [$inst getMaster]} {
+      $inst swapMaster [dict get $masters $name]
+      incr restored
+    }
+  }
+}
 
 # HOLD PADS
 # An end that still misses hold gets a buffer right at its data pin, which delays no other end,
@@ -112,7 +130,7 @@ write_stage eco_$corner
 
 # REPORT
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-report_line $report "after: $touched cells new, resized or moved, $nets nets routed again, $pads hold pads"
+report_line $report "after: $touched cells new, resized or moved, $nets nets routed again, $pads hold pads, $restored sizes restored"
 report_line $report "after, router's extraction: setup [worst max] ps, hold [worst min] ps"
 report_line $report "after, router's extraction: noc_req_ready setup [ready_path max] ps, hold [ready_path min] ps"
 report_line $report "router markers: $markers, after the trunk reroute: $trunk_markers"
