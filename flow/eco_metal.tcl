@@ -115,10 +115,6 @@ proc take_nearest {kind point} {
   return $entry
 }
 
-proc give_back {kind entry} {
-  dict lappend ::free $kind $entry
-}
-
 proc centroid {points} {
   set sum_x 0.0
   set sum_y 0.0
@@ -986,9 +982,10 @@ set trunk_markers [reroute_trunks_off_clock_layers $report_dir/eco_metal_trunks_
 
 # SLEW
 # What the placement could not keep short: a net of the patch whose slowest pin passes 55 ps
-# at SS gets the nearest free BUFx4 spare within 12 um of its driver, or a BUFx2 for one or two
-# loads, which then drives every load that the patch added, for up to three rounds. The loads
-# that a tapped flop had before stay on its own net.
+# at SS gets a free spare buffer, which then drives every load that the patch added, for up to
+# four rounds. The buffer is the one that gives the lower of the two nets' estimated
+# transitions, so on a long net it stands between driver and loads, not beside the driver. The
+# loads that a tapped flop had before stay on its own net.
 proc patch_instances {} {
   set instances [dict create]
   dict for {gate entry} $::assigned {
@@ -1001,6 +998,132 @@ proc patch_instances {} {
     dict set instances [$::block findInst $name] 1
   }
   return $instances
+}
+
+# Estimated transitions of a net split by a buffer at a point: the loads that the patch added
+# go to the buffer where they lie nearer to it than to the driver, and the rest stay. Returns
+# the higher of the two estimates and the loads that move, or "" where none would.
+proc pin_of {iterm} {
+  if {[[$iterm getMTerm] getName] eq "D"} {
+    return [dict get $::pin_load D]
+  }
+  return 1.0
+}
+
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc split_slew {driver stay moved kind point} {
+  set origin [center $driver]
+  set near [list $origin $point]
+  set near_pins [dict get $::pin_load $kind]
+  foreach iterm $stay {
+    lappend near [center [$iterm getInst]]
+    set near_pins [expr {$near_pins + [pin_of $iterm]}]
+  }
+  set far [list $point]
+  set far_pins 0.0
+  set taken {}
+  foreach iterm $moved {
+    set place [center [$iterm getInst]]
+    if {[distance $place $point] < [distance $place $origin]} {
+      lappend far $place
+      set far_pins [expr {$far_pins + [pin_of $iterm]}]
+      lappend taken $iterm
+    } else {
+      lappend near $place
+      set near_pins [expr {$near_pins + [pin_of $iterm]}]
+    }
+  }
+  if {[llength $taken] == 0} {
+    return ""
+  }
+  set first [net_slew $near [drive_of [[$driver getMaster] getName]] 0.0 $near_pins]
+  set second [net_slew $far [dict get $::drive_table $kind] 0.0 $far_pins]
+  return [list [expr {max($first, $second)}] $taken]
+}
+
+# The free spare buffer with the lowest estimate, taken off the free list, with the loads that
+# it takes, or "" where none beats the net without a buffer by 5 ps.
+proc best_repeater {driver moved} {
+  set net [[lindex $moved 0] getNet]
+  set stay {}
+  set points [list [center $driver]]
+  set pins 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend points [center [$iterm getInst]]
+    set pins [expr {$pins + [pin_of $iterm]}]
+    if {[lsearch -exact $moved $iterm] < 0} {
+      lappend stay $iterm
+    }
+  }
+  set unbuffered [net_slew $points [drive_of [[$driver getMaster] getName]] 0.0 $pins]
+  set best ""
+  set best_estimate [expr {$unbuffered - 5.0}]
+  foreach kind {BUF4 BUF} {
+    if {![dict exists $::free $kind]} {
+      continue
+    }
+    set index 0
+    foreach entry [dict get $::free $kind] {
+      set split [split_slew $driver $stay $moved $kind [lindex $entry 1]]
+      if {$split ne "" && [lindex $split 0] < $best_estimate} {
+        set best [list $kind $index {*}$split]
+        set best_estimate [lindex $split 0]
+      }
+      incr index
+    }
+  }
+  # Two free inverters of one cluster make a weaker buffer where no buffer is left nearby.
+  set pairs [inverter_pairs]
+  set index 0
+  foreach pair $pairs {
+    set split [split_slew $driver $stay $moved INV [lindex $pair 0 1]]
+    if {$split ne "" && [lindex $split 0] < $best_estimate} {
+      set best [list INV2 $index {*}$split]
+      set best_estimate [lindex $split 0]
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best kind index estimate taken
+  if {$kind eq "INV2"} {
+    set entry [lindex $pairs $index]
+    set names [list [lindex $entry 0 0] [lindex $entry 1 0]]
+    set left {}
+    foreach item [dict get $::free INV] {
+      if {[lindex $item 0] ni $names} {
+        lappend left $item
+      }
+    }
+    dict set ::free INV $left
+    return [list $kind $entry $estimate $taken]
+  }
+  set entry [lindex [dict get $::free $kind] $index]
+  dict set ::free $kind [lreplace [dict get $::free $kind] $index $index]
+  return [list $kind $entry $estimate $taken]
+}
+
+proc inverter_pairs {} {
+  set by_cluster [dict create]
+  foreach entry [dict get $::free INV] {
+    dict lappend by_cluster [lindex $entry 2] $entry
+  }
+  set pairs {}
+  dict for {cluster entries} $by_cluster {
+    if {[llength $entries] >= 2} {
+      lappend pairs [lrange $entries 0 1]
+    }
+  }
+  return $pairs
 }
 
 proc worst_slew {net} {
@@ -1018,7 +1141,7 @@ set hold_buffers {}
 set slew_buffers {}
 set slew_report {}
 set buffered [dict create]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   set instances [patch_instances]
   set nets [dict create]
@@ -1056,36 +1179,36 @@ for {set round 0} {$round < 3} {incr round} {
     if {$driver eq "" || [llength $moved] == 0} {
       continue
     }
-    # A net is buffered once, and a buffer's own net is not buffered again.
-    if {[dict exists $buffered [$net getName]] || [lsearch -exact $slew_buffers [$driver getName]] >= 0} {
+    if {[dict exists $buffered [$net getName]]} {
       lappend slew_report [format "%s %.1f ps left" [$net getName] $slew]
       continue
     }
     dict set buffered [$net getName] 1
-    # Only a spare within 12 um of the driver serves; a farther one adds more wire than it saves.
-    set buffer ""
-    foreach kind [expr {[llength $moved] <= 2 ? {BUF4 BUF} : {BUF4}}] {
-      if {![dict exists $::free $kind] || [llength [dict get $::free $kind]] == 0} {
-        continue
-      }
-      set entry [take_nearest $kind [center $driver]]
-      lassign [lindex $entry 1] bx by
-      lassign [center $driver] dx dy
-      if {abs($bx - $dx) + abs($by - $dy) <= 12.0} {
-        set buffer [lindex $entry 0]
-        break
-      }
-      give_back $kind $entry
-    }
-    if {$buffer eq ""} {
-      lappend slew_report [format "%s %.1f ps left: no spare buffer within 12 um of its driver" [$net getName] $slew]
+    set choice [best_repeater $driver $moved]
+    if {$choice eq ""} {
+      lappend slew_report [format "%s %.1f ps left: no spare buffer gives a lower estimate" [$net getName] $slew]
       continue
     }
-    release $buffer
+    lassign $choice kind entry estimate moved
     set new_net [odb::dbNet_create $block eco_slew_[llength $slew_buffers]]
     touch $net
+    if {$kind eq "INV2"} {
+      set first [lindex $entry 0 0]
+      set buffer [lindex $entry 1 0]
+      release $first
+      set middle [odb::dbNet_create $block eco_slew_[llength $slew_buffers]_n]
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $net
+      [$first findITerm Y] connect $middle
+      touch $middle
+      $first setDoNotTouch 1
+      lappend slew_buffers [$first getName]
+    } else {
+      set buffer [lindex $entry 0]
+    }
+    release $buffer
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [expr {$kind eq "INV2" ? $middle : $net}]
     [$buffer findITerm Y] connect $new_net
     foreach iterm $moved {
       set load [$iterm getInst]
@@ -1098,7 +1221,7 @@ for {set round 0} {$round < 3} {incr round} {
     touch $new_net
     $buffer setDoNotTouch 1
     lappend slew_buffers [$buffer getName]
-    lappend slew_report [format "%s %.1f ps, %d loads to %s" [$net getName] $slew [llength $moved] [$buffer getName]]
+    lappend slew_report [format "%s %.1f ps, %d loads to %s, estimate %.1f ps" [$net getName] $slew [llength $moved] [$buffer getName] $estimate]
   }
   foreach net $released_nets {
     $net setDoNotTouch 1
