@@ -129,7 +129,7 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
    * - DR-26
      - The corner rounds pad every end with negative hold at its D pin, and a pad on a request register undoes the tree at its leaf (31 pads took the ready path from +0.7 to -20.5 ps in release 1.2).
      - high
-     - The tree's cells and nets, and the nets from each select to its data pin, are dont_touch from the tree stage on; the corner rounds skip data pins on a dont_touch net, and the one hold pad of the path stands at the root.
+     - The tree's cells and nets, and the nets from each select to its data pin, are dont_touch from the tree stage on, every hold repair holds the whole fan-out of ``noc_req_ready``, and the corner rounds skip data pins on a dont_touch net. The tree met hold without a pad, so the root pad was taken out. The port's nine control flops, which the tree does not reach, are padded on the branch that their shortest path from the port does not share with their longest, or at the data pin where the two are one path.
      - own ready tree check on both revisions (every select reached through one tree cell a level, each at its own master); sign-off hold at SS and FF
    * - DR-27
      - The window arithmetic used 150 ps for 180 and 60 ps of hold OCV for the 79 ps measured, and a hand estimate of the tree with 71 ps of OCV gives only about +9 ps, so building the tree first and the other options after would cost a round.
@@ -154,7 +154,7 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
    * - DR-31
      - Tree cells sized to 70 ps at SS and then frozen: a group of 24 select pins can route to about 75 ps with nothing allowed to resize it.
      - medium
-     - Groups of 18 or 19 selects on INVx13; every tree transition was under 50 ps at SS at placement. The tree script does not resize after routing; sign-off's slew check stands for it.
+     - Groups of 18 or 19 selects on INVx11; every tree transition was under 50 ps at SS at placement. The tree script does not resize after routing; sign-off's slew check stands for it.
      - sign-off electrical check at SS on both revisions
    * - DR-32
      - The 1.8% VDD share published in the integration notes was judged by nothing: our script and sign-off both held 2%.

@@ -521,7 +521,8 @@ We build the net as a tree instead, in the layout stage after detailed placement
 - Each register's select is one AOI22 cell behind the ``data_select`` wrapper in the RTL, taking the select, its complement, the next word inverted and the register's own QN. The kit has no 2:1 mux, and an AND-OR cell is two stages from select to output where the AOI22 is one.
 - The selects are grouped by x into 16 groups of 18 or 19. Each polarity has its own tree, alike cell for cell from the driver down: a NOR2x2 gate beside the port buffer that takes the port and the valid flop's QN, an INVx13 beside it that drives the strip, two INVx11 at the centres of the halves, four INVx13 at the quarters and sixteen INVx11 at the groups, all SLVT. The select's tree has an INVx4 between its gate and its driver. An OR2x6 in that place took 26 to 32 ps where the complement's NOR2x2 takes 23 ps, and brought the select to every group 6 to 10 ps after its complement.
 - The halves, quarters and groups sit at the centres of what they drive, so the wires of a level are of about one length. The stage puts every tree cell on the legal site nearest its point and holds it there (FIRM), and the placer moves the other cells around it. The legalizer had moved group inverters up to 17 um from their selects, and a true cell up to 10 um from its complement.
-- The port buffer feeds both roots and one kept BUFx6f, which takes the nine control flops of the port, so that no repair can put a stage between the port and the tree. Every branch needs the same hold margin, so a hold pad, where one is needed, stands once ahead of both roots; with the tree's wires annotated none is needed (+17.6 ps of hold at SS on the trial).
+- The port buffer feeds both roots and one kept BUFx6f, which takes the nine control flops of the port, so that no repair can put a stage between the port and the tree. Every branch needs the same hold margin, so a hold pad, where one is needed, stands once ahead of both roots; with the tree's wires annotated none is needed (+21.9 ps of hold at SS on the release layout).
+- Every hold repair holds the whole fan-out of the port while it runs, so that no hold buffer lands on a branch that several of its registers share. A hold buffer after the side buffer or at a control flop's data pin had cost those flops up to 47 ps of setup at SS. The corner rounds pad a control flop that still misses hold on the branch of its shortest path from the port that its longest path does not take, or at its data pin where the two are one path. The setup repair at global route can still add hold buffers of its own in the control flops' logic, two on the release layout.
 - Every cell and net of the tree, and the nets from the selects to the data pins, are dont_touch from that stage on, and the corner rounds pad no data pin that a tree net drives. The selects are dont_touch from the floorplan on, since a placement repair had swapped or remapped them.
 - The clock tree's buffers are SLVT, which took the insertion to the mean at SS from about 300 to about 254 ps, and the OCV of every port path with it.
 

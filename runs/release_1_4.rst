@@ -241,3 +241,99 @@ The ECO mapper of 1.3 had stopped on the release-1 layout with no free spare for
 It now places first the gates that fit the fewest spare kinds, and spare buffers within 15 um of a tapped flop count as slots (50c6ff1).
 On the d890f40 layout its cost fell from 63,412 to 14,566, but its own model still put 77 patch pins over 60 ps of transition, since the taps come from register bridge flops at x = 121 to 147 um while the read register sits at x = 47 um.
 A tap radius of 25 um and a slew radius of 20 um left 84 to 87 pins over and were not kept.
+
+Release-3 and the fast round's resizing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release-3 ran ``make signoff`` on a clean checkout of 4e88d58 with 8 layout threads, on a new machine, so every stage was built again.
+Both revision 01 levels gave SIGNOFF FAIL with 26 passed, failed on the electrical check alone::
+
+    fail slew/func/SS: 2 pins over; worst rebuffer3045/A 0.0835 ns (at most 0.07), rebuffer3044/Y 0.08003 ns (at most 0.07)
+
+``rebuffer3044`` was a BUFx12f of the setup repair driving 69 um to ``rebuffer3045``.
+The fast corner round made it a BUFx2 to add hold delay elsewhere, in a session that loads only the FF library and so cannot see the transition at SS.
+The hold repair of that round now runs as before, and every cell that it resized gets its master back; the pads that follow cover what that leaves (f4c7d28).
+Rebuilding only the fast round and the finish stage on release-3's databases (``trial-7``), the cell kept its BUFx12f, and sign-off's slack and electrical checks passed at both grades.
+
+At 1.0 GHz the ready path met its target on release-3, and trial-7 read the same:
+
+=================================  ==========  ==========  ==========
+Sign-off at 1.0 GHz, release-3     Setup SS    Hold SS     Hold FF
+=================================  ==========  ==========  ==========
+whole design                       +14.5 ps    +7.3 ps     +2.7 ps
+296 tree ends (open timer)         +18.7 ps    +21.9 ps    n/a
+``victim_send``                    +14.5 ps    +27.0 ps    +11.9 ps
+``victim_unsent[1]``               +16.4 ps    +7.3 ps     +4.5 ps
+``noc_req_write``                  +29.2 ps    +15.1 ps    +2.7 ps
+``request_write_twin``             +29.0 ps    +15.5 ps    +3.0 ps
+=================================  ==========  ==========  ==========
+
+The control flops now keep 14.5 ps or more of setup at SS, so the hold change of 4e88d58 did what it was meant to, but two of them keep less hold at FF than the 4.7 ps of 1.3.
+Their shortest and longest paths from ``noc_req_ready`` are one and the same path (through the side buffer, ``remap33543``, ``rebuffer10120``, a hold buffer that the setup repair placed at global route, and two AO32 gates), so any delay added there costs setup at SS about twice over.
+We measured two remedies in the open timer on sign-off's parasitics: a BUFx2 SLVT pad at the data pins of ``noc_req_write`` and ``request_write_twin`` gave +10.8 and +11.0 ps of FF hold for +11.2 and +10.9 ps of setup, too close to the 10 ps floor, and LVT twins of the last gates of four control flops gave only +1.3 ps of hold for 7.3 ps of setup on ``noc_req_write``.
+Neither went into the flow; the FF hold of the control flops stays open against the figure of 1.3.
+
+Revision 02 on release-3 kept the 1.0 GHz setup (its pending row found nothing failing under it) and left 48 patch pins over the slew limit at SS, worst ``spare_90_aoi22/A2`` at 148.2 ps.
+Its 900 MHz run was killed by the kernel for memory while a layout build and two trial sign-offs shared the machine.
+
+The slew stage of the ECO took the nearest spare buffer within 12 um of a slow net's driver and moved every patch load to it.
+Near the read register the nearest buffers were taken by the mapping itself, and a BUFx2 beside the driver then drove the whole length.
+We changed the choice on release-3's revision 01 database and judged each variant with sign-off's electrical check:
+
+==========================================================================  ===============  ===========
+ECO slew stage                                                              Pins over 70 ps  Worst
+==========================================================================  ===============  ===========
+nearest buffer within 12 um of the driver (1.3)                             48               148.2 ps
+free buffer with the lowest estimate over both halves, all loads move       33               84.7 ps
+the same, only loads nearer to the buffer than to the driver move          27               87.7 ps
+the same, or two free inverters of one cluster (kept, 92f91ea)             12               84.6 ps
+the same, and each buffer may take all loads                                not judged       n/a
+==========================================================================  ===============  ===========
+
+Two of the 12 pins were the revision 01 pair above, which the fast round's change removes.
+The last variant put 47 buffers into the patch and the mark comparison then missed setup by 24.7 ps at 1.0 GHz in the ECO's own timing, so it was dropped before sign-off.
+What remains is two nets that the placement of the patch left long: ``sel0``, an AOI22 that drives an XOR2 28 um away with no free buffer or inverter pair between them (84.6 ps), and the broadcast of the load enable from one BUFx4 to five AOI22 inputs spread over 54 by 40 um (70.1 to 75.5 ps).
+
+Release-4
+~~~~~~~~~
+
+Release-4 ran ``make signoff`` on a clean checkout of 92f91ea with 8 layout threads: the flow to GDS, sign-off of revision 01 at both grades, the ECO, sign-off of revision 02 at both grades, and every own check on both revisions.
+Revision 01's final DEF has the same sha256 as trial-7's.
+The verdicts::
+
+    manghen_zns              SIGNOFF PASS manghen_zns: 28 passed
+    manghen_zns_1ghz         SIGNOFF PASS manghen_zns_1ghz: 28 passed
+    manghen_zns_eco1         SIGNOFF OPEN manghen_zns_eco1 (not signed off): 27 passed; open: electrical, goals
+    manghen_zns_eco1_1ghz    SIGNOFF FAIL manghen_zns_eco1_1ghz (not signed off): 26 passed; failed: slack; open: electrical, goals
+
+Revision 02 at 1.0 GHz failed its slack check only on a pending row that nothing failed under any more (``fail pending/setup/func/SS: nothing fails under the pending row``); its setup at SS was +13.6 ps.
+Its electrical check is open on 10 patch pins over the slew limit at SS (worst ``spare_93_xor2/A``, 84.6 ps), as on the trial above, and its goals on the 8 connected tie-high cells that sign-off counts as added (the ``tool:`` row, tried again with the same result).
+
+=====================================================  ===================  ===================  ===================  ===================  ===================
+Figure                                                 Rev 01, 900 MHz      Rev 01, 1.0 GHz      Rev 02, 900 MHz      Rev 02, 1.0 GHz      1.3, rev 01
+=====================================================  ===================  ===================  ===================  ===================  ===================
+setup at SS                                            +125.5 ps            +14.5 ps             +124.6 ps            +13.6 ps             +84.7 / -26.3 ps
+hold at SS / FF                                        +7.3 / +2.4 ps       +7.3 / +2.4 ps       +6.5 / +2.7 ps       +6.5 / +2.7 ps       +3.7 / +4.7 ps
+sign-off IR, VDD / VSS                                 1.43 / 1.05%         1.59 / 1.17%         1.43 / 1.05%         1.59 / 1.17%         1.42 / 1.05%, 1.58 / 1.17%
+own IR, VDD / VSS                                      1.40 / 1.53%         1.56 / 1.69%         1.42 / 1.53%         1.57 / 1.70%         1.57 / 1.41%, 1.74 / 1.56%
+workload power                                         147.4 mW             163.6 mW             147.4 mW             163.6 mW             147.1 / 163.2 mW
+=====================================================  ===================  ===================  ===================  ===================  ===================
+
+On the ready path at 1.0 GHz, in the open timer on sign-off's parasitics of revision 01, the 296 tree ends read +18.7 to +26.5 ps of setup at SS and +21.9 to +28.6 ps of hold at SS, +19.0 to +29.1 ps at FF.
+The worst setup is the control flop ``victim_send`` (+14.5 ps) and the worst hold at FF of the whole design is the control flop ``noc_req_write`` (+2.4 ps), then ``request_write_twin`` (+2.7 ps) and ``victim_unsent[1]`` (+4.3 ps); every end that ``noc_req_ready`` does not reach keeps at least +5.3 ps at FF.
+The tree check passed on both revisions with a branch delay at SS of 134.5 to 140.7 ps from the port to the select pins, a spread of 6.2 ps (14.5 ps on trial-3).
+
+Sign-off's worst VDD point stays on the completion macro (225.8, 29.9 um), whose row-end pair came with release 1.2, and its worst VSS point is at the north edge above slice channel 3 (218.4, 172.8 um).
+Our script's worst VDD point is a clock buffer of the register block (``clkbuf_0_u_regs__01192_``, 60.1, 14.9 um) and its worst VSS point a cell of the dispatch unit at the west end of the channel between the macro rows (16.7, 115.6 um), where no row-end pair stands.
+Both analyses read VDD under the 1.8% share at both grades on both revisions; our VSS figure rose from 1.56 to 1.69% at 1.0 GHz against 1.3 and stays under the 2% limit, which is all that VSS is held to.
+
+Other figures against 1.3: standard cell area 12,063.3 um2 (12,172.6), SLVT share 16.75% with spares left out (12.65%, the clock tree's buffers are SLVT now), hold buffers 2,214 (2,301), register spread at SS and FF 54.1 and 42.0 ps (49.1 and 42.3), port register skew 36.3 ps (19.9 ps).
+The ECO rerouted 219 nets (159 in 1.3) on M1 to M7 and V1 to V6, added, removed, resized or moved no cell (``make eco-layers``), and used 153 spare cells (113).
+
+Own checks: 18 of the 21 that ``make signoff`` runs on the two revisions passed (SDC, floorplan, clock layers, scan shift, four-state reset, SLVT share, IR drop, hold buffers, the tree, the layer comparison and, on revision 01, the spare check).
+Three failed, listed in ``signoff/pending``:
+
+- ``check-clock-tree`` on both revisions: the register spread at SS is 54.1 ps against 50. The latest registers are ``evict_key_q`` and the NoC request control flops, all on one branch at 320.1 ps against a mean of 282.6 ps; the register bridge sits earliest at 266.0 ps. At FF the response registers' early arrival comes up to 0.9 ps after the mean. Sign-off's clock checks pass, with a port skew of 36.3 ps against 50.
+- ``check-spares`` on revision 02: 153 spare cells used against the 120 that the check allows, because the new slew stage takes 34 buffers and inverters.
+
+The late branch of the control flops is also why their setup at SS holds at +14.5 to +31.8 ps while their hold at FF is short: on the early clock they are caught about 27 ps after the mean at FF.
