@@ -285,8 +285,8 @@ ECO slew stage                                                              Pins
 ==========================================================================  ===============  ===========
 nearest buffer within 12 um of the driver (1.3)                             48               148.2 ps
 free buffer with the lowest estimate over both halves, all loads move       33               84.7 ps
-the same, only loads nearer to the buffer than to the driver move          27               87.7 ps
-the same, or two free inverters of one cluster (kept, 92f91ea)             12               84.6 ps
+the same, only loads nearer to the buffer than to the driver move           27               87.7 ps
+the same, or two free inverters of one cluster (kept, 92f91ea)              12               84.6 ps
 the same, and each buffer may take all loads                                not judged       n/a
 ==========================================================================  ===============  ===========
 
