@@ -455,7 +455,7 @@ Only about ten clusters stand within 20 um of the read register, and an x1 spare
 - Placement anneals over the free spares within 40 um of the read register, with most moves to a slot within 20 um, from four fixed seeds, keeps the cheapest result and then descends until no move helps.
 
 The gates are then wired up and routed on M2 to M7 with every cell, fill included, where it was.
-A net still over 55 ps in the ECO's own timing takes a free spare buffer within 12 um of its driver, and a hold miss at a patched end takes the nearest free spare buffer. No cell is sized or added.
+A net still over 55 ps in the ECO's own timing takes the free spare buffer, or two free inverters of one cluster, that gives the lowest estimated transition over the driver's half and its own, and the patch loads nearer to it than to the driver move to it. On the 1.4 layout the nearest buffers to the read register are taken by the patch itself, and a buffer beside the driver then drove the whole length. A hold miss at a patched end takes the nearest free spare buffer. No cell is sized or added.
 
 Timing budgets
 --------------
