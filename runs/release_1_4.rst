@@ -337,3 +337,13 @@ Three failed, listed in ``signoff/pending``:
 - ``check-spares`` on revision 02: 153 spare cells used against the 120 that the check allows, because the new slew stage takes 34 buffers and inverters.
 
 The late branch of the control flops is also why their setup at SS holds at +14.5 to +31.8 ps while their hold at FF is short: on the early clock they are caught about 27 ps after the mean at FF.
+
+``signoff run NAME --release`` then ran on each level of the same build, from a checkout of e0ffb80, which adds the sign-off record and the pending list and changes nothing that the build reads, each with an output folder of its own::
+
+    manghen_zns              SIGNOFF PASS manghen_zns: 29 passed
+    manghen_zns_1ghz         SIGNOFF PASS manghen_zns_1ghz: 29 passed
+    manghen_zns_eco1         SIGNOFF FAIL manghen_zns_eco1 (not signed off): 28 passed; failed: electrical, goals
+    manghen_zns_eco1_1ghz    SIGNOFF FAIL manghen_zns_eco1_1ghz (not signed off): 28 passed; failed: electrical, goals
+
+The record check passed on all four against ``runs/signoff.csv``, and revision 02 failed only on its two pending items.
+``make handoff`` wrote revision 02's views from the same build, and ``check-handoff-lef``, ``check-handoff-liberty`` and ``check-handoff-sdc`` passed (197 items, the SDC at both grades against the whole runs' reports; the model's worst FF hold at ``noc_req_ready`` read 2.35 ps against 2.69 ps flat at 1.0 GHz).
