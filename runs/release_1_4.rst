@@ -337,6 +337,7 @@ Three failed, listed in ``signoff/pending``:
 - ``check-spares`` on revision 02: 153 spare cells used against the 120 that the check allows, because the new slew stage takes 34 buffers and inverters.
 
 The late branch of the control flops is also why their setup at SS holds at +14.5 to +31.8 ps while their hold at FF is short: on the early clock they are caught about 27 ps after the mean at FF.
+In sign-off's timing the branch runs through nine buffers, ``clkbuf_7_12__f_clk`` and ``clkbuf_leaf_186_clk`` last, to 290.3 ps at SS against a mean of 254.0 ps (the port skew check's worst register, ``noc_req_valid``, 36.3 ps of 50). The tree builder put it there; we did not bound its skew for this branch, and a build that does so has to trade the flops' setup at SS against their hold at FF and the spread.
 
 ``signoff run NAME --release`` then ran on each level of the same build, from a checkout of e0ffb80, which adds the sign-off record and the pending list and changes nothing that the build reads, each with an output folder of its own::
 
