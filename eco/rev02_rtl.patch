@@ -1,6 +1,6 @@
 --- a/rtl/zns_regs.sv
 +++ b/rtl/zns_regs.sv
-@@ -75,10 +75,12 @@
+@@ -79,10 +79,12 @@
    localparam logic [9:0] ADDR_FREE_COUNT = 10'h007;
    localparam logic [9:0] ADDR_ERROR_POP = 10'h008;
    localparam logic [9:0] ADDR_ZONE_POP = 10'h009;
@@ -14,7 +14,7 @@
    localparam int VOLUMES = 16;
    localparam int COUNTERS = 15;
    localparam int ERROR_DEPTH = 8;
-@@ -113,6 +115,7 @@
+@@ -117,6 +119,7 @@
    logic write_status;
    logic write_zone_cap;
    logic write_free_push;
@@ -22,7 +22,7 @@
    logic read_error_pop;
    logic read_zone_pop;
  
-@@ -123,6 +126,7 @@
+@@ -127,6 +130,7 @@
    assign write_status = write_access & (acc_addr == ADDR_STATUS);
    assign write_zone_cap = write_access & (acc_addr == ADDR_ZONE_CAP);
    assign write_free_push = write_access & (acc_addr == ADDR_FREE_PUSH);
@@ -30,7 +30,7 @@
    assign read_error_pop = read_access & (acc_addr == ADDR_ERROR_POP);
    assign read_zone_pop = read_access & (acc_addr == ADDR_ZONE_POP);
  
-@@ -188,6 +192,16 @@
+@@ -192,6 +196,16 @@
      free_push_zone <= acc_wdata[12:0];
    end
  
@@ -47,7 +47,7 @@
    // ERROR QUEUE
    error_record_t error_entry [ERROR_DEPTH];
    logic [2:0] error_head;
-@@ -418,7 +432,8 @@
+@@ -425,7 +439,8 @@
    logic [31:0] status_word;
  
    assign status_word = {
@@ -57,7 +57,7 @@
      front_idle & map_idle & ~flush_busy,
      zone_count != 6'd0,
      free_count == 6'd0,
-@@ -454,6 +469,7 @@
+@@ -461,6 +476,7 @@
        ADDR_FREE_COUNT[3:0]: misc_value = {26'd0, free_count};
        ADDR_ERROR_POP[3:0]: misc_value = error_pop_word;
        ADDR_ZONE_POP[3:0]: misc_value = zone_pop_word;

@@ -95,6 +95,8 @@ module manghen_zns
   logic [12:0]            free_push_zone;
   logic [5:0]             free_count;
   logic                   free_overflow;
+  logic                   cmd_err_room;
+  logic                   cpl_err_room;
   logic                   cmd_err_valid;
   logic [3:0]             cmd_err_status;
   logic [15:0]            cmd_err_tag;
@@ -121,6 +123,8 @@ module manghen_zns
   logic                   cnt_miss;
   logic                   cnt_evict;
   logic                   cnt_retire;
+  logic                   cnt_cmd_error_wait;
+  logic                   cnt_cpl_error_wait;
   logic                   cnt_cpl_error;
   logic                   cnt_stale_cpl;
   logic                   cnt_spurious_cpl;
@@ -188,7 +192,6 @@ module manghen_zns
   logic [3:0]             record_count;
   logic                   fail_valid;
   logic [4:0]             fail_entry;
-  logic [12:0]            fail_zone;
   logic                   fail_done;
 
   // RETIRE
@@ -359,12 +362,14 @@ module manghen_zns
     .take_first     (take_first),
     .take_tag       (take_tag),
     .take_seq       (take_seq),
+    .error_room     (cmd_err_room),
     .cmd_err_valid  (cmd_err_valid),
     .cmd_err_status (cmd_err_status),
     .cmd_err_tag    (cmd_err_tag),
     .cnt_cmd_read   (cnt_cmd_read),
     .cnt_cmd_write  (cnt_cmd_write),
     .cnt_cmd_error  (cnt_cmd_error),
+    .cnt_cmd_error_wait (cnt_cmd_error_wait),
     .intake_idle    (intake_idle),
     .window_empty   (window_empty)
   );
@@ -451,9 +456,10 @@ module manghen_zns
     .record_tag       (record_tag),
     .record_first     (record_first),
     .record_count     (record_count),
+    .retire           (retire),
+    .retire_seq       (retire_seq),
     .fail_valid       (fail_valid),
     .fail_entry       (fail_entry),
-    .fail_zone        (fail_zone),
     .fail_done        (fail_done),
     .zone_push_valid  (zone_push_valid),
     .zone_push_failed (zone_push_failed),
@@ -498,13 +504,14 @@ module manghen_zns
     .retire_seq       (retire_seq),
     .fail_valid       (fail_valid),
     .fail_entry       (fail_entry),
-    .fail_zone        (fail_zone),
     .fail_done        (fail_done),
+    .error_room       (cpl_err_room),
     .cpl_err_valid    (cpl_err_valid),
     .cpl_err_status   (cpl_err_status),
     .cpl_err_tag      (cpl_err_tag),
     .cnt_retire       (cnt_retire),
     .cnt_cpl_error    (cnt_cpl_error),
+    .cnt_cpl_error_wait (cnt_cpl_error_wait),
     .cnt_stale_cpl    (cnt_stale_cpl),
     .cnt_spurious_cpl (cnt_spurious_cpl)
   );
@@ -583,6 +590,8 @@ module manghen_zns
     .free_push_zone   (free_push_zone),
     .free_count       (free_count),
     .free_overflow    (free_overflow),
+    .cmd_err_room     (cmd_err_room),
+    .cpl_err_room     (cpl_err_room),
     .cmd_err_valid    (cmd_err_valid),
     .cmd_err_status   (cmd_err_status),
     .cmd_err_tag      (cmd_err_tag),
@@ -608,6 +617,8 @@ module manghen_zns
     .cnt_evict        (cnt_evict),
     .cnt_retire       (cnt_retire),
     .cnt_cpl_error    (cnt_cpl_error),
+    .cnt_cmd_error_wait (cnt_cmd_error_wait),
+    .cnt_cpl_error_wait (cnt_cpl_error_wait),
     .cnt_stale_cpl    (cnt_stale_cpl),
     .cnt_spurious_cpl (cnt_spurious_cpl),
     .cnt_stale_noc    (cnt_stale_noc),

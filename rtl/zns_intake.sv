@@ -72,12 +72,14 @@ module zns_intake
   output logic [SEQ_BITS-1:0]           take_seq,
 
   // ERRORS AND EVENTS
+  input  logic                          error_room,
   output logic                          cmd_err_valid,
   output logic [3:0]                    cmd_err_status,
   output logic [15:0]                   cmd_err_tag,
   output logic                          cnt_cmd_read,
   output logic                          cnt_cmd_write,
   output logic                          cnt_cmd_error,
+  output logic                          cnt_cmd_error_wait,
   output logic                          intake_idle,
   output logic                          window_empty
 );
@@ -149,6 +151,9 @@ module zns_intake
   logic                  is_read;
   logic                  is_write;
   logic                  is_rejected;
+  logic                  reject_leave;
+  logic                  reject_wait;
+  logic                  reject_wait_q;
 
   // READ STAGE
   logic                  read_valid;
@@ -287,6 +292,11 @@ module zns_intake
   assign is_read = stage_valid & (stage_command.opcode == OPCODE_READ);
   assign is_write = stage_valid & (stage_command.opcode == OPCODE_WRITE) & (status == STATUS_OK);
   assign is_rejected = stage_valid & (stage_command.opcode != OPCODE_READ) & (status != STATUS_OK);
+
+  // A rejected command leaves only when its error record has room, so no record
+  // is ever dropped; commands behind it wait in the skid register.
+  assign reject_leave = is_rejected & error_room;
+  assign reject_wait = is_rejected & !error_room;
 
   assign compare_read = is_read & (status == STATUS_OK);
   assign compare_mask = mask;
@@ -514,7 +524,7 @@ module zns_intake
   end
 
   // STAGE EXIT
-  assign stage_leave = (is_read & read_free) | is_rejected | write_leave;
+  assign stage_leave = (is_read & read_free) | reject_leave | write_leave;
 
   // ERRORS AND EVENTS
   always_ff @(posedge clk) begin
@@ -523,16 +533,20 @@ module zns_intake
       cnt_cmd_read <= 1'b0;
       cnt_cmd_write <= 1'b0;
       cnt_cmd_error <= 1'b0;
+      cnt_cmd_error_wait <= 1'b0;
+      reject_wait_q <= 1'b0;
     end else begin
-      cmd_err_valid <= is_rejected;
+      cmd_err_valid <= reject_leave;
       cnt_cmd_read <= is_read & read_free;
       cnt_cmd_write <= stage_valid & stage_leave & (stage_command.opcode == OPCODE_WRITE);
       cnt_cmd_error <= stage_valid & stage_leave & (status != STATUS_OK);
+      cnt_cmd_error_wait <= reject_wait & !reject_wait_q;
+      reject_wait_q <= reject_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (is_rejected) begin
+    if (reject_leave) begin
       cmd_err_status <= status;
       cmd_err_tag <= stage_command.host_tag;
     end

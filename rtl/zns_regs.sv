@@ -26,6 +26,8 @@ module zns_regs #(
   input  logic           free_overflow,
 
   // ERROR QUEUE
+  output logic           cmd_err_room,
+  output logic           cpl_err_room,
   input  logic           cmd_err_valid,
   input  logic [3:0]     cmd_err_status,
   input  logic [15:0]    cmd_err_tag,
@@ -57,6 +59,8 @@ module zns_regs #(
   input  logic           cnt_evict,
   input  logic           cnt_retire,
   input  logic           cnt_cpl_error,
+  input  logic           cnt_cmd_error_wait,
+  input  logic           cnt_cpl_error_wait,
   input  logic           cnt_stale_cpl,
   input  logic           cnt_spurious_cpl,
   input  logic           cnt_stale_noc,
@@ -197,16 +201,19 @@ module zns_regs #(
   logic cmd_err_accept;
   logic cpl_err_accept;
   logic error_pop;
-  logic [1:0] error_drops;
+  logic [3:0] error_held;
   error_record_t cmd_err_record;
   error_record_t cpl_err_record;
   error_record_t error_front;
 
-  // A record arriving while the queue is full is dropped even when a pop
-  // frees a slot in the same cycle, to keep the pop decode off the push path.
-  assign cmd_err_accept = cmd_err_valid & (error_count < 4'(ERROR_DEPTH));
-  assign cpl_err_accept = cpl_err_valid & (error_count < 4'(ERROR_DEPTH) - 4'(cmd_err_accept));
-  assign error_drops = 2'(cmd_err_valid & !cmd_err_accept) + 2'(cpl_err_valid & !cpl_err_accept);
+  // Room is granted against the records held and those on their way in, so a
+  // granted record always finds a slot. A command error needs room for two,
+  // which leaves the last slot to an error retire granted in the same cycle.
+  assign error_held = error_count + 4'(cmd_err_valid) + 4'(cpl_err_valid);
+  assign cmd_err_room = (error_held <= 4'(ERROR_DEPTH - 2));
+  assign cpl_err_room = (error_held <= 4'(ERROR_DEPTH - 1));
+  assign cmd_err_accept = cmd_err_valid;
+  assign cpl_err_accept = cpl_err_valid;
   assign error_pop = read_error_pop & (error_count != 0);
   assign cpl_err_slot = error_tail + 3'(cmd_err_accept);
 
@@ -316,7 +323,7 @@ module zns_regs #(
   assign count_step[9] = 2'(cnt_spurious_cpl);
   assign count_step[10] = 2'(cnt_stale_noc);
   assign count_step[11] = 2'(free_overflow);
-  assign count_step[ERROR_OVERFLOW_INDEX] = error_drops;
+  assign count_step[ERROR_OVERFLOW_INDEX] = 2'(cnt_cmd_error_wait) + 2'(cnt_cpl_error_wait);
   assign count_step[13] = 2'(cnt_gc_word);
   assign count_step[14] = 2'(cnt_disp_word);
 
@@ -491,6 +498,25 @@ module zns_regs #(
         2'd2: acc_rdata = volume_read;
         default: acc_rdata = '0;
       endcase
+    end
+  end
+
+  // ASSERTIONS
+  // Checks are armed by the first reset, because the state before it is
+  // unknown, or random in a two-state simulator.
+  bit checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && (rst === 1'b0)) begin
+      assert (error_held <= 4'(ERROR_DEPTH));
+      assert (!(cmd_err_valid && cpl_err_valid && (error_count > 4'(ERROR_DEPTH - 2))));
     end
   end
 

@@ -46,15 +46,16 @@ module zns_reorder
   // FAILED ZONE
   output logic                 fail_valid,
   output logic [4:0]           fail_entry,
-  output logic [12:0]          fail_zone,
   input  logic                 fail_done,
 
   // ERROR QUEUE AND EVENTS
+  input  logic                 error_room,
   output logic                 cpl_err_valid,
   output logic [3:0]           cpl_err_status,
   output logic [15:0]          cpl_err_tag,
   output logic                 cnt_retire,
   output logic                 cnt_cpl_error,
+  output logic                 cnt_cpl_error_wait,
   output logic                 cnt_stale_cpl,
   output logic                 cnt_spurious_cpl
 );
@@ -130,6 +131,8 @@ module zns_reorder
   retire_t              head;
   logic                 head_error;
   logic                 retire_error;
+  logic                 error_wait;
+  logic                 error_wait_q;
   logic [1:0]           retire_lap;
 
   // ISSUE RECORD
@@ -319,12 +322,12 @@ module zns_reorder
   assign ret_count = head.record.count;
   assign ret_phys = {1'b1, head.record.zone, head.result.start};
 
-  // An error retire waits until its zone is closed as failed, then retires
-  // without touching the map.
-  assign fail_valid = head_error;
+  // An error retire waits for room in the error queue and for its zone's
+  // table operation, then retires without touching the map.
+  assign error_wait = head_error & !error_room;
+  assign fail_valid = head_error & error_room;
   assign fail_entry = head.record.entry;
-  assign fail_zone = head.record.zone;
-  assign retire_error = head_error & fail_done;
+  assign retire_error = fail_valid & fail_done;
   assign retire = (ret_valid & ret_ready) | retire_error;
 
   always_ff @(posedge clk) begin
@@ -345,12 +348,16 @@ module zns_reorder
       cpl_err_valid <= 1'b0;
       cnt_retire <= 1'b0;
       cnt_cpl_error <= 1'b0;
+      cnt_cpl_error_wait <= 1'b0;
+      error_wait_q <= 1'b0;
       cnt_stale_cpl <= 1'b0;
       cnt_spurious_cpl <= 1'b0;
     end else begin
       cpl_err_valid <= retire_error;
       cnt_retire <= retire;
       cnt_cpl_error <= retire_error;
+      cnt_cpl_error_wait <= error_wait & !error_wait_q;
+      error_wait_q <= error_wait;
       cnt_stale_cpl <= capture_valid & !epoch_match;
       cnt_spurious_cpl <= capture_valid & epoch_match & !slot_match;
     end

@@ -38,10 +38,11 @@ module zns_zone_alloc
   output logic [2:0]           record_first,
   output logic [3:0]           record_count,
 
-  // FAILED ZONE
+  // RETIRE
+  input  logic                 retire,
+  input  logic [SEQ_BITS-1:0]  retire_seq,
   input  logic                 fail_valid,
   input  logic [4:0]           fail_entry,
-  input  logic [12:0]          fail_zone,
   output logic                 fail_done,
 
   // ZONE QUEUE
@@ -84,13 +85,18 @@ module zns_zone_alloc
   endfunction
 
   // ZONE ENTRIES
+  logic [ZONES-1:0]     entry_used;        // open, or closed with its record not yet pushed
   logic [ZONES-1:0]     entry_open;
+  logic [ZONES-1:0]     entry_failed;
+  logic [ZONES-1:0]     entry_waiting;     // an append given to the zone has not retired
+  logic [ZONES-1:0]     entry_ready;       // closed, every append retired
   logic [ZONES-1:0]     entry_full;
   logic [ZONES-1:0]     entry_load;
   logic [ZONES-1:0]     entry_close;
   logic [ZONES-1:0]     entry_clock;
   logic [12:0]          entry_zone [ZONES];
   logic [ROOM_BITS-1:0] entry_room [ZONES];
+  logic [SEQ_BITS-1:0]  entry_last [ZONES];    // sequence of the last append given
   logic [7:0]           entry_flags [ZONES];    // room of at least 1 to 8 blocks
   logic [12:0]          load_zone;
   logic [ROOM_BITS-1:0] load_room;
@@ -120,15 +126,16 @@ module zns_zone_alloc
   /* verilator lint_on UNUSEDSIGNAL */
 
   // TABLE OPERATIONS
-  logic                 fail_hit;
   logic                 fail_close;
   logic [ZONES-1:0]     fail_onehot;
   logic                 any_full;
   logic [ZONES-1:0]     full_first;
-  logic [12:0]          full_zone;
   logic                 full_close;
   logic [ZONES-1:0]     empty_first;
   logic                 any_empty;
+  logic                 any_closed;
+  logic [ZONES-1:0]     push_first;
+  logic                 push;
   logic                 need_zone;
   logic                 open_zone;
   logic                 scan_want;
@@ -232,40 +239,39 @@ module zns_zone_alloc
   // TABLE OPERATIONS
   // One table operation runs in a cycle without a format update: a failed
   // zone close, then a full zone close, then an open from the free list, then
-  // the close of the zone with least room.
+  // the close of the zone with least room. A close only stops new appends; the
+  // entry keeps its zone until every append given to it has retired.
   assign fail_onehot = ZONES'(1) << fail_entry;
-  assign fail_hit = entry_open[fail_entry] & (entry_zone[fail_entry] == fail_zone);
-  assign fail_done = fail_valid & !format_valid & (!fail_hit | zone_queue_room);
-  assign fail_close = fail_done & fail_hit;
+  assign fail_done = fail_valid & !format_valid;
+  assign fail_close = fail_done & entry_open[fail_entry];
 
   assign any_full = |entry_full;
   assign full_first = lowest_one(entry_full);
-  assign full_close = !format_valid & !fail_valid & any_full & zone_queue_room;
+  assign full_close = !format_valid & !fail_valid & any_full;
 
-  assign empty_first = lowest_one(~entry_open);
-  assign any_empty = !(&entry_open);
+  assign empty_first = lowest_one(~entry_used);
+  assign any_empty = !(&entry_used);
+  assign any_closed = |(entry_used & ~entry_open);
   assign need_zone = alloc_valid & !any_fit & cap_fits & free_any;
   assign open_zone = !format_valid & !fail_valid & !full_close & need_zone & any_empty;
 
-  assign scan_want = !format_valid & !fail_valid & !any_full & need_zone & !any_empty;
-  assign least_close = scan_want & scan_done & zone_queue_room;
+  // A write that fits no zone waits for a closed entry to empty before it
+  // closes another zone.
+  assign scan_want = !format_valid & !fail_valid & !any_full & need_zone & !any_empty & !any_closed;
+  assign least_close = scan_want & scan_done;
 
-  assign zone_push_valid = fail_close | full_close | least_close;
-  assign zone_push_failed = fail_close;
+  // ZONE RECORDS
+  assign entry_ready = entry_used & ~entry_open & ~entry_waiting;
+  assign push_first = lowest_one(entry_ready);
+  assign push = (|entry_ready) & zone_queue_room;
+
+  assign zone_push_valid = push;
+  assign zone_push_failed = |(entry_failed & push_first);
 
   always_comb begin
-    full_zone = '0;
+    zone_push_zone = '0;
     for (int e = 0; e < ZONES; e++)
-      full_zone = full_zone | (entry_zone[e] & {13{full_first[e]}});
-  end
-
-  always_comb begin
-    if (fail_close)
-      zone_push_zone = fail_zone;
-    else if (full_close)
-      zone_push_zone = full_zone;
-    else
-      zone_push_zone = entry_zone[best_index];
+      zone_push_zone = zone_push_zone | (entry_zone[e] & {13{push_first[e]}});
   end
 
   // LEAST ROOM SEARCH
@@ -311,11 +317,38 @@ module zns_zone_alloc
 
     always_ff @(posedge clk) begin
       if (rst)
+        entry_used[e] <= 1'b0;
+      else if (open_zone && empty_first[e])
+        entry_used[e] <= 1'b1;
+      else if (push && push_first[e])
+        entry_used[e] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
         entry_open[e] <= 1'b0;
       else if (open_zone && empty_first[e])
         entry_open[e] <= 1'b1;
       else if (entry_close[e])
         entry_open[e] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || (open_zone && empty_first[e]))
+        entry_failed[e] <= 1'b0;
+      else if (fail_done && fail_onehot[e])
+        entry_failed[e] <= 1'b1;
+    end
+
+    // Retires come in issue order, so the zone's appends have all retired
+    // when the last one given to it does.
+    always_ff @(posedge clk) begin
+      if (rst)
+        entry_waiting[e] <= 1'b0;
+      else if (format_valid && format_onehot[e])
+        entry_waiting[e] <= 1'b1;
+      else if (retire && (retire_seq == entry_last[e]))
+        entry_waiting[e] <= 1'b0;
     end
 
     clock_gate u_gate (
@@ -328,16 +361,19 @@ module zns_zone_alloc
     logic [12:0]          zone;
     logic [ROOM_BITS-1:0] room;
     logic [7:0]           flags;
+    logic [SEQ_BITS-1:0]  last;
 
     always_ff @(posedge entry_clock[e]) begin
       zone <= load_zone;
       room <= load_room;
       flags <= load_flags;
+      last <= format_seq;
     end
 
     assign entry_zone[e] = zone;
     assign entry_room[e] = room;
     assign entry_flags[e] = flags;
+    assign entry_last[e] = last;
   end
 
   // FREE LIST
@@ -437,6 +473,8 @@ module zns_zone_alloc
       assert (!(alloc_take && !alloc_ready));
       assert (!(format_valid && (room_selected < ROOM_BITS'(format_count))));
       assert (!(|(entry_close & entry_load)));
+      assert (!(fail_valid && !(entry_used[fail_entry] && entry_waiting[fail_entry])));
+      assert (!(|(entry_open & ~entry_used)));
     end
   end
 
