@@ -5,6 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case.
 The first review gave DR-01 to DR-11. The revised plan was reviewed again in the same way and gave DR-12 to DR-16.
 The spare cells of revision 01 and the metal-only change of revision 02 were reviewed in the same way and gave DR-22 to DR-24.
+The change that holds a closed zone's entry until its appends retire, and makes failed commands and error retires wait for room in the error queue, was reviewed in the same way, from the plan and the specification, and gave DR-34 to DR-41.
 The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design as fixed.
 
 .. list-table::
@@ -166,6 +167,46 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - medium
      - The north-strip option was dropped. The whole tree was made shallower by SLVT buffers, which gained 17 ps of setup on the ready path at the clock tree stage and 46 ps of insertion to the mean at SS.
      - build records of release 1.4; sign-off slack and clock checks at both grades
+   * - DR-34
+     - A zone closed after its last append has retired, by a least-room close of an idle zone or an error close on that same append, waits for a retire that never comes again, so its entry never empties and writes stop.
+     - high
+     - Each entry has a waiting bit, set when an append is given to it and cleared by the retire of the sequence number it recorded last, in any state. A closed entry whose bit is clear is ready at once.
+     - runs ``zone_close`` and ``zone_failed``
+   * - DR-35
+     - A flush with a full error or zone queue never completes while firmware waits for ``FLUSH_DONE`` without popping, and a failed command still waiting in the intake stage could be cleared by the planned reset unreported.
+     - high
+     - The drain waits for the intake stage too, as the interface now states. The integration notes tell firmware to keep popping both queues and pushing free zones while ``FLUSH_BUSY`` is set, and to empty both queues before the reset.
+     - run ``flush`` (queues kept drained); no run fills a queue during a flush
+   * - DR-36
+     - A write choosing its zone in the cycle that an error retire fails the zone would be given a failed zone, whose record could then be pushed while the write is still in flight.
+     - low
+     - None needed: no write is given a zone while an error retire is granted, so the retire closes the zone first. A write given the zone a cycle earlier is counted in the waiting bit. The interface lists the case.
+     - runs ``errors`` and ``zone_close``
+   * - DR-37
+     - A core reset clears closed zones whose records were not yet pushed, and the records in the zone queue, so those zones are never reported.
+     - low
+     - ``ZONE_POP`` states it, and the integration notes tell firmware to finish every zone it pushed and has not seen reported.
+     - run ``resets``
+   * - DR-38
+     - The interface gave two rules for when a failed command leaves the intake stage (room for one record, room for two) and no count of commands accepted behind it.
+     - low
+     - One rule, room for two, and one command accepted behind it.
+     - run ``error_queue``
+   * - DR-39
+     - An error retire that closes an entry during the least-room search would let the search close a second zone for the same write.
+     - low
+     - None needed: the search restarts on every error retire and table operation, and the close is made only in a cycle where no entry is closed or empty.
+     - runs ``zones`` and ``zone_close``
+   * - DR-40
+     - The plan's rate table gave writes WINDOW_DEPTH per round trip, but writes that each fill a zone are held to 32 zones per round trip, and then to firmware's rate of zone pushes and pops.
+     - low
+     - The rate table has the row.
+     - none; the rate is not measured
+   * - DR-41
+     - Neither protocol model has zone entries, the zone queue or the error queue, so the new waits lie outside the model checks.
+     - low
+     - Not modelled: these waits are outside the window, hold queue, retire and map cache protocol that the models check. The plan lists them as left out, and the testbench runs cover them.
+     - runs ``zone_close``, ``zone_failed`` and ``error_queue``
 
 The reviews also worked through these and found them sound: read after write through the window, a retire in the same cycle as the hold decision, the one-cycle tag read, compare and way select, the window compare, the hit latency of six cycles, the pin counts on each edge, the macro row width (with narrow joints between groups, see MANGHEN-ZNS plan, Floorplan), the four-phase register bridge under either reset, and scan chains split by clock domain.
 

@@ -38,7 +38,7 @@ Backend
 - Every append gets exactly one completion, with the epoch and sequence copied from the append. The completion's zone field is not read.
 - Completions can arrive in any order.
 - The backend completes the host write itself from the host tag. The block sends nothing to the NVMe target for a write.
-- A zone given to the block must be empty and hold at least ``ZONE_CAP`` blocks. The block never appends past ``ZONE_CAP``.
+- A zone given to the block must be empty and hold at least ``ZONE_CAP`` blocks. The block never appends past the ``ZONE_CAP`` that held when it opened the zone.
 - The epoch has two bits, so a completion held back across four core resets of the block would match again. The completion of an append must be delivered or discarded before the fourth core reset after that append.
 
 NVMe target
@@ -67,14 +67,15 @@ Bring-up after power-on:
 While running:
 
 - Pop ``ERROR_POP`` while ``ERROR_PENDING`` is set. A command error on a write must be completed toward the host by firmware. A completion error names the host tag of the failed write.
-- Pop ``ZONE_POP`` while ``ZONE_PENDING`` is set, and finish each closed zone on the backend. A zone closed because no open zone had room for a write has fewer than eight blocks left.
+- Pop ``ZONE_POP`` while ``ZONE_PENDING`` is set, and finish each closed zone on the backend. A zone is reported only after every append given to it has retired, so no append to it is still on its way. A zone closed because no open zone had room for a write has fewer than eight blocks left.
 - Keep the free list from running dry (``FREE_EMPTY``), because writes wait while it is empty.
-- Keep the zone queue drained, because a zone close waits for room in it and the writes behind it wait too.
+- Keep the zone queue drained, because a closed zone's record waits in its entry for room in the queue, and writes that need an entry wait with it.
+- Keep the error queue drained. A failed command waits in the intake stage for room in it and holds the commands behind it, and an error retire waits for room too and holds every later retire. ``ERROR_OVERFLOW`` counts the records that had to wait.
 
 Core reset:
 
-- Before a planned core reset, write ``FLUSH`` and wait for ``FLUSH_DONE``.
-- A core reset clears the registers, the free list and the open zones. Firmware programs steps 4 to 6 again after every core reset, and finishes or reuses the zones that were open or free at the reset, which it knows from its own pushes and the zone queue.
+- Before a planned core reset, write ``FLUSH`` and wait for ``FLUSH_DONE``. Keep popping ``ERROR_POP`` and ``ZONE_POP``, and pushing free zones, while ``FLUSH_BUSY`` is set, because a record that waits for room holds the drain. Pop both queues empty after ``FLUSH_DONE`` and before the reset.
+- A core reset clears the registers, the free list and the open zones. Firmware programs steps 4 to 6 again after every core reset, and finishes or reuses every zone that it pushed and has not seen reported, since the reset clears the open and closed entries and the zone queue.
 - An unplanned core reset loses the dirty map lines. The map table in DRAM can then point at blocks already reported on ``gc_``, so firmware must recover the map of the affected volumes before garbage collection reclaims those zones.
 
 Register port reset:

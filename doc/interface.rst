@@ -60,7 +60,7 @@ Data formats
 ------------
 
 A line key is 40 bits, the volume (4) above the line number (36).
-A map line holds eight 32-bit physical entries, one for each 4 KiB block of the 32 KiB line.
+A map line holds eight 32-bit physical entries, one for each 4 KiB block of the 32 KiB line. On ``noc_req_data`` and ``noc_rsp_data`` the entry of block i is bits 32i + 31 to 32i.
 
 Command (``cmd_data``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -164,7 +164,7 @@ Code  Name          Cause
 ====  ============  ================================================
 
 The checks are applied in the order of the table, and the first that fails gives the code.
-A failed write, and a command with opcode 2 or 3, is recorded in the error queue and counted; nothing is appended.
+A failed write, and a command with opcode 2 or 3, is recorded in the error queue and counted when it leaves the intake stage; nothing is appended. It leaves only when the error queue has room for two records (see ``ERROR_POP``), and while it waits one more command can be accepted behind it, after which ``cmd_ready`` stays low.
 A failed read gives its error dispatch word and no error record.
 
 Reads and writes
@@ -176,7 +176,7 @@ After a core reset the sequence restarts at slot 0 with wrap bit 0.
 
 A read returns, for each block, the mapping of the last write to that block that was accepted before the read, or the mapping of a later write to that block that has already retired.
 A read never returns a mapping older than that of the last earlier-accepted write, unless that write completed with an error, in which case it returns the mapping from before that write.
-A read that overlaps a write still in the window or the wait buffer is held until that write retires.
+A read that overlaps a write still in the window or the wait buffer is held until that write retires. At most 16 reads are held; a further read that must be held holds ``cmd_ready`` low, and up to two more commands are accepted behind it.
 A read that overlaps none is not held, so it is dispatched while earlier writes to other blocks of its line still wait for their completions.
 Reads are not ordered among themselves: dispatch words of different reads never interleave, but a later read can dispatch before an earlier one.
 
@@ -194,20 +194,21 @@ Completions can arrive in any order.
 Zones
 ~~~~~
 
-The engine holds up to 32 open zones, each with its zone number and the number of blocks already given to appends.
-``ZONE_CAP`` gives the capacity of every zone in blocks.
-A write takes the lowest-numbered open zone entry with room for all its blocks.
-When none has room, an empty entry is filled from the head of the free-zone list; when no entry is empty, the open zone with the least room is closed and reported, and its entry is filled from the free list.
-A zone that becomes full is closed and reported.
-A retire with an error closes its zone when it retires, which can be any time after its completion arrives, and frees that entry for the next open.
-A write that needs a new zone while such a close is still to come may therefore take either the failed zone's entry or another empty one, and later writes that fit two open zones choose by entry number; the order of the close and the open is free.
+The engine holds 32 zone entries, each empty, open or closed. An open entry holds a zone number and its room, the ``ZONE_CAP`` that held when the zone was opened less the blocks already given to appends, so a change of ``ZONE_CAP`` affects only zones opened later.
+A write takes the lowest-numbered open entry with room for all its blocks.
+When no open entry has room, the lowest-numbered empty entry is opened with the zone at the head of the free-zone list.
+When no entry is empty and none is closed, the open zone with the least room is closed, the lowest-numbered entry on a tie, and the write waits until an entry is empty. How long the search for that zone takes is free.
+A zone whose room falls to 0 is closed. A retire with an error closes its zone if it is still open, and in every case marks the zone as failed.
+A closed entry keeps its zone until every append given to that zone has retired. The zone's record is then pushed to the zone queue and the entry becomes empty. Records ready in the same cycle are pushed lowest entry first, one a cycle, and they wait in their entries while the zone queue is full.
+A zone is therefore reported only after its last append has been taken on ``app_`` and has retired, and a write that needs an empty entry can wait for a backend round trip.
 A write waits while the free list is empty; firmware pushes zones through ``FREE_PUSH``.
-Closed zones are reported in the zone queue, read through ``ZONE_POP``, with a flag for a zone closed after an error completion.
+A write whose count is above ``ZONE_CAP`` fits no zone and waits with no report, and three such writes stop the command port.
+Closed zones are reported in the zone queue, read through ``ZONE_POP``.
 
 Map cache
 ~~~~~~~~~
 
-The forward map cache is four-way, 256 sets, with tree pseudo-LRU replacement.
+The forward map cache is four-way, 256 sets, with tree pseudo-LRU replacement. The pseudo-LRU bits of a set change only on a hit or a fill in it; a flush write-back, an error read and an error retire leave them.
 The tag is the volume and line bits 35:8; the set index is line bits 7:0 XOR the volume shifted left by 4.
 A miss requests the line on ``noc_req_`` (write 0, address the line key). A dirty victim is first written on ``noc_req_`` (write 1) and held in a two-line victim buffer until its write response arrives.
 A miss waits for its own fill, and the NoC stop answers in request order, so by the time a later miss requests a fill every earlier write has been answered. A fill is therefore never requested for a line whose write is still unanswered, and a fill never returns a line older than its last eviction.
@@ -219,14 +220,14 @@ Throughput and latency
 
 The block sustains one map operation every two cycles on hits.
 A read hit without contention presents its first dispatch word at most seven cycles after the command is accepted.
-Other rates follow from the one-word ports: a read of r runs takes r cycles of ``disp_``, an update that replaces k mapped entries takes k cycles of ``gc_``, and writes issue at most WINDOW_DEPTH per backend round trip.
+Other rates follow from the one-word ports: a read of r runs takes r cycles of ``disp_``, an update that replaces k mapped entries takes k cycles of ``gc_``, and writes issue at most WINDOW_DEPTH per backend round trip, or 32 when each fills a zone, because a zone's entry is held until its appends retire.
 A read is granted a map slot only with room for eight words in the 24-word dispatch FIFO, and a retire only with room for eight words in the 24-word GC FIFO, counting words reserved by earlier grants still in the pipeline. So a stalled ``disp_`` or ``gc_`` stalls only the operations that feed it.
 
 Registers
 ---------
 
 The register port uses a four-phase level handshake on ``reg_clk``. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``; the engine performs the access once and raises ``reg_ack``, with ``reg_rdata`` valid for a read; the requester lowers ``reg_req``; the engine lowers ``reg_ack``. Address, write and data must be stable while ``reg_req`` is high.
-The registers are in the core domain. ``reg_addr`` is a word address. An unused address reads 0 and ignores writes.
+The registers are in the core domain. ``reg_addr`` is a word address. An unused address reads 0 and ignores writes, bits that a register does not define read 0 and ignore writes, and ``FLUSH`` and ``FREE_PUSH`` read 0.
 
 Revision 02 adds ``FREE_LOW_MARK`` and the ``FREE_LOW`` bit of ``STATUS``, and reads its own value in ``ID``. Entries marked revision 02 are absent from revision 01, where address 0x00A is unused and ``STATUS`` bit 7 reads 0.
 
@@ -235,10 +236,10 @@ Address    Name             Access  Reset      Description
 =========  ===============  ======  =========  ==============================================================
 0x000      ID               RO                 Block identifier, 5A4E5301 in revision 01 and 5A4E5302 in revision 02. The low byte is the revision.
 0x001      CONTROL          RW      0          Bit 0 ENABLE: commands are accepted only when 1
-0x002      FLUSH            WO                 Any write starts a flush
+0x002      FLUSH            WO                 A write starts a flush, except while FLUSH_BUSY is set
 0x003      STATUS           RO/W1C  0          See below
 0x004      WINDOW_DEPTH     RO      80         Window depth parameter
-0x005      ZONE_CAP         RW      0x40000    Blocks in a zone, bits 18:0, 1 to 0x40000
+0x005      ZONE_CAP         RW      0x40000    Blocks in a zone, bits 18:0, 8 to 0x40000, because a write of eight blocks must fit an empty zone
 0x006      FREE_PUSH        WO                 Bits 12:0 push a zone onto the free list; a push to a full list is dropped and counted
 0x007      FREE_COUNT       RO      0          Zones in the free list, 0 to 32
 0x008      ERROR_POP        RO                 Read pops the error queue (see below)
@@ -251,39 +252,39 @@ Address    Name             Access  Reset      Description
 0x014      MAP_MISSES       RO      0          Map operations that missed
 0x015      EVICTIONS        RO      0          Dirty lines written to the NoC
 0x016      RETIRES          RO      0          Writes retired, successful or not
-0x017      CPL_ERRORS       RO      0          Completions with non-zero status
+0x017      CPL_ERRORS       RO      0          Completions with non-zero status that are not dropped, counted when they retire
 0x018      STALE_CPL        RO      0          Completions dropped for their epoch
 0x019      SPURIOUS_CPL     RO      0          Completions dropped for their slot or wrap bit
 0x01A      STALE_NOC        RO      0          NoC responses dropped after a core reset
 0x01B      FREE_OVERFLOW    RO      0          Free-list pushes dropped
-0x01C      ERROR_OVERFLOW   RO      0          Error records dropped on a full error queue
+0x01C      ERROR_OVERFLOW   RO      0          Error records that waited for room in the error queue, counted once each
 0x01D      GC_WORDS         RO      0          Words sent on ``gc_``
 0x01E      DISP_WORDS       RO      0          Words sent on ``disp_``
 0x020-02F  VOL_LINES[v]     RW      0          Lines in volume v; 0 disables the volume
 =========  ===============  ======  =========  ==============================================================
 
-Counters are 32 bits and wrap. ``CMD_READS`` and ``CMD_WRITES`` count accepted commands by opcode, failed ones included. Each map operation of a read or an update counts once in ``MAP_HITS`` or ``MAP_MISSES``; an error read and an error retire count in neither.
+Counters are 32 bits and wrap. ``CMD_READS`` and ``CMD_WRITES`` count accepted commands by opcode, failed ones included. A command is counted in ``CMD_READS``, ``CMD_WRITES`` and ``CMD_ERRORS``, and a failed write's error record is pushed, when it leaves the intake stage, which can be many cycles after its transfer while the pipeline is stalled. Each map operation of a read or an update counts once in ``MAP_HITS`` or ``MAP_MISSES``; an error read and an error retire count in neither.
 
-STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and release commands), 3 ERROR_PENDING, 4 FREE_EMPTY, 5 ZONE_PENDING, 6 IDLE (no command, write, held read or map operation in flight, and no flush in progress, so IDLE is low while FLUSH_BUSY is set), 7 FREE_LOW (revision 02 only, set while ``FREE_COUNT`` is at most ``FREE_LOW_MARK``). After a reset and the sweep, STATUS reads 0x50 in revision 01 (FREE_EMPTY and IDLE) and 0xD0 in revision 02, where FREE_LOW is set as well.
+STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and release commands), 3 ERROR_PENDING, 4 FREE_EMPTY, 5 ZONE_PENDING, 6 IDLE (no command, write, held read or map operation in flight, and no flush in progress, so IDLE is low while FLUSH_BUSY is set; IDLE can be set while words wait in the dispatch and GC FIFOs and while NoC write responses are owed), 7 FREE_LOW (revision 02 only, set while ``FREE_COUNT`` is at most ``FREE_LOW_MARK``). After a reset and the sweep, STATUS reads 0x50 in revision 01 (FREE_EMPTY and IDLE) and 0xD0 in revision 02, where FREE_LOW is set as well.
 
 FREE_LOW_MARK (revision 02 only): bits 31:6 read 0 and ignore writes. A core reset returns the mark to 4, and a register port reset leaves it. FREE_LOW is read-only, and a write to it has no effect. With a mark of 0 it equals FREE_EMPTY, and with a mark of 32 or more it is always set, because the free list holds at most 32 zones.
 
-ERROR_POP: bit 31 valid, bit 20 kind (0 command error, 1 completion error), bits 19:16 status, bits 15:0 host tag. The queue holds 8 records; a read of an empty queue returns 0.
+ERROR_POP: bit 31 valid, bit 20 kind (0 command error, 1 completion error), bits 19:16 status, bits 15:0 host tag. The queue holds 8 records; a read of an empty queue returns 0. No record is dropped. Counting the records on their way in, a failed command leaves the intake stage only while the queue has room for two records, so it waits there with ``cmd_ready`` falling behind it, and an error retire waits, with every retire after it, until the queue has room for one. A retire's record then finds room even when a failed command's arrives in the same cycle.
 
-ZONE_POP: bit 31 valid, bit 30 failed (closed after an error completion), bits 12:0 zone. The queue holds 32 records. A zone is closed only when the queue has room, so with a full queue the close waits, and so does a write that needs it. Each zone is reported once: an error retire on a zone already closed pushes no record, and a zone that fills before its error retire is reported once with the failed flag.
+ZONE_POP: bit 31 valid, bit 30 failed (an append given to the zone retired with an error), bits 12:0 zone. The queue holds 32 records. Each zone is reported exactly once, after every append given to it has retired (see Zones), unless a core reset clears it first.
 
 Flush
 ~~~~~
 
-A write to ``FLUSH`` stops command acceptance (``cmd_ready`` low), lets the wait buffer, window and hold queue drain, then writes back every dirty map line on ``noc_req_`` and waits for all NoC responses. It then sets ``FLUSH_DONE``. Commands stay blocked until ``FLUSH_DONE`` is cleared or a core reset.
+A write to ``FLUSH`` stops command acceptance (``cmd_ready`` low), lets the intake stage, wait buffer, window and hold queue drain, then writes back every dirty map line on ``noc_req_`` and waits for all NoC responses. It then sets ``FLUSH_DONE``. Commands stay blocked until ``FLUSH_DONE`` is cleared or a core reset. A write to ``FLUSH`` while ``FLUSH_BUSY`` is set has no effect, and one while ``FLUSH_DONE`` is set starts a new flush.
 A planned core reset follows a flush. An unplanned core reset loses the dirty lines.
 
 Resets
 ------
 
-``por_n`` is asserted at power-on, together with ``rst_n`` and ``reg_rst_n``. It resets everything, including the epoch and the count of owed NoC responses, which no other reset clears.
+``por_n`` is asserted at power-on, together with ``rst_n`` and ``reg_rst_n``. It resets everything, including the epoch and the count of owed NoC responses, which no other reset clears. The epoch is 0 during it and advances when the core reset ends, so the first appends after power-on carry epoch 1.
 
-A core reset (``rst_n`` low) alone clears the window, wait buffer, hold queue, zones, free list, queues, FIFOs, registers and PLRU, and drops every beat not yet taken on the sending ports. While it is asserted, and for the tag sweep after it, ``cmd_ready``, ``cpl_ready`` and ``noc_rsp_ready`` are low and no sending port is valid. When it ends, the epoch advances by one (modulo 4) and the engine sweeps all 256 sets to invalidate the tags (256 cycles). Completions of appends issued before the reset carry the old epoch and are dropped; NoC responses owed to requests issued before the reset are dropped. A core reset overlapping a register port reset has the same effect as each alone.
+A core reset (``rst_n`` low) alone clears the window, wait buffer, hold queue, zones, free list, queues, FIFOs, registers and PLRU, and drops every beat not yet taken on the sending ports. The reset passes a three-flop synchronizer, so it acts at the fourth rising ``clk`` edge after ``rst_n`` falls, and a transfer can still happen at the first four. From that edge, and for the tag sweep after the reset, ``cmd_ready``, ``cpl_ready`` and ``noc_rsp_ready`` are low and no sending port is valid. ``por_n`` acts the same way. When it ends, the epoch advances by one (modulo 4) and the engine sweeps all 256 sets to invalidate the tags (256 cycles). Completions of appends issued before the reset carry the old epoch and are dropped; NoC responses owed to requests issued before the reset are dropped. A core reset overlapping a register port reset has the same effect as each alone.
 
 The engine counts, for each of the four epoch values, the appends still owed a completion. An append taken on ``app_`` adds one to the count of its epoch. A completion taken on ``cpl_`` removes one from the count of the epoch it carries, unless that count is zero, whether the completion is then used or dropped. The counts are cleared only by ``por_n``.
 When a core reset ends and the epoch advances to e while the count of e is not zero, no append is issued and every completion that carries epoch e is dropped and counted in ``STALE_CPL``, until the count of e reaches zero. The completion that brings the count to zero is itself dropped; the next one is checked as usual. Meanwhile writes wait in the wait buffer and then hold ``cmd_ready`` low, as with a full window, and reads go on.
@@ -310,7 +311,8 @@ Error completion with reads held on it                 Reads released onto the o
 Miss whose victim holds a held read's line              The held read refills the line when released
 Eviction then fill of the same line                    The fill is requested only after the write's response
 Free-list push to a full list                          Dropped and counted
-Write of a zone's last blocks                          Zone closed and reported after the append issues
+Write of a zone's last blocks                          Zone closed; reported once that append is taken on ``app_`` and retires
+Error retire while a write chooses its zone            The retire closes the zone first and the write takes another; a write given the zone a cycle earlier keeps it, and the zone's record waits for its retire
 Two register accesses                                   Performed one at a time, in order
 Flush with writes in flight                            Writes retire first; dirty lines then written back
 =====================================================  ========================================================================

@@ -113,7 +113,8 @@ It keeps zone, host tag, first block and count (36 bits).
 The retire takes the line key from the window entry of its slot, which stays valid until the grant.
 
 A completion with an error status retires without a map slot.
-It advances the retire sequence, clears the window entry, releases the reads held on it onto the old mapping, reports its zone with the failed flag (closing its entry if the zone is still open), and records host tag and status in the error queue.
+It waits until the error queue has room for its record, then advances the retire sequence, clears the window entry, releases the reads held on it onto the old mapping, marks its zone failed (closing the entry if the zone is still open), and records host tag and status in the error queue.
+The error queue grants room against the records it holds and those on their way in. A failed command leaves the intake stage only with room for two, so that an error retire granted in the same cycle always finds the last slot, and no record is ever dropped.
 
 Sequence numbers and the hold queue
 -----------------------------------
@@ -161,17 +162,24 @@ The walk takes at least 512 cycles (one set a slot) and one ``noc_req_`` cycle f
 Zones
 -----
 
-The zone table has 32 entries of zone number, blocks given (19 bits, up to ``ZONE_CAP``) and state.
-A write takes the lowest-numbered open entry whose room, ``ZONE_CAP`` minus blocks given, covers its count.
-If none has room, an empty entry is opened from the head of the free-zone FIFO.
-If no entry is empty either, the open zone with the least room is closed and reported, and its entry is refilled from the free list.
+The zone table has 32 entries of zone number, room (19 bits), the sequence number of the last append given, and state: empty, open or closed, with a failed flag.
+A write takes the lowest-numbered open entry whose room covers its count. The room starts at the ``ZONE_CAP`` in force when the entry opens.
+If none has room, the lowest-numbered empty entry is opened from the head of the free-zone FIFO.
+If no entry is empty and none is closed, the open zone with the least room is closed, and the write waits for an entry to empty.
 This least-room close is rare, so a search over several cycles is acceptable.
 It is made only when the free list can refill the entry, and otherwise the write waits for a push.
 
 Without the least-room close, 32 open zones that each have fewer blocks left than the waiting write needs would block every write.
 The close wastes fewer than eight blocks of the closed zone, because its room is below the write's count.
-A zone whose room reaches zero is closed and reported after its append issues.
-A close needs room in the 32-record zone queue and waits for it, and an entry with no room is never chosen meanwhile.
+A zone whose room reaches zero is closed after its append is formatted. An error retire closes its zone if it is still open and marks it failed.
+
+A closed entry keeps its zone while its waiting bit is set. The bit is set when an append is given to the zone and cleared by the retire of the sequence number that the entry recorded last, in any state, so a zone whose appends have all retired before it closes is ready at once.
+Retires come in issue order, so every append given to the zone has then been taken on ``app_`` and retired, and an error on any of them has set the failed flag.
+The zone's record is then pushed to the 32-record zone queue, the lowest ready entry first, and the entry empties.
+A full queue holds the records in their entries, and writes that need an entry wait with them.
+Retires never wait for the zone queue, so a full zone queue can't block the retire that would free an entry.
+Holding the entry costs a write that needs a new zone, while all 32 entries are in use, up to a backend round trip.
+With ``ZONE_CAP`` at its minimum of eight blocks and writes of eight blocks, which fill a zone each, writes issue at most 32 per round trip rather than WINDOW_DEPTH.
 
 Map cache
 ---------
@@ -181,7 +189,7 @@ It covers 1,024 lines, which map 32 MiB of volume space.
 
 - The tag is the volume and line bits 35:8 (32 bits), stored with valid and dirty in one 34-bit word a way.
 - The set index is line bits 7:0 XOR the volume shifted left by 4, so line 0 of every volume does not land in one set.
-- Replacement is tree pseudo-LRU with 3 bits for each set, 768 flops in all, updated by every hit and fill.
+- Replacement is tree pseudo-LRU with 3 bits for each set, 768 flops in all, updated by every hit and fill and by nothing else, so a flush write-back, an error read and an error retire leave them.
 
 Data macro ``Dw.j`` holds bits 64j to 64j + 63 of way w.
 A slot reads all four ways of the set, so the line of every way is at hand in the compare cycle.
@@ -264,6 +272,7 @@ What the models leave out:
 
 - The message model steps atomically, has one block a line, one set of one way holding two lines, no PLRU, zones that always have room, no FIFOs and no register bridge, and backends and a NoC stop that hold two requests each. Its reset run was cut to one waiting write and one hold entry, with no flush, to finish in time, so flush and reset together are not checked.
 - The pipeline model has no misses, resets, flush, error completions, zones or register port, one block a line, and two-word FIFOs with a two-word reservation.
+- Neither model has zone entries, the zone queue or the error queue, so the waits of a write for a zone entry, of a zone record for queue room and of a retire for error queue room are checked only by the testbench.
 
 Clocks and modes
 ----------------
@@ -589,6 +598,9 @@ Stream                                   Operations a cycle, at most
 reads of r runs                          min(1/2, 1/r)
 updates that replace k mapped entries    min(1/2, 1/k)
 writes, backend round trip L             min(1/2, WINDOW_DEPTH / (L + 6))
+writes that each fill a zone             min(1/2, 32 / (L + 6)), and no more than
+                                         firmware's rate of ``FREE_PUSH`` and
+                                         ``ZONE_POP`` once 32 zones are used
 half reads of r runs, half writes        reads min(1/4, 1/r)
 =======================================  =========================================
 
