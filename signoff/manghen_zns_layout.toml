@@ -718,19 +718,19 @@ reason = "request, acknowledge and core reset levels of the register bridge, eac
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.stage1"]
-reason = "core reset, asserted at once and released through the core clock synchronizer"
+reason = "core reset; assertion and release both pass the three-flop core clock synchronizer, so it acts only while clk runs"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.stage1"]
-reason = "register port reset, released through the register clock synchronizer"
+reason = "register port reset; assertion and release both pass the three-flop register clock synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["por_n"]
 to = ["u_por_sync.stage1", "u_reg_por_sync.stage1"]
-reason = "power-on reset, released through one synchronizer in each clock domain"
+reason = "power-on reset; assertion and release both pass a three-flop synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "qualified"
