@@ -103,9 +103,13 @@ foreach net [$block getNets] {
 #
 # The tag read, compare and way select run from the tag macros' edge to the data macros' next
 # edge, so the tag macros are clocked one buffer stage ahead of the registers and the data
-# macros one stage behind them. The tag buffer is fed one level above the leaf's input net,
-# and the data buffer from the leaf's own net; the second buffer of a far pin takes one level
-# more. The register files are clocked as before, one stage behind the registers.
+# macros one stage behind them. The tag buffer is fed one level above the leaf's input net;
+# the second buffer of a far pin takes one level more. The register files are clocked as
+# before, one stage behind the registers.
+#
+# A data macro's buffer is always fed over a second buffer from the leaf's input net. Fed from
+# the leaf's own net, it would put a register net above a buffer stage, where the trunk rule
+# would have to take register pins up to M5.
 set sram_stages {tag -1 data 1 register_file 1}
 set sram_port [dict create]
 foreach {iterm old_net} $sram_clock_pins {
@@ -140,7 +144,6 @@ dict for {iterm port} $sram_port {
     error "no leaf of the $port tree for [$sram getName]"
   }
   set two_port [expr {[$sram findITerm wclk] ne "NULL"}]
-  set far [expr {$best_distance > $feed_reach || $two_port}]
   if {$two_port} {
     set stages [dict get $sram_stages register_file]
   } elseif {[string match *u_tag* [$sram getName]]} {
@@ -148,6 +151,7 @@ dict for {iterm port} $sram_port {
   } else {
     set stages [dict get $sram_stages data]
   }
+  set far [expr {$best_distance > $feed_reach || $two_port || $stages == 1}]
   # Registers hang on the leaf's net; a buffer fed from a net k levels above it puts its pin
   # k - 1 stages ahead of them, and a second buffer one stage later.
   set feed [[$best findITerm Y] getNet]
@@ -363,12 +367,14 @@ proc clone_feed {feed twins index reason {levels_up 0}} {
     $clone setLocation {*}[$source getLocation]
   }
   $clone setPlacementStatus PLACED
+  set feed_name [$feed getName]
+  set source_name [$source getName]
   if {[llength [$feed getITerms]] == 1} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $feed
   }
   return [format "%-26s %3d twins moved off %s, fed beside %s, %s" [$clone getName] [llength $twins] \
-    [$feed getName] [$source getName] $reason]
+    $feed_name $source_name $reason]
 }
 
 set far_twins [dict create]

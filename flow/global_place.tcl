@@ -27,6 +27,9 @@ foreach iterm [$scan_enable getITerms] {
 connect_supplies
 
 # PLACEMENT
+# The zone table reads and writes every entry from shared buses, so its cells get two sites
+# on each side, where others get one, to keep its routes within the tracks around it.
+set_placement_padding -instances [get_cells u_zone_alloc.*] -left 2 -right 2
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # REPORT

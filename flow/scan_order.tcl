@@ -198,7 +198,7 @@ proc remove_unloaded_buffers {net} {
     }
     set driver [$iterm getInst]
   }
-  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+  if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINVDC)} [[$driver getMaster] getName]]} {
     return
   }
   set input [[$driver findITerm A] getNet]
@@ -232,7 +232,7 @@ proc chain_head {port} {
       if {[is_scan_input $iterm]} {
         return $net
       }
-      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB|CKINVDC)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
@@ -265,7 +265,7 @@ proc chain_tail {port} {
     if {[string match SDFH* $master] || $loads > 1} {
       return $load
     }
-    if {![regexp {^(BUF|INV)} $master]} {
+    if {![regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
       break
     }
     set load [$driver findITerm A]

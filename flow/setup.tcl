@@ -156,7 +156,8 @@ proc set_sram_hold_margin {} {
 
 # CLOCK TRUNKS
 # A trunk is a clock net above the final buffer stage: it is reached from a clock port
-# through buffers, inverters and clock gates, and drives only such cells.
+# through buffers, inverters and clock gates, and drives at least one such cell, whatever
+# else it drives.
 proc tree_output {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
   set pin [[$iterm getMTerm] getName]
@@ -185,19 +186,18 @@ proc clock_trunks {} {
       continue
     }
     dict set visited $net 1
-    set sinks 0
+    set stages 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set next [tree_output $iterm]
-      if {$next eq ""} {
-        incr sinks
-      } else {
+      if {$next ne ""} {
+        incr stages
         lappend queue $next
       }
     }
-    if {$sinks == 0} {
+    if {$stages > 0} {
       lappend trunks $net
     }
   }

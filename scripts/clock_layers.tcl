@@ -1,6 +1,7 @@
 # Wire of every clock trunk by layer, from the routed database. A trunk is a clock net above
 # the final buffer stage: it is reached from a clock port through buffers, inverters and
-# clock gates, and drives only such cells, no register or SRAM clock pin.
+# clock gates, and drives at least one such cell. A net that also drives register or SRAM
+# clock pins is a trunk too, and is counted apart in the report.
 #
 # Trunk wire must lie on M5 to M7, apart from pin access. A piece of wire below M5 counts as
 # pin access when both of its ends lie within 1.5 um of a pin of the same net, which admits
@@ -44,6 +45,7 @@ proc tree_output {iterm} {
 
 set trunks {}
 set leaves 0
+set mixed {}
 set visited [dict create]
 set queue {}
 foreach port $clock_ports {
@@ -61,6 +63,7 @@ while {[llength $queue] > 0} {
   }
   dict set visited $net 1
   set sinks 0
+  set stages 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -68,12 +71,18 @@ while {[llength $queue] > 0} {
     set next [tree_output $iterm]
     if {$next eq ""} {
       incr sinks
-    } elseif {$next ne "NULL"} {
-      lappend queue $next
+    } else {
+      incr stages
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
     }
   }
-  if {$sinks == 0} {
+  if {$stages > 0} {
     lappend trunks $net
+    if {$sinks > 0} {
+      lappend mixed [$net getName]
+    }
   } else {
     incr leaves
   }
@@ -193,8 +202,11 @@ foreach net $trunks {
 }
 
 # REPORT
-puts [format "clock trunks %d, leaf nets %d, allowed layers %s to %s" \
-  [llength $trunks] $leaves $lowest $highest]
+puts [format "clock trunks %d, %d of them also driving register or SRAM clock pins, leaf nets %d, allowed layers %s to %s" \
+  [llength $trunks] [llength $mixed] $leaves $lowest $highest]
+foreach name $mixed {
+  puts "trunk with clock pins $name"
+}
 puts [format "%-6s %12s %12s" layer "wire um" "pin access"]
 foreach layer [$tech getLayers] {
   set name [$layer getName]
@@ -213,7 +225,7 @@ if {[llength $unrouted] > 0} {
   error "[llength $unrouted] clock trunks without wire, first [lrange $unrouted 0 4]"
 }
 if {[dict size $failing] > 0} {
-  set worst [lrange [lsort -real -decreasing -stride 2 -index 1 $failing] 0 9]
+  set worst [lrange [lsort -real -decreasing -stride 2 -index 1 $failing] 0 19]
   foreach {net run} $worst {
     puts [format "FAIL %-40s %8.2f um outside %s to %s" $net $run $lowest $highest]
   }
