@@ -73,7 +73,10 @@
       "+test=errors",
       "+test=resets",
       "+test=registers",
-      "+test=registers +clk_ns=10"
+      "+test=registers +clk_ns=10",
+      "+test=zone_close",
+      "+test=zone_failed",
+      "+test=error_queue"
     ],
     "timescale": "1ns/1ps"
   },

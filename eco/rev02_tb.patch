@@ -1,8 +1,8 @@
 --- a/tb/zns_ref_model.sv
 +++ b/tb/zns_ref_model.sv
-@@ -16,6 +16,17 @@
-   localparam int FREE_LIST_DEPTH = 32;
+@@ -17,6 +17,17 @@
    localparam int OPEN_ZONES = 32;
+   localparam int TABLE_LIMIT = 64;
  
 +  // REGISTER VALUES
 +  localparam bit [31:0] BLOCK_ID = 32'h5A4E5302;
@@ -18,7 +18,7 @@
    // WORD BUILDERS
    function automatic bit [127:0] make_command(bit [1:0] opcode, bit [15:0] tag, bit [3:0] volume,
                                                 bit [35:0] line, int first, int count, bit [62:0] junk);
-@@ -108,6 +119,10 @@
+@@ -109,6 +120,10 @@
      bit raised;
      longint count_raised;                 // model count of a watched counter at the raise
      longint count_acked;                  // and when reg_ack was seen
@@ -29,7 +29,7 @@
      realtime ack_time;                    // reg_clk edge where reg_ack rose
    endclass
  
-@@ -217,6 +232,7 @@
+@@ -273,6 +288,7 @@
      int window_depth = 64;
      int zone_capacity = 'h40000;
      int unsigned volume_lines[16];
@@ -37,15 +37,15 @@
      bit enable;
  
      // time and failures
-@@ -314,6 +330,7 @@
+@@ -374,6 +390,7 @@
        zones = new;
        worlds = '{zones};
        zone_capacity = 'h40000;
 +      free_low_mark = FREE_LOW_MARK_RESET;
-       failed_once.delete();
        error_queue.delete();
        error_flexible.delete();
-@@ -915,6 +932,23 @@
+       foreach (volume_lines[v])
+@@ -1139,6 +1156,23 @@
        set_worlds(kept);
      endfunction
  
@@ -96,7 +96,7 @@
  
    // CLOCKS AND RESETS
    realtime clk_period = 1.111ns;
-@@ -710,6 +712,8 @@
+@@ -711,6 +713,8 @@
          reg_req = 1;
          reg_current.raised = 1;
          reg_current.count_raised = counter_model(reg_current.address);
@@ -105,7 +105,7 @@
          reg_wait = 0;
          reg_state = 1;
          if (reg_current.write)
-@@ -719,6 +723,8 @@
+@@ -722,6 +726,8 @@
          reg_current.ack_time = $realtime - reg_period / 2;
          reg_current.rdata = reg_rdata;
          reg_current.count_acked = counter_model(reg_current.address);
@@ -114,7 +114,7 @@
          reg_rdata_moved = 0;
          reg_req = 0;
          reg_state = 2;
-@@ -751,6 +757,7 @@
+@@ -758,6 +764,7 @@
      case (address)
        REG_CONTROL: model.enable = value[0];
        REG_ZONE_CAP: model.zone_capacity = value[18:0];
@@ -122,7 +122,7 @@
        REG_FREE_PUSH: begin
          model.free_push(value[12:0]);
          zone_pointer.delete(value[12:0]);
-@@ -993,6 +1000,54 @@
+@@ -997,6 +1004,54 @@
          model.zone_pop(pops[i].rdata);
    endtask
  
@@ -177,7 +177,7 @@
    // The access is performed between the raise and reg_ack, so the value lies between the counts then.
    task automatic counter_read(bit [9:0] address, string name);
      RegAccess access;
-@@ -1020,6 +1075,9 @@
+@@ -1024,6 +1079,9 @@
        fail($sformatf("%s: STATUS %h, expected idle with no sweep or flush", label, value));
      if (value[FREE_EMPTY] != (model.zones.free_list.size() == 0))
        fail($sformatf("%s: STATUS.FREE_EMPTY %0b with %0d zones free", label, value[FREE_EMPTY], model.zones.free_list.size()));
@@ -187,7 +187,7 @@
      if (check_queues) begin
        if (value[ERROR_PENDING] != (model.error_queue.size() != 0))
          fail($sformatf("%s: STATUS.ERROR_PENDING %0b with %0d records", label, value[ERROR_PENDING], model.error_queue.size()));
-@@ -1027,6 +1085,7 @@
+@@ -1031,6 +1089,7 @@
          fail($sformatf("%s: STATUS.ZONE_PENDING %0b with %0d records", label, value[ZONE_PENDING], model.zones.closed.size()));
      end
      reg_expect(REG_FREE_COUNT, model.zones.free_list.size(), {label, ": FREE_COUNT"});
@@ -195,7 +195,7 @@
      reg_read_word(REG_CMD_READS, value);
      if (value < model.reads_valid || value > model.reads_all)
        fail($sformatf("%s: CMD_READS %0d, expected %0d to %0d", label, value, model.reads_valid, model.reads_all));
-@@ -1159,6 +1218,8 @@
+@@ -1167,6 +1226,8 @@
      reg_read_word(REG_STATUS, value);
      if (value[SWEEP_BUSY])
        fail($sformatf("STATUS %h shows the sweep after the first access was acknowledged", value));
@@ -204,7 +204,7 @@
      reg_expect(REG_ID, ID_VALUE, "ID");
      reg_read_word(REG_WINDOW_DEPTH, value);
      model.window_depth = value;
-@@ -2779,6 +2840,53 @@
+@@ -3239,6 +3300,53 @@
      drain("after power-on");
      check_registers("power-on");
      pop_queues();
@@ -258,7 +258,7 @@
    endtask
  
    // A write in slot 0 has its completion withheld over four core resets, which bring its epoch
-@@ -2997,6 +3105,8 @@
+@@ -3457,6 +3565,8 @@
      if (value[SWEEP_BUSY] || value[FLUSH_BUSY] || value[FLUSH_DONE] || value[ERROR_PENDING] || value[ZONE_PENDING] ||
          !value[FREE_EMPTY] || !value[IDLE])
        fail($sformatf("STATUS %h after reset", value));
@@ -267,7 +267,7 @@
      reg_expect(REG_ID, ID_VALUE, "ID");
      reg_expect(REG_CONTROL, 0, "CONTROL after reset");
      reg_read_word(REG_WINDOW_DEPTH, value);
-@@ -3004,6 +3114,7 @@
+@@ -3464,6 +3574,7 @@
      if (value != WINDOW_DEPTH_RESET)
        fail($sformatf("WINDOW_DEPTH read %0d, the register table gives %0d", value, WINDOW_DEPTH_RESET));
      reg_expect(REG_ZONE_CAP, 'h40000, "ZONE_CAP after reset");
@@ -275,7 +275,7 @@
      reg_expect(REG_FREE_COUNT, 0, "FREE_COUNT after reset");
      reg_expect(REG_ERROR_POP, 0, "ERROR_POP after reset");
      reg_expect(REG_ZONE_POP, 0, "ZONE_POP after reset");
-@@ -3020,7 +3131,7 @@
+@@ -3480,7 +3591,7 @@
  
    task automatic test_registers();
      int unsigned lines[4] = '{512, 512, 0, 0};
@@ -284,7 +284,7 @@
      bit [31:0] value;
      RegAccess first;
      RegAccess second;
-@@ -3044,6 +3155,14 @@
+@@ -3504,6 +3615,14 @@
      reg_expect(REG_CONTROL, 1, "CONTROL");
      reg_write_word(REG_CONTROL, 0);
      reg_expect(REG_CONTROL, 0, "CONTROL");
@@ -299,7 +299,7 @@
  
      // unused and read-only addresses
      foreach (unused[i]) begin
-@@ -3062,6 +3181,7 @@
+@@ -3522,6 +3641,7 @@
      reg_write_word(REG_ZONE_POP, 9);
      reg_expect(REG_CONTROL, 0, "CONTROL after writes elsewhere");
      reg_expect(REG_ZONE_CAP, 'h40000, "ZONE_CAP after writes elsewhere");
@@ -307,7 +307,7 @@
  
      // back-to-back accesses
      first = new;
-@@ -3094,6 +3214,16 @@
+@@ -3554,6 +3674,16 @@
      if (value[FLUSH_DONE])
        fail("FLUSH_DONE not cleared by writing 1");
  
@@ -324,7 +324,7 @@
      // traffic with counters
      for (int v = 0; v < 16; v++)
        reg_write_word(REG_VOL_LINES + 10'(v), v < 4 ? lines[v] : 0);
-@@ -3192,6 +3322,131 @@
+@@ -3652,6 +3782,131 @@
      drain("register resets");
      check_registers("register resets");
      pop_queues();
