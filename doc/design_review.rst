@@ -171,7 +171,7 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - A zone closed after its last append has retired, by a least-room close of an idle zone or an error close on that same append, waits for a retire that never comes again, so its entry never empties and writes stop.
      - high
      - Each entry has a waiting bit, set when an append is given to it and cleared by the retire of the sequence number it recorded last, in any state. A closed entry whose bit is clear is ready at once.
-     - runs ``zone_close`` and ``zone_failed``
+     - runs ``zones`` (least-room closes of zones whose appends have retired) and ``zone_failed`` (an error on a zone's last append)
    * - DR-35
      - A flush with a full error or zone queue never completes while firmware waits for ``FLUSH_DONE`` without popping, and a failed command still waiting in the intake stage could be cleared by the planned reset unreported.
      - high

@@ -197,12 +197,12 @@ Zones
 The engine holds 32 zone entries, each empty, open or closed. An open entry holds a zone number and its room, the ``ZONE_CAP`` that held when the zone was opened less the blocks already given to appends, so a change of ``ZONE_CAP`` affects only zones opened later.
 A write takes the lowest-numbered open entry with room for all its blocks.
 When no open entry has room, the lowest-numbered empty entry is opened with the zone at the head of the free-zone list.
-When no entry is empty and none is closed, the open zone with the least room is closed, the lowest-numbered entry on a tie, and the write waits until an entry is empty. How long the search for that zone takes is free.
+When no entry is empty and none is closed, and the free list holds a zone, the open zone with the least room is closed, the lowest-numbered entry on a tie, and the write waits until an entry is empty. How long the search for that zone takes is free.
 A zone whose room falls to 0 is closed. A retire with an error closes its zone if it is still open, and in every case marks the zone as failed.
 A closed entry keeps its zone until every append given to that zone has retired. The zone's record is then pushed to the zone queue and the entry becomes empty. Records ready in the same cycle are pushed lowest entry first, one a cycle, and they wait in their entries while the zone queue is full.
 A zone is therefore reported only after its last append has been taken on ``app_`` and has retired, and a write that needs an empty entry can wait for a backend round trip.
 A write waits while the free list is empty; firmware pushes zones through ``FREE_PUSH``.
-A write whose count is above ``ZONE_CAP`` fits no zone and waits with no report, and three such writes stop the command port.
+A write whose count is above ``ZONE_CAP`` can't open a zone. It takes an open entry that still has room from an earlier, larger ``ZONE_CAP``, and otherwise waits with no report, and three such writes stop the command port.
 Closed zones are reported in the zone queue, read through ``ZONE_POP``.
 
 Map cache
@@ -257,7 +257,7 @@ Address    Name             Access  Reset      Description
 0x019      SPURIOUS_CPL     RO      0          Completions dropped for their slot or wrap bit
 0x01A      STALE_NOC        RO      0          NoC responses dropped after a core reset
 0x01B      FREE_OVERFLOW    RO      0          Free-list pushes dropped
-0x01C      ERROR_OVERFLOW   RO      0          Error records that waited for room in the error queue, counted once each
+0x01C      ERROR_OVERFLOW   RO      0          Error records that waited for room in the error queue, counted once each when it is next to leave and first finds no room
 0x01D      GC_WORDS         RO      0          Words sent on ``gc_``
 0x01E      DISP_WORDS       RO      0          Words sent on ``disp_``
 0x020-02F  VOL_LINES[v]     RW      0          Lines in volume v; 0 disables the volume
@@ -269,7 +269,7 @@ STATUS bits: 0 SWEEP_BUSY, 1 FLUSH_BUSY, 2 FLUSH_DONE (write 1 to clear it and r
 
 FREE_LOW_MARK (revision 02 only): bits 31:6 read 0 and ignore writes. A core reset returns the mark to 4, and a register port reset leaves it. FREE_LOW is read-only, and a write to it has no effect. With a mark of 0 it equals FREE_EMPTY, and with a mark of 32 or more it is always set, because the free list holds at most 32 zones.
 
-ERROR_POP: bit 31 valid, bit 20 kind (0 command error, 1 completion error), bits 19:16 status, bits 15:0 host tag. The queue holds 8 records; a read of an empty queue returns 0. No record is dropped. Counting the records on their way in, a failed command leaves the intake stage only while the queue has room for two records, so it waits there with ``cmd_ready`` falling behind it, and an error retire waits, with every retire after it, until the queue has room for one. A retire's record then finds room even when a failed command's arrives in the same cycle.
+ERROR_POP: bit 31 valid, bit 20 kind (0 command error, 1 completion error), bits 19:16 status, bits 15:0 host tag. The queue holds 8 records; a read of an empty queue returns 0. No record is dropped. Counting the records on their way in, a failed command leaves the intake stage only while the queue has room for two records, so it waits there with ``cmd_ready`` falling behind it, and an error retire waits, with every retire after it, until the queue has room for one. A retire's record then finds room even when a failed command's arrives in the same cycle, and failed commands alone fill at most seven places. Records enter in the order in which they were granted room, a failed command's before an error retire's granted in the same cycle.
 
 ZONE_POP: bit 31 valid, bit 30 failed (an append given to the zone retired with an error), bits 12:0 zone. The queue holds 32 records. Each zone is reported exactly once, after every append given to it has retired (see Zones), unless a core reset clears it first.
 
