@@ -73,10 +73,7 @@
       "+test=errors",
       "+test=resets",
       "+test=registers",
-      "+test=registers +clk_ns=10",
-      "+test=zone_close",
-      "+test=zone_failed",
-      "+test=error_queue"
+      "+test=registers +clk_ns=10"
     ],
     "timescale": "1ns/1ps"
   },
