@@ -16,7 +16,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
   lappend eco_taps count_n$bit [list qn "u_zone_alloc.free_count\[$bit\]\$_SDFFE_PP0P_"]
   lappend eco_taps mark_n$bit [list qn @mark_$bit]
 }
-lappend eco_taps valid_n {qn "u_reg_bridge.acc_valid$_DFF_P_"}
+lappend eco_taps valid_n {qn "u_reg_bridge.acc_valid$_SDFF_PP0_"}
 lappend eco_taps write_n {qn "u_reg_bridge.acc_write$_DFFE_PP_"}
 # The core reset is the OR of the two synchronizers' outputs, and a buffer tree carries it
 # across the block. signal {or_tree A B} is the net of that tree nearest the patch, so that
