@@ -43,8 +43,8 @@ SUBUNITS = {
 # and at most that many rising edges of clk. An observer keeps a design signal as it was before
 # the last rising edge of a clock, for invariants that need it.
 MUTANTS = {
-    '92': {
-        'change': ('zns_zone_alloc.sv', 278,
+    '93': {
+        'change': ('zns_zone_alloc.sv', 284,
                    'if (rst || !scan_want || least_close) begin',
                    "if (rst || !scan_want || 1'b0) begin"),
         'keep': ['zns_zone_alloc', 'zns_regs'],
@@ -65,7 +65,7 @@ MUTANTS = {
             '(!G.u_zone_alloc.scan_active && !G.u_zone_alloc.scan_done && !M.u_zone_alloc.scan_done)',
         ],
     },
-    '107': {
+    '108': {
         'change': ('zns_map_pipe.sv', 563,
                    '!sweep_busy && !s2_valid && !miss_active && !flush_active && !flush_push_pending',
                    "1'b1"),
@@ -99,7 +99,7 @@ MUTANTS = {
             '(G.u_regs.settle_count == M.u_regs.settle_count) || (G.u_regs.flush_state != 3\'d1)',
         ],
     },
-    '95': {
+    '96': {
         'change': ('zns_reg_bridge.sv', 174,
                    'busy && acc_done',
                    "busy && 1'b1"),
@@ -163,7 +163,7 @@ MUTANTS = {
         ],
     },
     '2': {
-        'change': ('zns_zone_alloc.sv', 290,
+        'change': ('zns_zone_alloc.sv', 296,
                    'if (!scan_active && !scan_done) begin',
                    "if (!scan_active && 1'b0) begin"),
         'keep': ['zns_zone_alloc', 'zns_regs'],

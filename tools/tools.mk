@@ -52,10 +52,10 @@ equivalence: $(EQ_PLACED_NETLIST) $(SYNTH_DIR)/synth.v
 
 # MUTANT PROOFS
 # Mutants that the testbench cannot catch because no port shows them are proved equal to the
-# RTL, and a mutant that the testbench catches has to fail the same proof. Mutant 95 holds only
+# RTL, and a mutant that the testbench catches has to fail the same proof. Mutant 96 holds only
 # with the clock ratio of the interface, and control 4 fails under that same clock rule.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
-MUTANT_PROOFS ?= 92 107 95
+MUTANT_PROOFS ?= 93 108 96
 MUTANT_CONTROLS ?= 2 4
 
 mutant-proofs:
