@@ -136,7 +136,7 @@ Every trunk keeps a rule of doubled spacing on M5 to M7 against coupling.
 The 24 lane clock gates of the GC FIFO stand together in the north strip, and their gated trunks run side by side along it.
 In earlier layouts one of them, or one of the dispatch FIFO's, met a neighbouring track of its own on M6 and dropped to M4 for 0.1 um.
 The flow then routes such a trunk again without the doubled spacing, which puts neighbours at minimum spacing along its whole length, so that its delay can move with a switching neighbour; sign-off reads coupling as grounded capacitance and does not bound that.
-In release 1.1 no trunk needed it, and all 760 keep the rule.
+A trunk is any clock net that drives a buffer, inverter or clock gate of the tree, whatever else it drives, and every data macro's clock buffer hangs on a trunk of its own. In release 1.5 no trunk needed the reroute, and all 714 keep the rule.
 
 Timing and power at the boundary
 --------------------------------
@@ -221,22 +221,21 @@ Scan budget on ``clk``, mode ``func``      444.4 ps                             
 - In mode ``shift`` both clocks run at 100 MHz at both grades, and only the reset and crossing bound follows the grade.
 - The top applies the models as at 900 MHz, SS for setup and FF for hold, with the instance's cell delay derate at 1.0.
 
-Release 1.3 meets the 900 MHz grade with revision 01. Its layout, which carries the spare cells, misses setup at 1.0 GHz by 26.3 ps on ``noc_req_ready``, so a top of the 1.0 GHz grade must take release 1.2, which meets both grades but has no spare cells. Revision 02 meets setup, hold and the slew limit at 900 MHz; sign-off does not pass it only because it counts the eight spare tie-high cells that the change connects as added cells (see the README).
-Sign-off's whole runs measured the following with each grade's constraints.
+Release 1.5 is the current release. Sign-off passes revision 01 at both grades. At 1.0 GHz its worst path is ``noc_req_ready`` into the NoC request flops with +1.2 ps of setup at SS, under the 10 ps that the plan keeps for noise between builds and later metal changes, so a top of the 1.0 GHz grade has no margin on that input beyond its 720 ps budget.
+Revision 02 meets setup and hold at both grades, but 8 pins of its patch exceed the 70 ps slew limit at SS (worst 74.3 ps), and sign-off counts the spare tie-high cells that the change connects as added cells, so revision 02 is not signed off at either grade.
+``make handoff`` writes revision 02's views by default; ``HANDOFF_REVISION=01`` writes those of revision 01, the signed-off one.
+Sign-off's whole runs of release 1.5 measured the following with each grade's constraints.
 
 =====================  ====================  =========================  =====================
-Release and grade      Setup, ``func``, SS   Hold, SS / FF, both modes  Setup, ``shift``, SS
+Revision and grade     Setup, ``func``, SS   Hold, SS / FF, both modes  Setup, ``shift``, SS
 =====================  ====================  =========================  =====================
-1.2, 900               +111.4 ps             +2.9 / +4.0 ps             +946.9 ps
-1.2, 1000              +0.4 ps               +2.9 / +4.0 ps             +835.9 ps
-1.3 revision 01, 900   +84.7 ps              +3.7 / +4.7 ps             +951.4 ps
-1.3 revision 01, 1000  -26.3 ps              +3.7 / +4.7 ps             +840.4 ps
-1.3 revision 02, 900   +85.9 ps              +5.0 / +4.7 ps             +951.3 ps
-1.3 revision 02, 1000  -25.1 ps              +5.0 / +4.7 ps             +840.3 ps
+revision 01, 900       +112.2 ps             +15.6 / +5.1 ps            +948.6 ps
+revision 01, 1000      +1.2 ps               +15.6 / +5.1 ps            +837.6 ps
+revision 02, 900       +112.5 ps             +15.6 / +5.1 ps            +948.6 ps
+revision 02, 1000      +1.5 ps               +15.6 / +5.1 ps            +837.6 ps
 =====================  ====================  =========================  =====================
 
-At 1.0 GHz the worst path is ``noc_req_ready`` into the NoC request flops, which leaves the top no margin on that input beyond its 720 ps budget.
-The worst hold slack is only 3.7 ps at SS and 4.7 ps at FF on revision 01 of release 1.3, and 5.0 and 4.7 ps on revision 02.
+The worst hold slack is +5.1 ps at FF on both revisions, between two map pipeline registers; on ``noc_req_ready`` our path report gives +22.5 ps at SS and +12.4 ps at FF on revision 01.
 A top that times the block flat, from its netlist and SPEF, reaches the block's clock pin with its own tree and transition, so it can read hold a few picoseconds lower than the block alone does and must not take these figures as margin.
 
 Three checks hold the views to the layout, each with a planted-fault twin that must fail:

@@ -9,7 +9,9 @@ the two clocks to the ratio that the interface gives.
 The testbench was not changed for them.
 The RTL of the 1.0 GHz grade changed the draw: the same change of ``map_idle`` is drawn as mutant 106 there, and 92 and 95 keep their numbers.
 With the data selects of release 1.4 it is drawn as 107 again, and 92 and 95 keep theirs; sign-off's mutation check of 1.4 leaves exactly these three alive (CI draw on 3acc590).
-``make mutant-proofs`` proves it under the number of the current draw; the records below keep the numbers of the run they come from.
+The zone entries of release 1.5 move the three to 93, 96 and 108, and sign-off's mutation check leaves exactly these alive (CI draw on 6322f3d). Mutant 93 is the same change at ``zns_zone_alloc.sv:284``, where a least-room close is now made only while no entry is closed, and the close leaves its entry closed, so ``scan_want`` is again low in the next cycle.
+``make mutant-proofs`` proves them under the numbers of the current draw; the records below keep the numbers of the run they come from.
+On the RTL of release 1.5 the proofs of 93 (493 registers, 7 invariants), 108 (1,038, 13) and 96 (836, 21) passed, and the controls 2 and 4 failed at step 1 as before.
 
 ======  ==========================  =====================================================  ==========
 Mutant  Place                       Change                                                 Outcome
