@@ -122,4 +122,5 @@ The clock tree check fails on both revisions::
     FAIL clk register skew 50.2 ps over the limit of 50.0 ps
     FAIL clk response window early: -5.3 to 23.8 ps ahead of the mean, window 0 to 50.0 ps   (FF)
 
-Not done on this build: ``--release`` on the revision 02 levels, and a cause for the response registers' window, which was not looked into.
+``signoff run signoff/manghen_zns_1ghz.toml --release`` on the same build, from a checkout of b38bdcf, gave ``SIGNOFF PASS manghen_zns_1ghz: 29 passed``, the record check among them.
+Not done on this build: ``--release`` on the other three levels, and a cause for the response registers' window, which was not looked into.
