@@ -216,15 +216,7 @@ read_constraints
 set_sram_hold_margin
 estimate_parasitics -placement
 
-# NOC RESPONSE REGISTERS
-# The response registers take an input whose outside delay can be 0 ps. On a leaf like any
-# other register they were clocked 20 to 40 ps after the port's reference at the fast corner,
-# once clock OCV is counted, and each bit took seven hold buffers that cost 160 ps of its setup
-# at the slow corner. Each leaf that clocks them gets a twin fed from higher up the tree, and a
-# leaf left without loads is removed. The twin is a strong buffer, fed one level above the
-# leaf's input, or two where the arrivals on the tree predict one level to leave a register
-# less than 15 ps ahead of the mean of the registers at the slow corner: a group predicted 12
-# ps ahead came 8 ps after it once routed, behind a twin of the leaf's own size.
+# TIMING ON THE TREE
 proc mean_late_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -250,6 +242,170 @@ proc pin_late_arrival {inst pin} {
   return [get_property [lindex $pins 0] arrival_max_rise]
 }
 
+# NOC REQUEST REGISTERS
+# noc_req_ready reaches the 296 request registers through a tree of equal branches, so a leaf
+# that clocks some of them earlier than the rest takes its difference off the ready input's
+# setup at 1.0 GHz. One leaf came 9 ps ahead of the others and left +1.2 ps where the rest kept
+# +9 ps or more. Request registers on a leaf more than 5 ps ahead of their mean move to the
+# nearest leaf within 30 um that clocks request registers no more than 1 ps ahead of it and
+# keeps 40 sinks at most with them.
+set request_groups [dict create]
+set request_arrivals [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && \
+      [regexp {^u_map_pipe[./]u_noc_if[./]noc_req_(addr|data)\\?\[} [$inst getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend request_groups $net $inst
+    dict lappend request_arrivals $net [pin_late_arrival $inst CLK]
+  }
+}
+set request_count 0
+set request_sum 0.0
+dict for {net arrivals} $request_arrivals {
+  incr request_count [llength $arrivals]
+  foreach arrival $arrivals {
+    set request_sum [expr {$request_sum + $arrival}]
+  }
+}
+if {$request_count != 296} {
+  error "expected 296 NoC request registers, found $request_count"
+}
+set request_mean [expr {$request_sum / $request_count}]
+set leaf_arrival [dict create]
+dict for {net arrivals} $request_arrivals {
+  dict set leaf_arrival $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set request_report {}
+dict for {net flops} $request_groups {
+  set arrival [dict get $leaf_arrival $net]
+  if {$arrival >= $request_mean - 5.0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $flops]}]
+  set centre_y [expr {$sum_y / [llength $flops]}]
+  set best ""
+  dict for {other other_arrival} $leaf_arrival {
+    set driver [driver_of $other]
+    if {$other eq $net || $other_arrival < $request_mean - 1.0 || $driver eq "" || \
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks [expr {[llength [$other getITerms]] - 1}]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance <= 30 * $dbu && $sinks + [llength $flops] <= 40 && ($best eq "" || $distance < $best_distance)} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set leaf_name [[driver_of $net] getName]
+  if {$best eq ""} {
+    lappend request_report [format "%-26s %3d request registers %.1f ps ahead of their mean, no later leaf with room within 30 um" \
+      $leaf_name [llength $flops] [expr {$request_mean - $arrival}]]
+    continue
+  }
+  foreach flop $flops {
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $best
+  }
+  lappend request_report [format "%-26s %3d request registers %.1f ps ahead of their mean, moved to %s (%.1f ps ahead) %.1f um away" \
+    $leaf_name [llength $flops] [expr {$request_mean - $arrival}] [[driver_of $best] getName] \
+    [expr {$request_mean - [dict get $leaf_arrival $best]}] [um $best_distance]]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    dict unset leaf_arrival $net
+    odb::dbInst_destroy [driver_of $net]
+    odb::dbNet_destroy $net
+  }
+}
+estimate_parasitics -placement
+
+# The request registers hang on a clock gate of their own, and the tree builder puts them
+# anywhere from 4 ps ahead of the registers' mean to 25 ps after it from build to build. Each ps
+# ahead comes off the ready input's setup at 1.0 GHz, which kept +14.5 ps in release 1.4 with
+# the registers 8 ps after the mean and +1.1 ps on a build with them 3 ps ahead. Where they
+# come less than 5 ps after the mean at SS, a buffer after the gate delays the whole subtree by
+# a stage, up to two. Their hold from the ready input had 12 ps or more at FF to give.
+set register_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+  if {[get_name [get_property $pin clocks]] eq "clk"} {
+    lappend register_pins $pin
+  }
+}
+proc request_offset {} {
+  set sum 0.0
+  dict for {net flops} $::request_groups {
+    foreach flop $flops {
+      set sum [expr {$sum + [pin_late_arrival $flop CLK]}]
+    }
+  }
+  return [expr {$sum / $::request_count - [mean_late_arrival $::register_pins]}]
+}
+set request_net [[[lindex [dict values $request_groups] 0 0] findITerm CLK] getNet]
+set request_gate ""
+while {$request_net ne "NULL"} {
+  set upper [driver_of $request_net]
+  if {$upper eq ""} {
+    break
+  }
+  if {[string match ICG* [[$upper getMaster] getName]]} {
+    set request_gate $upper
+    break
+  }
+  set request_net [[$upper findITerm A] getNet]
+}
+if {$request_gate eq ""} {
+  error "no clock gate above the NoC request registers"
+}
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set offset [request_offset]
+lappend request_report [format "request registers %.1f ps after the mean at placement" $offset]
+for {set stage 0} {$stage < 2 && $offset < 5.0} {incr stage} {
+  set gate_net [[$request_gate findITerm GCLK] getNet]
+  set delay [odb::dbInst_create $block $delay_master "request_clock_delay_$stage"]
+  set delay_net [odb::dbNet_create $block "request_clock_delay_net_$stage"]
+  $delay_net setSigType CLOCK
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+  }
+  [$delay findITerm A] connect $gate_net
+  [$delay findITerm Y] connect $delay_net
+  lassign [$request_gate getLocation] x y
+  $delay setLocation [expr {$x + 2 * $dbu}] $y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set offset [request_offset]
+  lappend request_report [format "%-26s after %s, request registers now %.1f ps after the mean" \
+    [$delay getName] [$request_gate getName] $offset]
+}
+
+# NOC RESPONSE REGISTERS
+# The response registers take an input whose outside delay can be 0 ps. On a leaf like any
+# other register they were clocked 20 to 40 ps after the port's reference at the fast corner,
+# once clock OCV is counted, and each bit took seven hold buffers that cost 160 ps of its setup
+# at the slow corner. Each leaf that clocks them gets a twin fed from higher up the tree, and a
+# leaf left without loads is removed. The twin is a strong buffer, fed one or two levels above
+# the leaf's input, directly or behind a delay buffer of one stage, whichever the arrivals on
+# the tree predict nearest 36 ps ahead of the registers' mean at the slow corner. Routed, the
+# groups came 0 to 16 ps later than predicted, and they must stay 0 to 50 ps ahead at SS and at
+# or before the mean at FF, which took about 17 ps ahead at SS. A group two levels up was
+# predicted 65 ps ahead where one level gave under 15, and routed 54 ps ahead: the delay
+# buffer gives the step between the two.
 set clock_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
   if {[get_name [get_property $pin clocks]] eq "clk"} {
@@ -270,6 +426,10 @@ if {[dict size $response_groups] == 0} {
 set response_report {}
 set index 0
 set twin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+# A BUFx6f beside the twin, driving its input alone, takes about 15 ps at SS.
+set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set delay_stage 15.0
+set response_target 36.0
 dict for {leaf_net flops} $response_groups {
   set leaf [driver_of $leaf_net]
   if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
@@ -280,27 +440,40 @@ dict for {leaf_net flops} $response_groups {
     set latest [expr {max($latest, [pin_late_arrival $flop CLK])}]
   }
   set leaf_stage [expr {$latest - [pin_late_arrival $leaf A]}]
+  set options {}
   set feed [[$leaf findITerm A] getNet]
-  set levels 0
-  set predicted $latest
-  while {$levels < 2} {
+  for {set levels 1} {$levels <= 2} {incr levels} {
     set upper [driver_of $feed]
     if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
       break
     }
     set feed [[$upper findITerm A] getNet]
-    incr levels
-    set predicted [expr {[pin_late_arrival $upper A] + $leaf_stage}]
-    if {$predicted <= $register_mean - 15.0} {
-      break
-    }
+    set direct [expr {[pin_late_arrival $upper A] + $leaf_stage}]
+    lappend options [list $levels 0 $feed $direct] [list $levels 1 $feed [expr {$direct + $delay_stage}]]
   }
-  if {$levels == 0} {
+  if {[llength $options] == 0} {
     error "no buffer above the leaf [$leaf getName] of the NoC response registers"
   }
+  set best ""
+  foreach option $options {
+    set miss [expr {abs($register_mean - [lindex $option 3] - $response_target)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $option
+      set best_miss $miss
+    }
+  }
+  lassign $best levels delayed feed predicted
   set twin [odb::dbInst_create $block $twin_master "response_clock_buffer_$index"]
   set twin_net [odb::dbNet_create $block "response_clock_$index"]
   $twin_net setSigType CLOCK
+  if {$delayed} {
+    set delay [odb::dbInst_create $block $delay_master "response_clock_delay_$index"]
+    set delay_net [odb::dbNet_create $block "response_clock_delay_net_$index"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    set feed $delay_net
+  }
   [$twin findITerm A] connect $feed
   [$twin findITerm Y] connect $twin_net
   set sum_x 0
@@ -314,6 +487,10 @@ dict for {leaf_net flops} $response_groups {
   }
   $twin setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
   $twin setPlacementStatus PLACED
+  if {$delayed} {
+    $delay setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops] + $dbu}]
+    $delay setPlacementStatus PLACED
+  }
   set left 0
   foreach iterm [$leaf_net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -327,16 +504,18 @@ dict for {leaf_net flops} $response_groups {
     odb::dbInst_destroy $leaf
     odb::dbNet_destroy $leaf_net
   }
-  lappend response_report [format "%-26s %3d response registers from %s, %d levels up, %.1f ps predicted against a mean of %.1f ps%s" \
-    [$twin getName] [llength $flops] $leaf_name $levels $predicted $register_mean $removed]
+  lappend response_report [format "%-26s %3d response registers from %s, %d levels up%s, %.1f ps predicted against a mean of %.1f ps%s" \
+    [$twin getName] [llength $flops] $leaf_name $levels [expr {$delayed ? " behind a delay buffer" : ""}] \
+    $predicted $register_mean $removed]
   incr index
 }
 
 # The twins of groups fed two levels up can hang far from the driver of their feed net, and
 # that net's slew then passes the limit at their pins: one leaf net reached five twins across
-# 76 um and slewed 75 ps at SS. Twins more than 40 um from their feed's driver move to a clone
-# of that driver, a BUFx16f fed from the driver's input and placed at their centre, so that
-# they keep their stage count and the tree's own branches stay as the tree builder made them.
+# 76 um and slewed 75 ps at SS. Twins and delay buffers more than 40 um from their feed's
+# driver move to a clone of that driver, a BUFx16f fed from the driver's input and placed at
+# their centre, so that they keep their stage count and the tree's own branches stay as the
+# tree builder made them.
 proc clone_feed {feed twins index reason {levels_up 0}} {
   set driver [driver_of $feed]
   set source $driver
@@ -379,7 +558,7 @@ proc clone_feed {feed twins index reason {levels_up 0}} {
 
 set far_twins [dict create]
 foreach twin [$block getInsts] {
-  if {![string match response_clock_buffer_* [$twin getName]]} {
+  if {![regexp {^response_clock_(buffer|delay)_} [$twin getName]]} {
     continue
   }
   set feed [[$twin findITerm A] getNet]
@@ -409,8 +588,11 @@ estimate_parasitics -placement
 # and at the mean at FF, hence 20 ps. A twin that the stage would take more than 45 ps ahead
 # stays, to keep 5 ps of the 50 ps window. The clone stands beside that buffer: at the twins'
 # centre its input slewed 49 ps at the end of the upper net, over the 45 ps clock limit.
+# A twin whose registers now sit more than 45 ps ahead, which a clone placed at its centre
+# can cause, gets a delay buffer ahead of it.
 set register_mean [mean_late_arrival $clock_pins]
 set late_twins [dict create]
+set early_twins {}
 foreach twin [$block getInsts] {
   if {![string match response_clock_buffer_* [$twin getName]]} {
     continue
@@ -423,6 +605,10 @@ foreach twin [$block getInsts] {
   }
   set feed [[$twin findITerm A] getNet]
   set driver [driver_of $feed]
+  if {$latest < $register_mean - 45.0 && $driver ne "" && ![string match response_clock_delay_* [$driver getName]]} {
+    lappend early_twins $twin
+    continue
+  }
   if {$latest <= $register_mean - 20.0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
@@ -439,7 +625,40 @@ dict for {feed twins} $late_twins {
   lappend response_report [clone_feed $feed $twins $clone_index "late on it" 1]
   incr clone_index
 }
+foreach twin $early_twins {
+  set delay [odb::dbInst_create $block $delay_master "response_clock_delay_$index"]
+  set delay_net [odb::dbNet_create $block "response_clock_delay_net_$index"]
+  $delay_net setSigType CLOCK
+  set feed [[$twin findITerm A] getNet]
+  [$twin findITerm A] disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $delay_net
+  [$twin findITerm A] connect $delay_net
+  lassign [$twin getLocation] x y
+  $delay setLocation $x [expr {$y + $dbu}]
+  $delay setPlacementStatus PLACED
+  lappend response_report [format "%-26s delay buffer ahead of %s, more than 45 ps ahead with the twins in place" \
+    [$delay getName] [$twin getName]]
+  incr index
+}
 estimate_parasitics -placement
+
+set register_mean [mean_late_arrival $clock_pins]
+foreach twin [$block getInsts] {
+  if {![string match response_clock_buffer_* [$twin getName]]} {
+    continue
+  }
+  set arrivals {}
+  foreach iterm [[[$twin findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend arrivals [pin_late_arrival [$iterm getInst] CLK]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  lappend response_report [format "%-26s registers %.1f to %.1f ps ahead of the mean of %.1f ps at placement" \
+    [$twin getName] [expr {$register_mean - [lindex $arrivals end]}] [expr {$register_mean - [lindex $arrivals 0]}] \
+    $register_mean]
+}
 
 # SCAN ORDER
 source [file join [file dirname [info script]] scan_order.tcl]
@@ -483,6 +702,9 @@ foreach inst [$block getInsts] {
 report_line $report [format "SLVT cells       %d of %d (%.1f %%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_line $report "trunk nets with rule clock_trunk: [llength $trunks]"
 foreach line $sram_report {
+  report_line $report $line
+}
+foreach line $request_report {
   report_line $report $line
 }
 foreach line $response_report {

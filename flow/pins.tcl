@@ -34,9 +34,14 @@ foreach slice {0 1 2 3} {
   set slice_pins [concat $slice_pins $names]
 }
 # noc_req_ready sits at the middle of the edge, since it selects request flops along all of it.
+# The other NoC control pins and the request address take the gap between slices 1 and 2 around
+# it, so that the address registers fill the middle of the request row. Left free on the edge,
+# they once landed over slice 1, the middle of the row stayed empty, and the ready tree's group
+# that straddled the gap hung 30 um from its quarter buffer and came 10 ps late.
 set noc_control [port_names {noc_req_valid noc_req_write noc_req_addr* noc_rsp_valid noc_rsp_ready}]
-set_io_pin_constraint -pin_names $noc_control -region top:*
 set die_middle [expr {[um [[$block getDieArea] xMax]] / 2.0}]
+set_io_pin_constraint -pin_names $noc_control \
+  -region [format "top:%.3f-%.3f" [expr {$die_middle - 16.0}] [expr {$die_middle + 16.0}]]
 set_io_pin_constraint -pin_names noc_req_ready -region [format "top:%.3f-%.3f" [expr {$die_middle - 4.0}] [expr {$die_middle + 4.0}]]
 lappend noc_control noc_req_ready
 

@@ -171,7 +171,7 @@ lappend tree_nets $others
 # GROUPS
 # The selects are split by x into sixteen groups of 18 or 19, each with a buffer for each
 # polarity. Four groups share a buffer of the level above, two of those share one more, and the
-# roots sit at the port.
+# roots start at the port.
 set sorted [lsort -real -index 1 [lmap inst $selects { list $inst [lindex [inst_centre $inst] 0] }]]
 set group_count 16
 set groups {}
@@ -203,6 +203,11 @@ foreach select $selects {
   $select swapMaster [master [dict get $cells select]]
 }
 set gate_y [expr {$port_y - 2.0}]
+# The drivers stand midway between the two halves, so that both halves get equal wire when the
+# registers lie off centre from the port; the net from the gate to the driver is common to
+# every branch. With the driver at the port, the west half of the first layout with the
+# address registers in the middle took 42 um against the east half's 21 um and came 5 ps later.
+set driver_x [expr {([lindex $half_centres 0 0] + [lindex $half_centres 1 0]) / 2.0}]
 foreach polarity {true complement} pin {A1 B1} {
   set gate [add_cell [dict get $cells gate] ready_tree_gate_$polarity $port_x $gate_y]
   [$gate findITerm A] connect $ready_net
@@ -216,7 +221,7 @@ foreach polarity {true complement} pin {A1 B1} {
     set root_net [add_net ready_tree_invert_true]
     [$invert findITerm Y] connect $root_net
   }
-  set driver [add_cell [dict get $cells driver] ready_tree_driver_$polarity $port_x [expr {$gate_y - 1.0}]]
+  set driver [add_cell [dict get $cells driver] ready_tree_driver_$polarity $driver_x [expr {$gate_y - 1.0}]]
   [$driver findITerm A] connect $root_net
   set root_net [add_net ready_tree_driver_$polarity]
   [$driver findITerm Y] connect $root_net

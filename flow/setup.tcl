@@ -530,7 +530,14 @@ proc eco_legalize_and_route {before drc_file} {
     $inst setPlacementStatus PLACED
   }
   connect_supplies
-  check_placement -verbose
+  # A cell given back its old master at its old place counts as unchanged and stays locked, and
+  # it can overlap a neighbour that the repair moved in. The legalizer then runs once more with
+  # every cell free to move.
+  if {[catch {check_placement -verbose} message]} {
+    puts "placement check failed with cells locked ($message), legalizing again with none locked"
+    detailed_placement
+    check_placement -verbose
+  }
 
   set changed [dict create]
   set touched 0
