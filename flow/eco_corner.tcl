@@ -66,16 +66,37 @@ if {$corner eq "fast"} {
 }
 
 # HOLD PADS
-# An end that still misses hold gets a buffer right at its data pin, which delays no other end,
-# in up to three rounds. Sign-off read the request valid flops 1.8 ps below this session, so an
-# end within 2 ps of a miss is padded too, where its setup slack leaves room for the buffer.
+# An end that still misses hold, or meets it by less than 6 ps, gets a buffer right at its data
+# pin, which delays no other end, in up to three rounds. The other hold repairs keep 5 ps, and
+# sign-off read ends that this round had padded to 5 ps at 4.4 ps. With a 2 ps margin here,
+# the control flops behind noc_req_ready, which the other repairs leave out, read 2.8 ps at FF
+# and 2.9 ps at SS in sign-off's timing, and a response register 3.1 ps at FF, under the 4.7
+# and 3.7 ps kept since release 1.3.
+# A pad at the data pin of an end that meets hold takes up to about 25 ps of its setup at SS,
+# its own delay and the slower edge at the next gate, and goes in only while the end keeps
+# 10 ps after it. The fast round times no slow corner, and the short branch it finds at FF can
+# be the longest at SS, so the slow round lists the setup slack of every end under 50 ps after
+# its own pads, and the fast round holds every pad of an end to it: one such branch pad had
+# taken a control flop of the port from 28.7 to 5.1 ps.
 set pads 0
+set pad_cost 25.0
 set ready_ends [dict create]
 foreach pin [get_fanout -from [get_ports noc_req_ready] -endpoints_only] {
   dict set ready_ends [get_full_name $pin] 1
 }
+set room_file $report_dir/eco_setup_room.txt
+set setup_room [dict create]
+if {$corner eq "fast"} {
+  set handle [open $room_file]
+  foreach line [split [read $handle] "\n"] {
+    if {$line ne ""} {
+      dict set setup_room [lindex $line 0] [expr {[lindex $line 1] - 10.0}]
+    }
+  }
+  close $handle
+}
 for {set round 0} {$round < 3} {incr round} {
-  set missing [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 1000 -endpoint_path_count 1]
+  set missing [find_timing_paths -path_delay min -slack_max 6.0 -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $missing] == 0} {
     break
   }
@@ -90,14 +111,12 @@ for {set round 0} {$round < 3} {incr round} {
     if {$iterm ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
       continue
     }
-    if {[get_property $path slack] >= 0.0 && [get_property $pin slack_max] < 30.0} {
-      continue
-    }
+    set ready_end [dict exists $ready_ends [get_full_name $pin]]
     # An end behind noc_req_ready is padded where its shortest path leaves its longest, so
     # that the pad delays the short branch alone. At the data pin, two pads cost a control
     # flop of the port 47 ps of setup at SS on a path that they did not lie on.
     set load_pin $pin
-    if {[dict exists $ready_ends [get_full_name $pin]]} {
+    if {$ready_end} {
       set long [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
       set on_long [dict create]
       foreach point [get_property $long points] {
@@ -114,6 +133,22 @@ for {set round 0} {$round < 3} {incr round} {
         }
       }
     }
+    # A pad at the data pin lies on the longest path at SS too, and a pad on a short branch
+    # found at FF can lie on it as well.
+    if {$load_pin eq $pin || $corner eq "fast"} {
+      set name [get_full_name $pin]
+      if {$corner eq "slow"} {
+        set room [expr {[get_property $pin slack_max] - 10.0}]
+      } elseif {[dict exists $setup_room $name]} {
+        set room [dict get $setup_room $name]
+      } else {
+        set room 1e6
+      }
+      if {[get_property $path slack] >= 0.0 && $room < $pad_cost} {
+        continue
+      }
+      dict set setup_room $name [expr {$room - $pad_cost}]
+    }
     incr padded
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $load_pin] \
       -buffer_name hold_pad_${corner}_$pads -net_name hold_pad_net_${corner}_$pads
@@ -122,6 +157,13 @@ for {set round 0} {$round < 3} {incr round} {
   if {$padded == 0} {
     break
   }
+}
+if {$corner eq "slow"} {
+  set handle [open $room_file w]
+  foreach path [find_timing_paths -path_delay max -slack_max 50.0 -group_path_count 100000 -endpoint_path_count 1] {
+    puts $handle [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $handle
 }
 buffer_bare_inputs
 lassign [eco_legalize_and_route $before $report_dir/eco_${corner}_drc.rpt] touched nets markers
