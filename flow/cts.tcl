@@ -332,12 +332,13 @@ dict for {net flops} $request_groups {
 }
 estimate_parasitics -placement
 
-# The request registers hang on a clock gate of their own, and the tree builder puts them
-# anywhere from 4 ps ahead of the registers' mean to 25 ps after it from build to build. Each ps
+# The request registers hang on a clock gate of their own, and the tree builder put them
+# anywhere from 3 ps ahead of the registers' mean to 8 ps after it from build to build. Each ps
 # ahead comes off the ready input's setup at 1.0 GHz, which kept +14.5 ps in release 1.4 with
 # the registers 8 ps after the mean and +1.1 ps on a build with them 3 ps ahead. Where they
 # come less than 5 ps after the mean at SS, a buffer after the gate delays the whole subtree by
-# a stage, up to two. Their hold from the ready input had 12 ps or more at FF to give.
+# a stage, up to two, while that brings them nearer 10 ps after the mean and not past 20 ps.
+# Their hold from the ready input had about 22 ps at SS, the corner that binds it, to give.
 set register_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
   if {[get_name [get_property $pin clocks]] eq "clk"} {
@@ -373,6 +374,7 @@ set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set offset [request_offset]
 lappend request_report [format "request registers %.1f ps after the mean at placement" $offset]
 for {set stage 0} {$stage < 2 && $offset < 5.0} {incr stage} {
+  set before $offset
   set gate_net [[$request_gate findITerm GCLK] getNet]
   set delay [odb::dbInst_create $block $delay_master "request_clock_delay_$stage"]
   set delay_net [odb::dbNet_create $block "request_clock_delay_net_$stage"]
@@ -390,6 +392,24 @@ for {set stage 0} {$stage < 2 && $offset < 5.0} {incr stage} {
   $delay setPlacementStatus PLACED
   estimate_parasitics -placement
   set offset [request_offset]
+  # A stage that lands them further from 10 ps after the mean, or more than 20 ps after it,
+  # comes out again: the tree's ends lose hold at SS one for one, and on a build with a leaf
+  # of them 25 ps after the mean an end read 5 ps short of hold, which nothing on the tree
+  # may pad.
+  if {$offset > 20.0 || abs($offset - 10.0) >= abs($before - 10.0)} {
+    foreach iterm [$delay_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    estimate_parasitics -placement
+    lappend request_report [format "a delay stage would put them %.1f ps after the mean, left out" $offset]
+    set offset [request_offset]
+    break
+  }
   lappend request_report [format "%-26s after %s, request registers now %.1f ps after the mean" \
     [$delay getName] [$request_gate getName] $offset]
 }

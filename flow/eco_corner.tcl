@@ -142,7 +142,7 @@ for {set round 0} {$round < 3} {incr round} {
       } elseif {[dict exists $setup_room $name]} {
         set room [dict get $setup_room $name]
       } else {
-        set room 1e6
+        set room [expr {50.0 - 10.0}]
       }
       if {[get_property $path slack] >= 0.0 && $room < $pad_cost} {
         continue
