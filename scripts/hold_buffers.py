@@ -4,9 +4,10 @@ import collections
 import re
 import sys
 
-# A hold buffer is an instance that the repair named holdN. Its loads are counted by kind:
-# a scan input, a flop's data input, an SRAM pin, another hold buffer, or any other pin.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# A hold buffer is an instance that the repair named holdN, or a pad of the corner rounds
+# (hold_pad_slow_N, hold_pad_fast_N). Its loads are counted by kind: a scan input, a flop's
+# data input, an SRAM pin, another hold buffer, or any other pin.
+HOLD_NAME = re.compile(r"^(hold\d+|hold_pad_(slow|fast)_\d+)$")
 # Spare buffers are counted apart, used or not, whatever a change makes of them.
 SPARE_BUFFER = re.compile(r"^spare_\d+_buf\d+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
