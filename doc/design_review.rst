@@ -6,6 +6,7 @@ They worked concrete cases through it step by step (area and pin counts against 
 The first review gave DR-01 to DR-11. The revised plan was reviewed again in the same way and gave DR-12 to DR-16.
 The spare cells of revision 01 and the metal-only change of revision 02 were reviewed in the same way and gave DR-22 to DR-24.
 The change that holds a closed zone's entry until its appends retire, and makes failed commands and error retires wait for room in the error queue, was reviewed in the same way, from the plan and the specification, and gave DR-34 to DR-41.
+The layout changes of release 1.6 (NoC control pins, ready tree drivers, the request registers' clock, the response twins' delay buffers and the corner rounds' hold pads) were reviewed in the same way, from the plan, the run records and the layout scripts, and gave DR-42 to DR-49.
 The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design as fixed.
 
 .. list-table::
@@ -207,6 +208,46 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - low
      - Not modelled: these waits are outside the window, hold queue, retire and map cache protocol that the models check. The plan lists them as left out, and the testbench runs cover them.
      - runs ``zone_close``, ``zone_failed`` and ``error_queue``
+   * - DR-42
+     - The request clock stage had a lower bound and no upper one, and nothing may pad the tree's ends, which lose hold at SS one for one with a later clock. A stage taken from 4.9 ps after the mean lands at about 20.5 ps and leaves about 3.6 ps of hold; a trial with one leaf of request registers 25 ps after the mean read 0.0 ps on ``noc_req_data[82]`` at SS.
+     - high
+     - A stage stays only if it brings the registers nearer 10 ps after the mean and not past 20 ps; on the release layout the one stage lands them 14.5 ps after it at placement and stays.
+     - sign-off hold at SS on both revisions; the release build of ``flow/cts.tcl`` with the bound gives the same final DEF
+   * - DR-43
+     - The request outputs were said to keep +59.2 ps of setup at 1.0 GHz, but the corner rounds' list gives ``noc_req_data[217]`` +14.7 ps, below the ready path.
+     - high
+     - None needed: sign-off reads that output at +59.2 ps on the same layout. The router's session, which takes the output reference by its own copy of the rule, reads the request outputs about 45 ps low; the rounds never pad a port, so the figure only enters their setup list.
+     - sign-off slack at 1.0 GHz (``timing/func/SS/sta.tsv``)
+   * - DR-44
+     - The fast round gave an end missing from the slow round's setup list unlimited room, so an end at +50.1 ps could take three pads at 25 ps each and end at -24.9 ps at SS.
+     - high
+     - An end missing from the list, which stops at 50 ps, gets 40 ps of room, one pad.
+     - sign-off slack at both grades on both revisions
+   * - DR-45
+     - The hold buffer count took only cells named holdN and left out the corner rounds' pads (130 on the trial with 6 ps of margin).
+     - low
+     - The count takes ``hold_pad_slow_N`` and ``hold_pad_fast_N`` too.
+     - ``make hold-buffers`` on both revisions
+   * - DR-46
+     - The clock trunk rule is given at the clock tree stage before the request and response delay buffers and the response clones are made, so their nets carry no non-default rule.
+     - low
+     - Not changed in this release: the global and detailed route give every trunk M5 to M7 by name, and the clock-layer report passes on them; the missing spacing rule is listed.
+     - ``make clock-layers`` on both revisions
+   * - DR-47
+     - The draft record blamed the control flops' hold loss on the delayed request clock, but the request gate clocks only the 296 request registers.
+     - low
+     - The record gives the cause: the rounds padded only ends within 2 ps of a miss.
+     - record of release 1.6
+   * - DR-48
+     - The plan said that a twin more than 45 ps ahead gets a delay buffer, but a twin that already has one is left, and one came 47.2 ps ahead at placement.
+     - low
+     - The plan says so, with the group's routed figure (43.1 ps ahead at SS).
+     - ``make check-clock-tree`` on both revisions
+   * - DR-49
+     - The plan gave the ready tree's hold at SS as +21.9 ps (release 1.4's figure) and, a few lines on, as +9.6 ps.
+     - low
+     - The release 1.4 figure is gone.
+     - plan
 
 The reviews also worked through these and found them sound: read after write through the window, a retire in the same cycle as the hold decision, the one-cycle tag read, compare and way select, the window compare, the hit latency of six cycles, the pin counts on each edge, the macro row width (with narrow joints between groups, see MANGHEN-ZNS plan, Floorplan), the four-phase register bridge under either reset, and scan chains split by clock domain.
 

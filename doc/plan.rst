@@ -532,11 +532,11 @@ We build the net as a tree instead, in the layout stage after detailed placement
 - Each register's select is one AOI22 cell behind the ``data_select`` wrapper in the RTL, taking the select, its complement, the next word inverted and the register's own QN. The kit has no 2:1 mux, and an AND-OR cell is two stages from select to output where the AOI22 is one.
 - The selects are grouped by x into 16 groups of 18 or 19. Each polarity has its own tree, alike cell for cell from the driver down: a NOR2x2 gate beside the port buffer that takes the port and the valid flop's QN, an INVx13 midway between the halves that drives them, two INVx11 at the centres of the halves, four INVx13 at the quarters and sixteen INVx11 at the groups, all SLVT. The select's tree has an INVx4 between its gate and its driver. An OR2x6 in that place took 26 to 32 ps where the complement's NOR2x2 takes 23 ps, and brought the select to every group 6 to 10 ps after its complement.
 - The halves, quarters and groups sit at the centres of what they drive, and the drivers midway between the halves, so the wires of a level are of about one length wherever the registers' centre lies against the port. The stage puts every tree cell on the legal site nearest its point and holds it there (FIRM), and the placer moves the other cells around it. The legalizer had moved group inverters up to 17 um from their selects, and a true cell up to 10 um from its complement.
-- The port buffer feeds both roots and one kept BUFx6f, which takes the nine control flops of the port, so that no repair can put a stage between the port and the tree. Every branch needs the same hold margin, so a hold pad, where one is needed, stands once ahead of both roots; with the tree's wires annotated none is needed (+21.9 ps of hold at SS on the release layout).
+- The port buffer feeds both roots and one kept BUFx6f, which takes the nine control flops of the port, so that no repair can put a stage between the port and the tree. Every branch needs the same hold margin, so a hold pad, where one is needed, stands once ahead of both roots; with the tree's wires annotated none is needed.
 - Every hold repair holds the whole fan-out of the port while it runs, so that no hold buffer lands on a branch that several of its registers share. A hold buffer after the side buffer or at a control flop's data pin had cost those flops up to 47 ps of setup at SS. The corner rounds pad every end that meets hold by less than 6 ps, a control flop on the branch of its shortest path from the port that its longest path does not take, or at its data pin where the two are one path. An end that meets hold takes a pad only while it keeps 10 ps of setup at SS after it, at 25 ps a pad, and the slow round lists that setup for the fast one, because a branch that is short at FF can be the longest at SS. The setup repair at global route can still add hold buffers of its own in the control flops' logic, two on the release layout.
 - Every cell and net of the tree, and the nets from the selects to the data pins, are dont_touch from that stage on, and the corner rounds pad no data pin that a tree net drives. The selects are dont_touch from the floorplan on, since a placement repair had swapped or remapped them.
 - The clock tree's buffers are SLVT, which took the insertion to the mean at SS from about 300 to about 254 ps, and the OCV of every port path with it.
-- The request registers hang on a clock gate of their own. Release 1.4 had them about 8 ps after the registers' mean at SS, release 1.5 about 6 ps after with one leaf of 33 of them 2 ps ahead, and a trial build of 1.6 about 3 ps ahead. Every ps ahead comes off the ready input's setup. Where the clock stage finds them less than 5 ps after the mean at placement, a BUFx12f after the gate delays the whole subtree by a stage, up to two, and a leaf that clocks some of them more than 5 ps ahead of the rest gives them to the nearest later leaf within 30 um that stays at 40 sinks or fewer. A later clock costs the same ps of hold on the ready input and of setup on the request outputs. On the release 1.6 layout the stage added one buffer and moved no register, and at 1.0 GHz the request outputs keep +59.2 ps of setup at SS and the tree ends about +9.6 ps of hold at SS and +17 ps at FF.
+- The request registers hang on a clock gate of their own. Release 1.4 had them about 8 ps after the registers' mean at SS, release 1.5 about 6 ps after with one leaf of 33 of them 2 ps ahead, and a trial build of 1.6 about 3 ps ahead. Every ps ahead comes off the ready input's setup. Where the clock stage finds them less than 5 ps after the mean at placement, a BUFx12f after the gate delays the whole subtree by a stage, up to two, as long as each stage brings them nearer 10 ps after the mean and not past 20 ps, since the tree's ends lose hold at SS one for one and nothing may pad them, and a leaf that clocks some of them more than 5 ps ahead of the rest gives them to the nearest later leaf within 30 um that stays at 40 sinks or fewer. A later clock costs the same ps of hold on the ready input and of setup on the request outputs. On the release 1.6 layout the stage added one buffer and moved no register, and at 1.0 GHz the request outputs keep +59.2 ps of setup at SS and the tree ends about +9.6 ps of hold at SS and +17 ps at FF.
 
 Each level was sized at placement for the fastest branch that keeps every transition under 50 ps at SS, short of the 60 ps aim (the worst routed branch reads 36 ps), and the tree is not resized after routing. The router takes the tree's nets on M2 to M7 like any signal, and no tracks are reserved for them.
 The tree check (``make check-ready-tree``) traces every select back to the port through one tree cell at each level, holds each cell to the master that the tree gave it, and reports the branch spread at SS.
@@ -546,7 +546,7 @@ Their inputs can change 0 ps after the mean, and on a leaf like any other regist
 They hang on strong buffers fed one or two levels above their leaves, are listed as offset in the sign-off configuration, and are held by the clock tree check to a window of their own: at or before the mean of the other registers and at most 50 ps ahead of it.
 Routed, a group about 17 ps ahead at SS came at the mean at FF, so we aim the groups at about 36 ps ahead at SS, in the middle of what is left of the window.
 One level up gave some groups under 15 ps and two levels up 54 to 65 ps, so each twin may also take a BUFx6f delay buffer ahead of it, about 15 ps, and the clock stage takes whichever of the four the arrivals on the tree predict nearest 36 ps.
-Those arrivals leave out the load that the twins add to their feed. The clock stage therefore times the twins again once they are in place: a twin whose registers sit less than 20 ps ahead of the mean at SS moves, with the others on its feed, to a clone of the buffer one level above the feed's driver, one stage nearer the root, and a twin more than 45 ps ahead gets a delay buffer.
+Those arrivals leave out the load that the twins add to their feed. The clock stage therefore times the twins again once they are in place: a twin whose registers sit less than 20 ps ahead of the mean at SS moves, with the others on its feed, to a clone of the buffer one level above the feed's driver, one stage nearer the root, and a twin more than 45 ps ahead that has no delay buffer gets one. A twin that already has one stays where it lands: on the release 1.6 layout one group was predicted 39.8 ps ahead and came 47.2 ps ahead at placement and 43.1 ps ahead once routed.
 Their early launch is counted against the paths that they start, which run into the data macros through the fill select, and hold repair covers those.
 
 The limit is set here once and is not moved to pass a run. ``reg_clk`` gets 5% of its 10 ns, 500 ps.
