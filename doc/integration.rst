@@ -11,13 +11,15 @@ Pins
 =======  =====================================================================
 Edge     Ports
 =======  =====================================================================
-north    ``noc_``, data bits 64j to 64j + 63 over slice group j
+north    ``noc_``, data bits 64j to 64j + 63 over slice group j, ``noc_req_ready`` at the
+         middle of the edge, the other control pins and ``noc_req_addr`` within 16 um of it
 west     ``cmd_``, ``disp_``
 east     ``app_``, ``cpl_``
 south    ``gc_``, ``reg_``, ``scan_``, ``clk``, ``rst_n``, ``por_n``
 =======  =====================================================================
 
 Pin counts and their placement along each edge are derived in MANGHEN-ZNS plan, Floorplan.
+Release 1.6 moved ``noc_req_addr``, ``noc_req_valid`` and ``noc_req_write`` from over slice group 1 (x = 83 to 91 um) to x = 106 to 116 um, beside ``noc_req_ready``, so a tile laid out against the LEF of release 1.5 must take the new LEF.
 Each partner should sit on the side of its port, because the port budgets leave no room for a route around the block.
 
 NoC stop
@@ -221,21 +223,21 @@ Scan budget on ``clk``, mode ``func``      444.4 ps                             
 - In mode ``shift`` both clocks run at 100 MHz at both grades, and only the reset and crossing bound follows the grade.
 - The top applies the models as at 900 MHz, SS for setup and FF for hold, with the instance's cell delay derate at 1.0.
 
-Release 1.5 is the current release. Sign-off passes revision 01 at both grades. At 1.0 GHz its worst path is ``noc_req_ready`` into the NoC request flops with +1.2 ps of setup at SS, under the 10 ps that the plan keeps for noise between builds and later metal changes, so a top of the 1.0 GHz grade has no margin on that input beyond its 720 ps budget.
-Revision 02 meets setup and hold at both grades, but 8 pins of its patch exceed the 70 ps slew limit at SS (worst 74.3 ps), and sign-off counts the spare tie-high cells that the change connects as added cells, so revision 02 is not signed off at either grade.
-``make handoff`` writes revision 02's views by default; ``HANDOFF_REVISION=01`` writes those of revision 01, the signed-off one.
-Sign-off's whole runs of release 1.5 measured the following with each grade's constraints.
+Release 1.6 is the current release. Sign-off passes revision 01 at both grades. At 1.0 GHz its worst path is ``noc_req_ready`` into the NoC request registers with +15.3 ps of setup at SS, which keeps the 10 ps that the plan holds back for noise between builds and later metal changes.
+Revision 02 meets setup and hold at both grades (+14.3 ps on the same ready path at 1.0 GHz) and no pin of its patch exceeds a slew limit, but sign-off counts the spare tie-high cells that the change connects as added cells, so revision 02 is not signed off at either grade.
+``make handoff`` writes revision 02's views by default; ``HANDOFF_REVISION=01`` writes those of revision 01.
+Sign-off's whole runs of release 1.6 measured the following with each grade's constraints.
 
 =====================  ====================  =========================  =====================
 Revision and grade     Setup, ``func``, SS   Hold, SS / FF, both modes  Setup, ``shift``, SS
 =====================  ====================  =========================  =====================
-revision 01, 900       +112.2 ps             +15.6 / +5.1 ps            +948.6 ps
-revision 01, 1000      +1.2 ps               +15.6 / +5.1 ps            +837.6 ps
-revision 02, 900       +112.5 ps             +15.6 / +5.1 ps            +948.6 ps
-revision 02, 1000      +1.5 ps               +15.6 / +5.1 ps            +837.6 ps
+revision 01, 900       +126.3 ps             +8.4 / +6.0 ps             +943.1 ps
+revision 01, 1000      +15.3 ps              +8.4 / +6.0 ps             +832.1 ps
+revision 02, 900       +125.3 ps             +7.5 / +6.0 ps             +943.0 ps
+revision 02, 1000      +14.3 ps              +7.5 / +6.0 ps             +832.0 ps
 =====================  ====================  =========================  =====================
 
-The worst hold slack is +5.1 ps at FF on both revisions, between two map pipeline registers; on ``noc_req_ready`` our path report gives +22.5 ps at SS and +12.4 ps at FF on revision 01.
+The worst hold slack is +6.0 ps at FF, on a scan link in the window, and +8.4 ps at SS, on the NoC response input ``noc_rsp_data[230]``, on revision 01; on ``noc_req_ready`` our path report gives +9.3 ps at SS and +7.2 ps at FF.
 A top that times the block flat, from its netlist and SPEF, reaches the block's clock pin with its own tree and transition, so it can read hold a few picoseconds lower than the block alone does and must not take these figures as margin.
 
 Three checks hold the views to the layout, each with a planted-fault twin that must fail:
