@@ -82,7 +82,7 @@ worst end                           +1.2 ps         +15.3 ps
 Sign-off
 ~~~~~~~~
 
-``make signoff`` on a clean checkout of ea7244a with 8 layout threads rebuilt both revisions and ran sign-off whole on the four levels and every own check, from 20:34, while a stopped run of gate-1 and the hand-off build shared the machine for a while. Revision 01's two runs ended at 22:10 with ``SIGNOFF PASS manghen_zns: 28 passed`` and ``SIGNOFF PASS manghen_zns_1ghz: 28 passed``. Revision 02's two runs were at their last checks (mutants, DRC) when this record was written, and the figures below for them come from the checks that had finished.
+``make signoff`` on a clean checkout of ea7244a with 8 layout threads rebuilt both revisions and ran sign-off whole on the four levels and every own check, from 20:34, while a stopped run of gate-1 and the hand-off build shared the machine for a while. Revision 01's two runs ended at 22:10 with ``SIGNOFF PASS manghen_zns: 28 passed`` and ``SIGNOFF PASS manghen_zns_1ghz: 28 passed``. Revision 02's two runs ended at 23:33 with ``SIGNOFF FAIL manghen_zns_eco1 (not signed off): 27 passed; failed: electrical; open: goals`` and the same for ``manghen_zns_eco1_1ghz``; the goals are open on ``cells_added`` 6 (at most 0), the tie-high count of the pending list.
 
 =====================================  ==============  ==============  ==============  ==============
 Sign-off figure                        Rev 01, 900     Rev 01, 1000    Rev 02, 900     Rev 02, 1000
@@ -92,7 +92,7 @@ hold SS / FF                           +8.4 / +6.0     +8.4 / +6.0     +7.5 / +6
 setup, mode ``shift``, SS              +943.1 ps       +832.1 ps       +943.0 ps       +832.0 ps
 slew at SS                             pass            pass            no pin over     no pin over
 IR VDD / VSS                           1.40 / 1.01%    1.55 / 1.12%    1.39 / 1.01%    1.55 / 1.12%
-power on the workload                  147.8 mW        164.0 mW        not read        not read
+power on the workload                  147.8 mW        164.0 mW        147.8 mW        164.0 mW
 =====================================  ==============  ==============  ==============  ==============
 
 Sign-off's worst setup at 1.0 GHz is the ready path, +15.263 ps on ``noc_req_data[191]``, where the open timer on sign-off's extraction read +15.3 ps on pads-4, whose final DEF equals this one. Gate-1's revision 01 runs gave +15.265 ps and hold +2.8 ps.

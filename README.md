@@ -15,7 +15,7 @@ Every figure that involves the SRAMs rests on their typical-only views and is an
 
 | Target | Limit | Rev 01 at 900 MHz | Rev 01 at 1.0 GHz | Rev 02 at 900 MHz | Rev 02 at 1.0 GHz | 1.5 rev 01, 900 MHz | 1.5 rev 01, 1.0 GHz |
 |---|---|---|---|---|---|---|---|
-| Verdict of `make signoff` | SIGNOFF PASS | **PASS** (28 passed) | **PASS** (28 passed) | OPEN (goals: tool count; see Status) | OPEN (goals: tool count; see Status) | PASS | PASS |
+| Verdict of `make signoff` | SIGNOFF PASS | **PASS** (28 passed) | **PASS** (28 passed) | FAIL (27 passed; stale pending row, tool count) | FAIL (27 passed; stale pending row, tool count) | PASS | PASS |
 | Setup slack, slow corner with aging derate | >= 0 ps; ready path >= 10 ps at 1.0 GHz | +126.3 ps | +15.3 ps | +125.3 ps | +14.3 ps | +112.2 ps | +1.2 ps |
 | Hold slack, slow / fast corner | >= 0 ps; 3.7 / 4.7 ps as in 1.3 | +8.4 / +6.0 ps | same | +7.5 / +6.0 ps | same | +15.6 / +5.1 ps | same |
 | Shift mode setup | >= 0 ps | +943.1 ps | +832.1 ps | +943.0 ps | +832.0 ps | +948.6 ps | +837.6 ps |
@@ -24,8 +24,8 @@ Every figure that involves the SRAMs rests on their typical-only views and is an
 | Register spread, clk, SS / FF (own check) | <= 50 ps | 47.0 / 30.8 ps | same | 47.0 / 30.8 ps | same | 50.2 / 40.4 ps | same |
 | NoC response registers ahead of the mean, SS late / FF early (own check) | 0 to 50 ps | 15.4 to 43.1 / 4.1 to 21.3 ps | same | 15.4 to 43.1 / 4.1 to 21.3 ps | same | 10.3 to 57.0 / -5.3 to 23.8 ps | same |
 | Ready tree branch spread at SS (own check) | | 5.6 ps | same | 5.6 ps | same | 14.6 ps | same |
-| Map operations per 1,000 cycles | >= 500 | 500 | 500 | pass (bench passed) | pass (bench passed) | 500 | 500 |
-| Hit latency, command to dispatch | <= 7 cycles | 5 | 5 | pass (bench passed) | pass (bench passed) | 5 | 5 |
+| Map operations per 1,000 cycles | >= 500 | 500 | 500 | 500 | 500 | 500 | 500 |
+| Hit latency, command to dispatch | <= 7 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
 | Cells at synthesis, planned 52,000 | <= 104,000 | 47,679 | same | resynthesized for equivalence (equiv passed) | same | 47,679 | same |
 | SLVT share, spares left out (own check) | <= 35% | 13.16% | same | 13.16% | same | 17.13% | same |
 | Standard cell area (sign-off) |  | 12,202 um2 | same | same (no cell changed) | same | 12,245 um2 | same |
@@ -33,10 +33,10 @@ Every figure that involves the SRAMs rests on their typical-only views and is an
 | Clock trunks on M5 to M7 (a trunk is any clock net that drives a buffer, inverter or clock gate) | all | 675 of 675 | same | 675 of 675 | same | 714 of 714 | same |
 | Static IR drop, VDD / VSS (sign-off) | <= 2%, 1.8% VDD share | 1.40 / 1.01% | 1.55 / 1.12% | 1.39 / 1.01% | 1.55 / 1.12% | 1.40 / 0.96% | 1.55 / 1.07% |
 | Static IR drop, VDD / VSS (own script) | <= 2%, 1.8% VDD share | 1.39 / 1.36% | 1.55 / 1.51% | not run by the time of this record | not run by the time of this record | 1.44 / 1.46% | 1.60 / 1.62% |
-| Power on the workload | | 147.8 mW | 164.0 mW | power check passed; figure not read | power check passed; figure not read | 147.8 mW | 164.0 mW |
-| Router markers / DRC | none beyond a stock block's | 0 / 0 | same | 0 router markers; sign-off DRC see Status | same | 0 / 0 | same |
+| Power on the workload | | 147.8 mW | 164.0 mW | 147.8 mW | 164.0 mW | 147.8 mW | 164.0 mW |
+| Router markers / DRC | none beyond a stock block's | 0 / 0 | same | 0 / 0 | same | 0 / 0 | same |
 | Line / branch coverage | >= 90% | 99.8% / 99.6% | same | pass | same | 99.8% / 99.6% | same |
-| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | 100% / 85% | see Status | see Status | 100% / 85% | 100% / 85% |
+| Mutants caught, all / control | >= 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% |
 | Hold buffers, pads of the corner rounds included (own count, spares left out) | <= 3,700 | 1,871 | same | 1,871 | same | 2,344 (pads not counted) | same |
 | ECO: cells added, removed, resized, moved / nets rerouted | 0 / recorded | | | 0, 0, 0, 0 / 164, 110 new (own comparison; sign-off counts the 6 tie-high cells used as added, **tool: open**) | same | | |
 
@@ -57,7 +57,7 @@ Figures in this README come from the build of ea7244a (release 1.6) and, where a
 
 Release 1.6 is **not signed off as a whole**. `make signoff` on a clean checkout of ea7244a gave **SIGNOFF PASS for revision 01 at both grades**, `manghen_zns` and `manghen_zns_1ghz` (28 passed each), with the ready path at +15.3 ps of setup at 1.0 GHz.
 
-Revision 02 is **not signed off**. Its two runs were still at their last checks (mutants, DRC) when these records were committed; every check that had finished passed (frozen, equivalence, bench, coverage, gate simulation, slack, IR, power, routing, macros, crossings) apart from the electrical check, which found no pin over any limit and failed only because the checkout still listed the 1.5 patch slew in `signoff/pending`. That row is gone, and `signoff run signoff/manghen_zns_eco1.toml --only electrical` with the new list gave 13 of 13 passed. Their goals stay open on the tool's count of the 6 connected tie-high spares. The verdict lines of the two runs are not in this record.
+Revision 02 is **not signed off**. In the same run `manghen_zns_eco1` and `manghen_zns_eco1_1ghz` gave SIGNOFF FAIL with 27 passed each: failed on the electrical check, which found no pin over any limit and failed only because the checkout still listed the 1.5 patch slew in `signoff/pending` ("nothing fails under the pending row ...: remove the row"), and open on the goals (the tool's count of the 6 connected tie-high spares). That row is gone, and `signoff run signoff/manghen_zns_eco1.toml --only electrical` with the new list gave 13 of 13 passed. Frozen, both equivalence checks, gate simulation, DRC, LVS, mutants and timing at both grades passed.
 
 Our own checks on revision 01 (clock tree, ready tree, clock layers, SLVT share, spares, IR at both grades) and on revision 02 (clock tree, ready tree, clock layers, SLVT share, spares with 116 of 120 used, layer comparison) pass, run on the release build beside `make signoff`; the scan shift, four-state reset, SDC and floorplan checks and revision 02's IR check ran inside `make signoff` after the records were written and are not reported here.
 
