@@ -110,6 +110,24 @@ foreach net [$block getNets] {
 # A data macro's buffer is always fed over a second buffer from the leaf's input net. Fed from
 # the leaf's own net, it would put a register net above a buffer stage, where the trunk rule
 # would have to take register pins up to M5.
+#
+# A buffer hung on a tree net stands beside the pin of that net nearest to the macro pin and
+# drives the rest of the way itself. A long branch added to a tree net, whose driver can stand
+# 100 um away, takes the net's far pins over the 45 ps clock limit once routed. The buffer
+# stands at its macro pin when such a pin of the feed net lies within the same 20 um.
+proc nearest_instance {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [$iterm getInst]
+      set nearest_distance $distance
+    }
+  }
+  return [list $nearest $nearest_distance]
+}
+
 set sram_stages {tag -1 data 1 register_file 1}
 set sram_port [dict create]
 foreach {iterm old_net} $sram_clock_pins {
@@ -175,27 +193,35 @@ dict for {iterm port} $sram_port {
       set feed_buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_feed_$index"]
       set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
       $feed_net setSigType CLOCK
+      lassign [nearest_instance $feed $pin_x $pin_y] beside
       [$feed_buffer findITerm A] connect $feed
       [$feed_buffer findITerm Y] connect $feed_net
-      $feed_buffer setLocation {*}[$best getLocation]
+      $feed_buffer setLocation {*}[$beside getLocation]
       $feed_buffer setPlacementStatus PLACED
       dict set feed_buffers $key [list $feed_net [$feed_buffer getName]]
     }
     lassign [dict get $feed_buffers $key] feed fed_over
   }
+  lassign [nearest_instance $feed $pin_x $pin_y] beside beside_distance
   set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  # The macro stands west of its pins when mirrored, east when not: the buffer goes into the channel.
-  set step [expr {[$sram getOrient] eq "MY" ? $dbu : -2 * $dbu}]
-  $buffer setLocation [expr {$pin_x + $step}] $pin_y
+  set placed "at its pin"
+  if {$beside_distance > $feed_reach} {
+    $buffer setLocation {*}[$beside getLocation]
+    set placed [format "beside %s, %.1f um from its pin" [$beside getName] [um $beside_distance]]
+  } else {
+    # The macro stands west of its pins when mirrored, east when not: the buffer goes into the channel.
+    set step [expr {[$sram getOrient] eq "MY" ? $dbu : -2 * $dbu}]
+    $buffer setLocation [expr {$pin_x + $step}] $pin_y
+  }
   $buffer setPlacementStatus PLACED
-  lappend sram_report [format "%-56s %-5s %-22s fed beside %-18s %6.1f um, %+d stage%s" [$sram getName] \
+  lappend sram_report [format "%-56s %-5s %-22s fed beside %-18s %6.1f um, %+d stage%s, %s" [$sram getName] \
     [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [um $best_distance] $stages \
-    [expr {$fed_over ne "" ? " over $fed_over" : ""}]]
+    [expr {$fed_over ne "" ? " over $fed_over" : ""}] $placed]
   incr index
 }
 
@@ -533,9 +559,11 @@ dict for {leaf_net flops} $response_groups {
 # The twins of groups fed two levels up can hang far from the driver of their feed net, and
 # that net's slew then passes the limit at their pins: one leaf net reached five twins across
 # 76 um and slewed 75 ps at SS. Twins and delay buffers more than 40 um from their feed's
-# driver move to a clone of that driver, a BUFx16f fed from the driver's input and placed at
-# their centre, so that they keep their stage count and the tree's own branches stay as the
-# tree builder made them.
+# driver move to a clone of that driver, a BUFx16f fed from the driver's input, so that they
+# keep their stage count and the tree's own branches stay as the tree builder made them. The
+# clone stands beside the driver and carries the long wire itself, because at the twins' centre
+# it would hang a branch of up to 100 um on the upper net and take that net's far pins over the
+# 45 ps clock limit.
 proc clone_feed {feed twins index reason {levels_up 0}} {
   set driver [driver_of $feed]
   set source $driver
@@ -551,20 +579,11 @@ proc clone_feed {feed twins index reason {levels_up 0}} {
   $clone_net setSigType CLOCK
   [$clone findITerm A] connect [[$source findITerm A] getNet]
   [$clone findITerm Y] connect $clone_net
-  set sum_x 0
-  set sum_y 0
   foreach twin $twins {
     [$twin findITerm A] disconnect
     [$twin findITerm A] connect $clone_net
-    lassign [$twin getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
   }
-  if {$levels_up == 0} {
-    $clone setLocation [expr {$sum_x / [llength $twins]}] [expr {$sum_y / [llength $twins]}]
-  } else {
-    $clone setLocation {*}[$source getLocation]
-  }
+  $clone setLocation {*}[$source getLocation]
   $clone setPlacementStatus PLACED
   set feed_name [$feed getName]
   set source_name [$source getName]

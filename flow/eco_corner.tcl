@@ -42,13 +42,96 @@ set before [eco_snapshot]
 
 # REPAIR
 global_route -start_incremental
+set block [ord::get_db_block]
 if {$corner eq "slow"} {
+  # CLOCK NET SPLIT
+  # Clock slew is judged here on sign-off's parasitics, which count the cuts of a trunk's jogs
+  # between M6 and M7. They read the far leaves of the long gated trees of the dispatch FIFO at
+  # 46 to 48 ps, where the router's extraction in the ECO stage had them under 40 ps. Clock
+  # drivers are sized up first. A clock net whose driver is already the largest buffer and
+  # still slews over 40 ps at some pins then gets a second driver of the same master beside
+  # the first, fed from the same net, which takes the worst of those pins and the others
+  # within 30 um of it, or the farther half of the pins when that is all of them. Both drivers
+  # keep the stage count.
+  upsize_clock_drivers 40
+  set split_report {}
+  set split_index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set far {}
+    set worst 40.0
+    set worst_load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend loads $iterm
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew ne "" && $slew > 40.0} {
+        lappend far [list $iterm $slew]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_load $iterm
+        }
+      }
+    }
+    if {$driver eq "" || [llength $far] == 0 || [llength $loads] < 2 \
+        || [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_SL"} {
+      continue
+    }
+    # Pins on both sides of the driver stay apart, or the second driver would span the net again.
+    lassign [[$worst_load getInst] getLocation] worst_x worst_y
+    set group {}
+    foreach item $far {
+      lassign [[[lindex $item 0] getInst] getLocation] x y
+      if {abs($x - $worst_x) + abs($y - $worst_y) <= 30 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+        lappend group [lindex $item 0]
+      }
+    }
+    set far $group
+    lassign [$driver getLocation] driver_x driver_y
+    if {[llength $far] == [llength $loads]} {
+      set by_distance {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend by_distance [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      }
+      set far [lmap item [lrange [lsort -real -decreasing -index 1 $by_distance] 0 [expr {[llength $loads] / 2 - 1}]] \
+        {lindex $item 0}]
+    }
+    set second [odb::dbInst_create $block [$driver getMaster] "clock_split_$split_index"]
+    set second_net [odb::dbNet_create $block "clock_split_net_$split_index"]
+    $second_net setSigType CLOCK
+    [$second findITerm A] connect [[$driver findITerm A] getNet]
+    [$second findITerm Y] connect $second_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $second_net
+    }
+    $second setLocation $driver_x $driver_y
+    $second setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    assign_ndr -ndr clock_trunk -net [$second_net getName]
+    lappend split_report [format "%-16s %d of %d pins of %s, beside %s" [$second getName] [llength $far] \
+      [llength $loads] [$net getName] [$driver getName]]
+    incr split_index
+  }
+  foreach line $split_report {
+    report_line $report $line
+  }
+
   repair_timing -setup -setup_margin 10
 }
 # The fast round times no slow corner, so every cell that its hold repair resizes gets its
 # master back, and the pads below take over. A BUFx12f made a BUFx2 there had left 80 ps of
 # transition at SS on its 69 um net, against the limit of 70.
-set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
