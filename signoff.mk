@@ -7,7 +7,7 @@ OWN_DIR := build/own_checks
 PYTHON ?= python3
 
 .PHONY: signoff check-spares check-spares-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
-  check-clock-tree check-clock-tree-bad hold-buffers hold-buffers-bad check-ready-tree check-ready-tree-bad
+  check-clock-tree check-clock-tree-bad check-clock-slew check-clock-slew-bad hold-buffers hold-buffers-bad check-ready-tree check-ready-tree-bad
 
 # SCAN SHIFT
 # Chains are traced in the netlist and checked against the lengths that stitching reported.
@@ -110,6 +110,41 @@ check-clock-tree-bad:
 	@grep -q '^FAIL clk response window' $(OWN_DIR)/clock_tree/bad_window.log || { tail -n 5 $(OWN_DIR)/clock_tree/bad_window.log; exit 1; }
 	@echo "clock tree check rejected a response window of 1 ps: $$(grep -m1 '^FAIL clk response' $(OWN_DIR)/clock_tree/bad_window.log)"
 
+# CLOCK SLEW
+# Slew at every pin of the clock network on sign-off's parasitics, at SS, TT and FF in both
+# modes, held to the specification's 45 ps for clock nets. The three corners of a mode run side
+# by side. The second target must see a limit of 30 ps refused.
+CLOCK_SLEW_DB ?= $(BUILD_DIR)/final.odb
+CLOCK_SLEW_SPEF ?= $(basename $(CLOCK_SLEW_DB)).spef
+CLOCK_SLEW_RUN = CLOCK_SLEW_DB=$(CLOCK_SLEW_DB) CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF) $(PNR) -threads 2 -no_splash -exit \
+  scripts/clock_slew.tcl
+
+check-clock-slew: $(CLOCK_SLEW_SPEF)
+	@mkdir -p $(OWN_DIR)/clock_slew
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode $(CLOCK_SLEW_RUN) \
+	      > $(OWN_DIR)/clock_slew/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for corner in SS TT FF; do \
+	    log=$(OWN_DIR)/clock_slew/$${mode}_$$corner.log; \
+	    grep -E '^(corner|  |PASS|FAIL)' $$log || tail -n 5 $$log; \
+	    grep -q "^PASS clock slew at $$corner in $$mode" $$log && ! grep -q '^FAIL' $$log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+check-clock-slew-bad: $(CLOCK_SLEW_SPEF)
+	@mkdir -p $(OWN_DIR)/clock_slew
+	@if CLOCK_SLEW_CORNER=SS CLOCK_SLEW_MODE=func CLOCK_SLEW_LIMIT_PS=30 $(CLOCK_SLEW_RUN) \
+	    > $(OWN_DIR)/clock_slew/bad.log 2>&1; then \
+	  echo "clock slew check passed a limit of 30 ps"; exit 1; \
+	fi
+	@grep -q '^FAIL clock slew at SS in func' $(OWN_DIR)/clock_slew/bad.log || { tail -n 5 $(OWN_DIR)/clock_slew/bad.log; exit 1; }
+	@echo "clock slew check rejected a limit of 30 ps: $$(grep '^FAIL clock slew' $(OWN_DIR)/clock_slew/bad.log)"
+
 # HOLD BUFFERS
 # Hold-repair buffers of the final netlist, by cell and by the pins that they drive. The
 # second target gives the count a netlist cut short, which it must refuse.
@@ -192,14 +227,14 @@ check-ready-tree-bad: $(READY_TREE_SPEF)
 # of a revision run side by side, about 11 GB each.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_GRADES := $(DESIGN) $(DESIGN)_1ghz $(DESIGN)_eco1 $(DESIGN)_eco1_1ghz
-SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop \
+SIGNOFF_CHECKS := check-sdc check-floorplan clock-layers check-scan check-reset-x check-slvt check-clock-tree check-clock-slew ir-drop \
   hold-buffers check-spares check-ready-tree
-REV02_CHECKS := clock-layers check-scan check-reset-x check-slvt check-clock-tree ir-drop hold-buffers check-spares \
+REV02_CHECKS := clock-layers check-scan check-reset-x check-slvt check-clock-tree check-clock-slew ir-drop hold-buffers check-spares \
   eco-layers check-ready-tree
 REV02_CHECK_VARS = OWN_DIR=$(OWN_DIR)/rev02 CLOCK_LAYERS_DB=$(ECO_DIR)/final.odb IR_FINAL_DB=$(ECO_DIR)/final.odb \
   IR_SIGNOFF_LEVEL=$(DESIGN)_eco1 \
   SCAN_NETLIST=$(ECO_DIR)/final.v RESET_X_FILE_LIST=$(ECO_RTL_FILE_LIST) SLVT_DESIGN=$(ECO_DIR)/final.def \
-  CLOCK_TREE_DB=$(ECO_DIR)/final.odb HOLD_NETLIST=$(ECO_DIR)/final.v SPARE_CHECK_DB=$(ECO_DIR)/final.odb \
+  CLOCK_TREE_DB=$(ECO_DIR)/final.odb CLOCK_SLEW_DB=$(ECO_DIR)/final.odb HOLD_NETLIST=$(ECO_DIR)/final.v SPARE_CHECK_DB=$(ECO_DIR)/final.odb \
   SPARE_USED_MAX=120 READY_TREE_DB=$(ECO_DIR)/final.odb
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(NETLIST) $(ECO_DIR)/final.gds $(ECO_DIR)/final.def \
