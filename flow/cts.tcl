@@ -115,9 +115,13 @@ foreach net [$block getNets] {
 # drives the rest of the way itself. A long branch added to a tree net, whose driver can stand
 # 100 um away, takes the net's far pins over the 45 ps clock limit once routed. The buffer
 # stands at its macro pin when such a pin of the feed net lies within the same 20 um.
+# Buffers placed for other macros earlier in the loop do not count as pins of the tree net.
 proc nearest_instance {net x y} {
   set nearest ""
   foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match sram_clock_* [[$iterm getInst] getName]]} {
+      continue
+    }
     lassign [[$iterm getInst] getLocation] inst_x inst_y
     set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {

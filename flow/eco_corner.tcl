@@ -50,9 +50,11 @@ if {$corner eq "slow"} {
   # 46 to 48 ps, where the router's extraction in the ECO stage had them under 40 ps. Clock
   # drivers are sized up first. A clock net whose driver is already the largest buffer and
   # still slews over 40 ps at some pins then gets a second driver of the same master beside
-  # the first, fed from the same net, which takes the worst of those pins and the others
-  # within 30 um of it, or the farther half of the pins when that is all of them. Both drivers
-  # keep the stage count.
+  # the first, fed from the first driver's input net, which takes the worst of those pins and
+  # the others within 30 um of it, or the farther half of the pins when that is all of them.
+  # Both drivers keep the stage count. Nets of the SRAM clock buffers, the request clock stage
+  # and the response twins stay as the clock stage timed them. The drivers are sized up again
+  # afterwards for the load that the second driver adds to the input net.
   upsize_clock_drivers 40
   set split_report {}
   set split_index 0
@@ -65,7 +67,11 @@ if {$corner eq "slow"} {
     set far {}
     set worst 40.0
     set worst_load ""
+    set kept 0
     foreach iterm [$net getITerms] {
+      if {[regexp {^(sram_clock_|request_clock_|response_clock_)} [[$iterm getInst] getName]]} {
+        set kept 1
+      }
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
         continue
@@ -80,7 +86,7 @@ if {$corner eq "slow"} {
         }
       }
     }
-    if {$driver eq "" || [llength $far] == 0 || [llength $loads] < 2 \
+    if {$driver eq "" || $kept || [llength $far] == 0 || [llength $loads] < 2 \
         || [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_SL"} {
       continue
     }
@@ -126,6 +132,7 @@ if {$corner eq "slow"} {
   foreach line $split_report {
     report_line $report $line
   }
+  upsize_clock_drivers 40
 
   repair_timing -setup -setup_margin 10
 }

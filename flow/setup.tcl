@@ -297,6 +297,8 @@ proc reroute_trunks_off_clock_layers {drc_file} {
     set markers [regexp -all -line {^violation type:} [read $handle]]
     close $handle
   }
+  set off_layers [trunks_off_clock_layers]
+  puts "trunks below M5 after the reroute: [llength $off_layers] [lmap net $off_layers {$net getName}]"
   return $markers
 }
 
