@@ -113,7 +113,8 @@ check-clock-tree-bad:
 # CLOCK SLEW
 # Slew at every pin of the clock network on sign-off's parasitics, at SS, TT and FF in both
 # modes, held to the specification's 45 ps for clock nets. The three corners of a mode run side
-# by side. The second target must see a limit of 30 ps refused.
+# by side. The second target must see a register's clock pin taken off the network and a leaf
+# buffer made a BUFx2 refused.
 CLOCK_SLEW_DB ?= $(BUILD_DIR)/final.odb
 CLOCK_SLEW_SPEF ?= $(basename $(CLOCK_SLEW_DB)).spef
 CLOCK_SLEW_RUN = CLOCK_SLEW_DB=$(CLOCK_SLEW_DB) CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF) $(PNR) -threads 2 -no_splash -exit \
@@ -138,12 +139,15 @@ check-clock-slew: $(CLOCK_SLEW_SPEF)
 
 check-clock-slew-bad: $(CLOCK_SLEW_SPEF)
 	@mkdir -p $(OWN_DIR)/clock_slew
-	@if CLOCK_SLEW_CORNER=SS CLOCK_SLEW_MODE=func CLOCK_SLEW_LIMIT_PS=30 $(CLOCK_SLEW_RUN) \
+	@if CLOCK_SLEW_CORNER=SS CLOCK_SLEW_MODE=func CLOCK_SLEW_BREAK=1 $(CLOCK_SLEW_RUN) \
 	    > $(OWN_DIR)/clock_slew/bad.log 2>&1; then \
-	  echo "clock slew check passed a limit of 30 ps"; exit 1; \
+	  echo "clock slew check passed the planted faults"; exit 1; \
 	fi
-	@grep -q '^FAIL clock slew at SS in func' $(OWN_DIR)/clock_slew/bad.log || { tail -n 5 $(OWN_DIR)/clock_slew/bad.log; exit 1; }
-	@echo "clock slew check rejected a limit of 30 ps: $$(grep '^FAIL clock slew' $(OWN_DIR)/clock_slew/bad.log)"
+	@for fault in "the clock network reaches" "clock slew at SS in func"; do \
+	  grep -q "^FAIL $$fault" $(OWN_DIR)/clock_slew/bad.log \
+	    || { echo "clock slew check missed: $$fault"; grep -v '^  ' $(OWN_DIR)/clock_slew/bad.log | tail -n 5; exit 1; }; \
+	done
+	@echo "clock slew check rejected the planted faults:"; grep '^FAIL' $(OWN_DIR)/clock_slew/bad.log
 
 # HOLD BUFFERS
 # Hold-repair buffers of the final netlist, by cell and by the pins that they drive. The

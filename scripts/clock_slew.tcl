@@ -25,6 +25,29 @@ proc fail {text} {
   incr ::failures
 }
 
+# PLANTED FAULTS
+# For the check of the check: one register's clock pin comes off its net, and the leaf
+# buffer with the most loads becomes a BUFx2.
+if {[info exists ::env(CLOCK_SLEW_BREAK)]} {
+  set cut ""
+  set weakened ""
+  set most 0
+  foreach inst [$block getInsts] {
+    if {$cut eq "" && [string match SDFH* [[$inst getMaster] getName]]} {
+      set cut [$inst findITerm CLK]
+      $cut disconnect
+    } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+      set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
+      if {$loads > $most} {
+        set weakened $inst
+        set most $loads
+      }
+    }
+  }
+  $weakened swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+  puts "planted: [[$cut getInst] getName]/CLK taken off its net, [$weakened getName] with [expr {$most - 1}] loads made a BUFx2"
+}
+
 # CLOCK NETWORK
 set pending {}
 foreach port {clk reg_clk} {
