@@ -69,11 +69,16 @@ pads-2       a3186cb  GDS                 +14.3 o  n/a        +4.4 o       17 ed
 pads-3       a3186cb  GDS                 +5.1 o   n/a        +6.0 o       17 edges  0    n/a     n/a     `Release 1.6`_
 pads-4       ea7244a  GDS                 +15.3 o  n/a        +6.0 o       17 edges  0    n/a     73,663  `Release 1.6`_
 release-1.6  ea7244a  sign-off, ECO       +15.3 s  0          +6.0 s       17 edges  0    25,500  73,663  `Release 1.6`_
+slew-1       86e2f98  GDS                 n/a      n/a        n/a          18 edges  0    n/a     n/a     `Release 1.7`_
+slew-2       86e2f98  GDS                 n/a      n/a        n/a          18 edges  0    n/a     n/a     `Release 1.7`_
+slew-3       86e2f98  GDS                 n/a      n/a        n/a          18 edges  0    n/a     n/a     `Release 1.7`_
+slew-4       86e2f98  GDS, slack at both  +15.1 o  0          +5.8 s       18 edges  0    n/a     n/a     `Release 1.7`_
+release-1.7  5930493  sign-off, ECO       +15.1 s  0          +5.8 s       18 edges  0    25,482  73,842  `Release 1.7`_
 ===========  =======  ==================  =======  =========  ===========  ========  ===  ======  ======  ================================================
 
 An "e" marks the synthesis tool's own estimate, which leaves high-fanout nets unbuffered.
 From run-zero on, WNS and TNS are at the 1.0 GHz grade: "s" marks sign-off's slack check and "g" the flow's extraction of the final database (``make timing-classes``).
-The grade runs were built from the working tree of the commit named, with the trial's change; grade-1 to grade-3 are the changes of commits c5b0c9f and 517bff3 in the order they were made. Grade-8 and later read hold at SS, where sign-off also checks it. The spares rows, release-1.3 and rev02-eco give setup at 1.0 GHz; at 900 MHz release-1.3 has +84.7 ps, rev02-eco of 36ae8b7 +86.8 ps and of eb7e318 +85.9 ps. Rev02-map ran only sign-off's electrical check (33 patch pins over the slew limit), and so did rev02-model, on two trial builds of the transition model from the working tree (no pin over; the second build's DEF equals the release ECO's); the ECO's trials are compared in the record. Corr-1.3 is the path report on the 1.3 release layout after the correlation fix (``noc_req_ready`` only). Tree-1 and tree-2 were built from the working tree after 238e04e with the ready tree, the row-end pairs and, on tree-2, SLVT clock buffers; their WNS is sign-off's at 1.0 GHz and their hold the worst at FF, and their tree figures are too good, see the record. Release-1 gives revision 02 at 1.0 GHz, the one level of that run that ran whole; trial-3 was built from release-1's placed database with the flow of d890f40. Trial-4 to trial-6 were built the same way, trial-5 from the working tree before 1d52818 and trial-6 with 1d52818's flow; their WNS ("o") is the worst path from ``noc_req_ready`` at SS at 1.0 GHz in the open timer on sign-off's extraction. Release-2 was a clean checkout of 0c7acd5 that went on with abc0abc from global route; the machine was replaced while its sign-off ran. Release-3 and release-4 were clean checkouts of the commit named, built and signed off whole by ``make signoff`` with 8 layout threads; their WNS and hold are sign-off's at 1.0 GHz on revision 01, and their area is sign-off's standard cell area (12,063 um2) plus the macros. Trial-7 rebuilt the fast corner round and the finish stage of release-3 with the fast round of f4c7d28 and ran sign-off's slack and electrical checks at both grades; its final DEF equals release-4's. Zone-1 and zone-2 were built from the working tree with the RTL of f9297cd, zone-1 with the flow of 9e90150 and the new clock feeds, zone-2 with the flow of 228d68b; zone-2's final DEF equals release-1.5's. Region-1 was zone-2's flow with the NoC request registers held to a region in global placement, from the working tree, not committed; its figures are the open timer's on sign-off's extraction. Release-1.5 was a clean checkout of 26cac73 built and signed off whole by ``make signoff`` with 8 layout threads; its WNS and hold are sign-off's at 1.0 GHz on revision 01, and its area is sign-off's standard cell area (12,245 um2) plus the macros. Pins-1 and root-1 were built from the working tree after 41f45d7 with the flow changes that the record names; gate-1 was a clean checkout of a3186cb, whose ``make signoff`` was stopped after revision 01's two sign-off runs, and its WNS, hold and area are sign-off's at 1.0 GHz. Pads-1 to pads-4 reran only the corner rounds and the finish on gate-1's ECO database, pads-1 to pads-3 with the working tree's rounds and pads-4 with those of ea7244a; their WNS and hold ("o") are the open timer's on sign-off's extraction at 1.0 GHz, and pads-4's final DEF equals release-1.6's. Release-1.6 was a clean checkout of ea7244a built and signed off whole by ``make signoff`` with 8 layout threads; its WNS and hold are sign-off's at 1.0 GHz on revision 01, and its area is sign-off's standard cell area (12,202 um2) plus the macros.
+The grade runs were built from the working tree of the commit named, with the trial's change; grade-1 to grade-3 are the changes of commits c5b0c9f and 517bff3 in the order they were made. Grade-8 and later read hold at SS, where sign-off also checks it. The spares rows, release-1.3 and rev02-eco give setup at 1.0 GHz; at 900 MHz release-1.3 has +84.7 ps, rev02-eco of 36ae8b7 +86.8 ps and of eb7e318 +85.9 ps. Rev02-map ran only sign-off's electrical check (33 patch pins over the slew limit), and so did rev02-model, on two trial builds of the transition model from the working tree (no pin over; the second build's DEF equals the release ECO's); the ECO's trials are compared in the record. Corr-1.3 is the path report on the 1.3 release layout after the correlation fix (``noc_req_ready`` only). Tree-1 and tree-2 were built from the working tree after 238e04e with the ready tree, the row-end pairs and, on tree-2, SLVT clock buffers; their WNS is sign-off's at 1.0 GHz and their hold the worst at FF, and their tree figures are too good, see the record. Release-1 gives revision 02 at 1.0 GHz, the one level of that run that ran whole; trial-3 was built from release-1's placed database with the flow of d890f40. Trial-4 to trial-6 were built the same way, trial-5 from the working tree before 1d52818 and trial-6 with 1d52818's flow; their WNS ("o") is the worst path from ``noc_req_ready`` at SS at 1.0 GHz in the open timer on sign-off's extraction. Release-2 was a clean checkout of 0c7acd5 that went on with abc0abc from global route; the machine was replaced while its sign-off ran. Release-3 and release-4 were clean checkouts of the commit named, built and signed off whole by ``make signoff`` with 8 layout threads; their WNS and hold are sign-off's at 1.0 GHz on revision 01, and their area is sign-off's standard cell area (12,063 um2) plus the macros. Trial-7 rebuilt the fast corner round and the finish stage of release-3 with the fast round of f4c7d28 and ran sign-off's slack and electrical checks at both grades; its final DEF equals release-4's. Zone-1 and zone-2 were built from the working tree with the RTL of f9297cd, zone-1 with the flow of 9e90150 and the new clock feeds, zone-2 with the flow of 228d68b; zone-2's final DEF equals release-1.5's. Region-1 was zone-2's flow with the NoC request registers held to a region in global placement, from the working tree, not committed; its figures are the open timer's on sign-off's extraction. Release-1.5 was a clean checkout of 26cac73 built and signed off whole by ``make signoff`` with 8 layout threads; its WNS and hold are sign-off's at 1.0 GHz on revision 01, and its area is sign-off's standard cell area (12,245 um2) plus the macros. Pins-1 and root-1 were built from the working tree after 41f45d7 with the flow changes that the record names; gate-1 was a clean checkout of a3186cb, whose ``make signoff`` was stopped after revision 01's two sign-off runs, and its WNS, hold and area are sign-off's at 1.0 GHz. Pads-1 to pads-4 reran only the corner rounds and the finish on gate-1's ECO database, pads-1 to pads-3 with the working tree's rounds and pads-4 with those of ea7244a; their WNS and hold ("o") are the open timer's on sign-off's extraction at 1.0 GHz, and pads-4's final DEF equals release-1.6's. Release-1.6 was a clean checkout of ea7244a built and signed off whole by ``make signoff`` with 8 layout threads; its WNS and hold are sign-off's at 1.0 GHz on revision 01, and its area is sign-off's standard cell area (12,202 um2) plus the macros. Slew-1 to slew-4 were built from the working tree before 86e2f98 with the clock changes that the record names, slew-1 from the clock tree stage and the others from the ECO stage or the slow corner round; slew-4's flow is that of 86e2f98, its final DEF equals release-1.7's, its WNS ("o") is the open timer's on sign-off's extraction at 1.0 GHz and its hold sign-off's slack check at both grades, which passed with its electrical check. Release-1.7 was a clean checkout of 5930493 built and signed off whole by ``make signoff`` with 8 layout threads; its WNS and hold are sign-off's at 1.0 GHz on revision 01, its area is sign-off's standard cell area (12,184 um2) plus the macros, and its cells are sign-off's placed cells.
 
 .. include:: synth_depth.rst
 .. include:: place_rvt.rst
@@ -93,3 +98,4 @@ The grade runs were built from the working tree of the commit named, with the tr
 .. include:: release_1_4.rst
 .. include:: release_1_5.rst
 .. include:: release_1_6.rst
+.. include:: release_1_7.rst
