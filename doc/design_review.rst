@@ -7,6 +7,7 @@ The first review gave DR-01 to DR-11. The revised plan was reviewed again in the
 The spare cells of revision 01 and the metal-only change of revision 02 were reviewed in the same way and gave DR-22 to DR-24.
 The change that holds a closed zone's entry until its appends retire, and makes failed commands and error retires wait for room in the error queue, was reviewed in the same way, from the plan and the specification, and gave DR-34 to DR-41.
 The layout changes of release 1.6 (NoC control pins, ready tree drivers, the request registers' clock, the response twins' delay buffers and the corner rounds' hold pads) were reviewed in the same way, from the plan, the run records and the layout scripts, and gave DR-42 to DR-49.
+The clock slew changes of release 1.7 (the place of the SRAM clock buffers and the response clones, the second drivers of the slow corner round and our clock slew check) were reviewed in the same way, from the plan, the run record and the scripts, and gave DR-50 to DR-55.
 The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design as fixed.
 
 .. list-table::
@@ -247,6 +248,36 @@ The plan was fixed for every finding, and MANGHEN-ZNS plan describes the design 
      - The plan gave the ready tree's hold at SS as +21.9 ps (release 1.4's figure) and, a few lines on, as +9.6 ps.
      - low
      - The release 1.4 figure is gone.
+     - plan
+   * - DR-50
+     - The second drivers' nets get the trunk rule but no layers by name, so all four came out of the ECO route below M5, and the trunk reroute, which brought them up, dropped their rule. The reroute checked the layers only before each of its two rounds, so what its last round left was never reported, which is how a 1.3 um M4 jog reached the clock layer report on a trial.
+     - medium
+     - The reroute now reports the trunks still below M5 after its last round; the clock layer report judges them. The four nets keep no spacing rule, which is listed beside DR-46.
+     - ``make clock-layers`` on both revisions
+   * - DR-51
+     - A second driver loads its input net, a clock gate's output for the dispatch trees, after the drivers were sized, and nothing times that net again. An ICGx2 at about 32 ps would read about 45 ps with one more BUFx24 input.
+     - medium
+     - The clock drivers are sized again after the second drivers go in. On this layout the four input nets read 34.4 to 36.5 ps, and no driver changed.
+     - ``make check-clock-slew`` on both revisions
+   * - DR-52
+     - The SRAM buffer rule measured from every pin of the feed net, the buffers placed for other macros earlier in the loop included, so a tag buffer could stand at its pin beyond the far end of a tree net because another tag buffer stood 9 um away.
+     - medium
+     - Buffers placed for other macros no longer count. On this layout the four tag buffers stand where they stood.
+     - ``make check-clock-slew`` on both revisions
+   * - DR-53
+     - The second driver could act on the nets of the response twins, the request clock stage or an SRAM buffer once sizing had made their driver a BUFx24, and a faster edge at the twins could take the response window, at 47.1 of 50 ps, past its bound.
+     - low
+     - Those nets are left to the clock stage.
+     - ``make check-clock-tree`` on both revisions
+   * - DR-54
+     - The check's fault twin only lowered the limit to 30 ps on a good layout, so it never reached the branch that refuses a trace missing a register clock pin.
+     - low
+     - The twin now takes one register's clock pin off its net and makes the leaf buffer with the most loads a BUFx2, and must see both refused.
+     - ``make check-clock-slew-bad``
+   * - DR-55
+     - The plan and the comment said that the second driver is fed from the same net, where it is fed from the first driver's input net.
+     - low
+     - Corrected.
      - plan
 
 The reviews also worked through these and found them sound: read after write through the window, a retire in the same cycle as the hold decision, the one-cycle tag read, compare and way select, the window compare, the hit latency of six cycles, the pin counts on each edge, the macro row width (with narrow joints between groups, see MANGHEN-ZNS plan, Floorplan), the four-phase register bridge under either reset, and scan chains split by clock domain.

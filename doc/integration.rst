@@ -138,7 +138,11 @@ Every trunk keeps a rule of doubled spacing on M5 to M7 against coupling.
 The 24 lane clock gates of the GC FIFO stand together in the north strip, and their gated trunks run side by side along it.
 In earlier layouts one of them, or one of the dispatch FIFO's, met a neighbouring track of its own on M6 and dropped to M4 for 0.1 um.
 The flow then routes such a trunk again without the doubled spacing, which puts neighbours at minimum spacing along its whole length, so that its delay can move with a switching neighbour; sign-off reads coupling as grounded capacitance and does not bound that.
-A trunk is any clock net that drives a buffer, inverter or clock gate of the tree, whatever else it drives, and every data macro's clock buffer hangs on a trunk of its own. In release 1.5 no trunk needed the reroute, and all 714 keep the rule.
+A trunk is any clock net that drives a buffer, inverter or clock gate of the tree, whatever else it drives, and every data macro's clock buffer hangs on a trunk of its own.
+In release 1.7, 658 of the 679 trunks keep the rule. The 15 nets that the clock stage makes after it gives the rule (the request delay stage, the response twins' delay buffers and clones) never had it, and six nets of the dispatch FIFO's gated trees, among them the four that the slow corner round gives a second driver, were routed again without it.
+
+Every pin of the block's clock network meets the 45 ps clock transition at SS, TT and FF with the block's own tree; the worst, at the input of the way 1 tag macro's clock buffer, reads 39.7 ps at SS in release 1.7.
+The tile's tree must bring ``clk`` and ``reg_clk`` to the block's pins under the same limit.
 
 Timing and power at the boundary
 --------------------------------
@@ -223,21 +227,21 @@ Scan budget on ``clk``, mode ``func``      444.4 ps                             
 - In mode ``shift`` both clocks run at 100 MHz at both grades, and only the reset and crossing bound follows the grade.
 - The top applies the models as at 900 MHz, SS for setup and FF for hold, with the instance's cell delay derate at 1.0.
 
-Release 1.6 is the current release. Sign-off passes revision 01 at both grades. At 1.0 GHz its worst path is ``noc_req_ready`` into the NoC request registers with +15.3 ps of setup at SS, which keeps the 10 ps that the plan holds back for noise between builds and later metal changes.
-Revision 02 meets setup and hold at both grades (+14.3 ps on the same ready path at 1.0 GHz) and no pin of its patch exceeds a slew limit, but sign-off counts the spare tie-high cells that the change connects as added cells, so revision 02 is not signed off at either grade.
+Release 1.7 is the current release. Sign-off passes revision 01 at both grades. At 1.0 GHz its worst path is ``noc_req_ready`` into the NoC request registers with +15.1 ps of setup at SS, which keeps the 10 ps that the plan holds back for noise between builds and later metal changes.
+Revision 02 meets setup and hold at both grades (+15.7 ps on the same ready path at 1.0 GHz) and passes every electrical limit, but sign-off counts the spare tie-high cells that the change connects as added cells, so revision 02 is not signed off at either grade.
 ``make handoff`` writes revision 02's views by default; ``HANDOFF_REVISION=01`` writes those of revision 01.
-Sign-off's whole runs of release 1.6 measured the following with each grade's constraints.
+Sign-off's whole runs of release 1.7 measured the following with each grade's constraints.
 
 =====================  ====================  =========================  =====================
 Revision and grade     Setup, ``func``, SS   Hold, SS / FF, both modes  Setup, ``shift``, SS
 =====================  ====================  =========================  =====================
-revision 01, 900       +126.3 ps             +8.4 / +6.0 ps             +943.1 ps
-revision 01, 1000      +15.3 ps              +8.4 / +6.0 ps             +832.1 ps
-revision 02, 900       +125.3 ps             +7.5 / +6.0 ps             +943.0 ps
-revision 02, 1000      +14.3 ps              +7.5 / +6.0 ps             +832.0 ps
+revision 01, 900       +126.1 ps             +7.0 / +5.8 ps             +943.8 ps
+revision 01, 1000      +15.1 ps              +7.0 / +5.8 ps             +832.8 ps
+revision 02, 900       +126.7 ps             +7.6 / +5.8 ps             +943.8 ps
+revision 02, 1000      +15.7 ps              +7.6 / +5.8 ps             +832.8 ps
 =====================  ====================  =========================  =====================
 
-The worst hold slack is +6.0 ps at FF, on a scan link in the window, and +8.4 ps at SS, on the NoC response input ``noc_rsp_data[230]``, on revision 01; on ``noc_req_ready`` our path report gives +9.3 ps at SS and +7.2 ps at FF.
+The worst hold slack is +5.8 ps at FF, on the NoC response input ``noc_rsp_data[155]``, and +7.0 ps at SS, on ``noc_rsp_data[237]``, on revision 01; on ``noc_req_ready`` our path report gives +9.4 ps at SS and at FF.
 A top that times the block flat, from its netlist and SPEF, reaches the block's clock pin with its own tree and transition, so it can read hold a few picoseconds lower than the block alone does and must not take these figures as margin.
 
 Three checks hold the views to the layout, each with a planted-fault twin that must fail:

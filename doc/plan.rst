@@ -384,6 +384,10 @@ Physical plan
 - Static IR drop is at most 2% on each rail. The macros draw 76 mW, about 109 mA at the nominal 0.7 V, and the cells' share comes from the workload's activity.
 - The clock enters on the south edge and its trunk runs north up the tag channel, then along the map channel, the north strip and the logic band.
   Trunks above the final buffer stage route on M5 to M7 with a non-default rule, and leaf nets use the lower layers.
+  Every clock pin is held to 45 ps at SS, TT and FF.
+  A buffer that the clock stage adds on a tree net, such as an SRAM clock buffer or a clone that feeds response twins, stands beside the nearest pin of that net and drives the rest of the way itself, because a long branch added to a tree net takes the net's far pins over the limit once routed.
+  Routed trunks jog between M6 and M7 around the grid's via stacks, and where sign-off's extraction read the far leaves of such trunks at 46 to 48 ps, the router's own had them under 40 ps, so the slow corner round judges clock slew on sign-off's extraction: clock drivers with a pin over 40 ps are sized up, a net whose BUFx24 still slews over 40 ps gets a second BUFx24 beside it, fed from the first one's input net, for its worst pin and the other pins over 40 ps within 30 um of it, and the drivers are sized again for the load that the second one adds. The nets of the SRAM buffers, the request clock stage and the response twins are left as the clock stage timed them.
+  The gated trees of the dispatch FIFO have their roots side by side near x = 130 um and reach 46 to 70 um to their farthest leaves, through one corridor of trunks, and four of them take such a driver on the release 1.7 layout.
   The tag channel carries no wide bus, so the trunks stay clear of the slice channels' fill and evict buses.
 - Flops, clock gates and clock buffers use LVT. SLVT goes only where a path needs it, at most 35% of cells.
 - Scan swaps flops for SDFH after the floorplan and stitches 16 chains by location after a first global placement.
@@ -571,7 +575,7 @@ fast, hold, unaged   1.05                    1.10                    0.95, SRAM 
 ===================  ======================  ======================  ================
 
 - Nets are derated 5% early and late at every corner.
-- Maximum transition is 70 ps on data nets and 45 ps on clock nets at every corner.
+- Maximum transition is 70 ps on data nets and 45 ps on clock nets at every corner. The clock limit stands in the SDC as a clock-path limit, which the timer's slew report leaves out, so our clock slew check reads every pin of the clock network at SS, TT and FF in both modes.
 - The SRAM's extra 5% stands in for the missing slow view.
 - The limits file can't state a late-only derate for one corner, so a project check holds the SDC to these values.
 

@@ -6,80 +6,88 @@ Host commands enter on the west edge, writes leave as zone appends on the east e
 It is one flat block, `manghen_zns`, on ASAP7 under the long-life rules, built from SystemVerilog RTL to GDS by the scripts in this repository, in a 900 MHz and a 1.0 GHz speed grade on the same layout.
 Revision 01 carries spare cells, and revision 02 adds a free-list low mark to the registers as a metal-only change on revision 01's layout.
 
-![Routed layout of revision 02, release 1.6](doc/layout.png)
+![Routed layout of revision 02, release 1.7](doc/layout.png)
 
 ## Targets and results
 
-Release 1.6 is built from commit ea7244a: one `make signoff` on a clean checkout with 8 layout threads built revision 01, signed it off at both grades, applied the ECO, signed off revision 02 at both grades and ran every own check on both. The RTL, constraints and patches are those of release 1.5. Later commits bound the request clock stage and the fast corner round's setup budget, which rebuilt from the clock tree stage give the same final DEF, count the corner rounds' pads as hold buffers, and add the records and documents.
+Release 1.7 is built from commit 5930493: one `make signoff` on a clean checkout with 8 layout threads built revision 01, signed it off at both grades, applied the ECO, signed off revision 02 at both grades and ran every own check on both. The RTL, constraints and patches are those of release 1.6. Later commits refine the clock slew repairs after their review, which rebuilt from the floorplan give the same final DEF (sha256 cc16231f...), plant real faults for the clock slew check's twin, and add the records and documents.
 Every figure that involves the SRAMs rests on their typical-only views and is an estimate.
 
-| Target | Limit | Rev 01 at 900 MHz | Rev 01 at 1.0 GHz | Rev 02 at 900 MHz | Rev 02 at 1.0 GHz | 1.5 rev 01, 900 MHz | 1.5 rev 01, 1.0 GHz |
+| Target | Limit | Rev 01 at 900 MHz | Rev 01 at 1.0 GHz | Rev 02 at 900 MHz | Rev 02 at 1.0 GHz | 1.6 rev 01, 900 MHz | 1.6 rev 01, 1.0 GHz |
 |---|---|---|---|---|---|---|---|
-| Verdict of `make signoff` | SIGNOFF PASS | **PASS** (28 passed) | **PASS** (28 passed) | FAIL (27 passed; stale pending row, tool count) | FAIL (27 passed; stale pending row, tool count) | PASS | PASS |
-| Setup slack, slow corner with aging derate | >= 0 ps; ready path >= 10 ps at 1.0 GHz | +126.3 ps | +15.3 ps | +125.3 ps | +14.3 ps | +112.2 ps | +1.2 ps |
-| Hold slack, slow / fast corner | >= 0 ps; 3.7 / 4.7 ps as in 1.3 | +8.4 / +6.0 ps | same | +7.5 / +6.0 ps | same | +15.6 / +5.1 ps | same |
-| Shift mode setup | >= 0 ps | +943.1 ps | +832.1 ps | +943.0 ps | +832.0 ps | +948.6 ps | +837.6 ps |
-| Data maximum transition at SS | 70 ps | pass | pass | pass (no pin over 70 ps; see Status) | same | pass | pass |
-| Port register skew, clk | <= 5% of period | 22.3 ps | 22.3 ps | as rev 01 (same clock tree) | as rev 01 (same clock tree) | 27.8 ps | 27.8 ps |
-| Register spread, clk, SS / FF (own check) | <= 50 ps | 47.0 / 30.8 ps | same | 47.0 / 30.8 ps | same | 50.2 / 40.4 ps | same |
-| NoC response registers ahead of the mean, SS late / FF early (own check) | 0 to 50 ps | 15.4 to 43.1 / 4.1 to 21.3 ps | same | 15.4 to 43.1 / 4.1 to 21.3 ps | same | 10.3 to 57.0 / -5.3 to 23.8 ps | same |
-| Ready tree branch spread at SS (own check) | | 5.6 ps | same | 5.6 ps | same | 14.6 ps | same |
+| Verdict of `make signoff` | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | OPEN (28 passed; tool count) | OPEN (28 passed; tool count) | PASS | PASS |
+| Clock transition at every clock network pin, SS / TT / FF, both modes (own check) | <= 45 ps | 39.71 / 37.29 / 37.60 ps | same | 39.71 / 37.29 / 37.60 ps | same | 57.83 / 55.14 / 55.12 ps (5 / 3 / 3 pins over) | same |
+| Setup slack, slow corner with aging derate | >= 0 ps; ready path >= 10 ps at 1.0 GHz | +126.1 ps | +15.1 ps | +126.7 ps | +15.7 ps | +126.3 ps | +15.3 ps |
+| Hold slack, slow / fast corner | >= 0 ps; 3.7 / 4.7 ps as in 1.3 | +7.0 / +5.8 ps | same | +7.6 / +5.8 ps | same | +8.4 / +6.0 ps | same |
+| Shift mode setup | >= 0 ps | +943.8 ps | +832.8 ps | +943.8 ps | +832.8 ps | +943.1 ps | +832.1 ps |
+| Data maximum transition at SS | 70 ps | pass | pass | pass | same | pass | pass |
+| Port register skew, clk | <= 5% of period | 20.5 ps | 20.5 ps | as rev 01 (same clock tree) | as rev 01 (same clock tree) | 22.3 ps | 22.3 ps |
+| Register spread, clk, SS / FF (own check) | <= 50 ps | 46.3 / 29.0 ps | same | 46.3 / 29.0 ps | same | 47.0 / 30.8 ps | same |
+| NoC response registers ahead of the mean, SS late / FF early (own check) | 0 to 50 ps | 23.3 to 47.1 / 7.8 to 21.7 ps | same | 23.3 to 47.1 / 7.9 to 21.7 ps | same | 15.4 to 43.1 / 4.1 to 21.3 ps | same |
+| Ready tree branch spread at SS (own check) | | 5.4 ps | same | 5.4 ps | same | 5.6 ps | same |
 | Map operations per 1,000 cycles | >= 500 | 500 | 500 | 500 | 500 | 500 | 500 |
 | Hit latency, command to dispatch | <= 7 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
 | Cells at synthesis, planned 52,000 | <= 104,000 | 47,679 | same | resynthesized for equivalence (equiv passed) | same | 47,679 | same |
-| SLVT share, spares left out (own check) | <= 35% | 13.16% | same | 13.16% | same | 17.13% | same |
-| Standard cell area (sign-off) |  | 12,202 um2 | same | same (no cell changed) | same | 12,245 um2 | same |
-| Spare clusters, farthest row point (own check) | about 15 um | 110, 14.6 um | same | 116 spares used of 120 allowed | same | 110, 14.6 um | same |
-| Clock trunks on M5 to M7 (a trunk is any clock net that drives a buffer, inverter or clock gate) | all | 675 of 675 | same | 675 of 675 | same | 714 of 714 | same |
-| Static IR drop, VDD / VSS (sign-off) | <= 2%, 1.8% VDD share | 1.40 / 1.01% | 1.55 / 1.12% | 1.39 / 1.01% | 1.55 / 1.12% | 1.40 / 0.96% | 1.55 / 1.07% |
-| Static IR drop, VDD / VSS (own script) | <= 2%, 1.8% VDD share | 1.39 / 1.36% | 1.55 / 1.51% | not run by the time of this record | not run by the time of this record | 1.44 / 1.46% | 1.60 / 1.62% |
+| SLVT share, spares left out (own check) | <= 35% | 17.13% | same | 17.13% | same | 13.16% | same |
+| Standard cell area (sign-off) |  | 12,184 um2 | same | same (no cell changed) | same | 12,202 um2 | same |
+| Spare clusters, farthest row point (own check) | about 15 um | 110, 14.6 um | same | 120 spares used of 120 allowed | same | 110, 14.6 um | same |
+| Clock trunks on M5 to M7 (a trunk is any clock net that drives a buffer, inverter or clock gate) | all | 679 of 679 | same | 679 of 679 | same | 675 of 675 | same |
+| Static IR drop, VDD / VSS (sign-off) | <= 2%, 1.8% VDD share | 1.40 / 0.98% | 1.55 / 1.09% | 1.40 / 0.98% | 1.55 / 1.09% | 1.40 / 1.01% | 1.55 / 1.12% |
+| Static IR drop, VDD / VSS (own script) | <= 2%, 1.8% VDD share | 1.45 / 1.52% | 1.61 / 1.69% | 1.45 / 1.52% | 1.61 / 1.69% | 1.39 / 1.36% | 1.55 / 1.51% |
 | Power on the workload | | 147.8 mW | 164.0 mW | 147.8 mW | 164.0 mW | 147.8 mW | 164.0 mW |
 | Router markers / DRC | none beyond a stock block's | 0 / 0 | same | 0 / 0 | same | 0 / 0 | same |
-| Line / branch coverage | >= 90% | 99.8% / 99.6% | same | pass | same | 99.8% / 99.6% | same |
+| Line / branch coverage | >= 90% | 99.8% / 99.6% | same | 99.8% / 99.6% | same | 99.8% / 99.6% | same |
 | Mutants caught, all / control | >= 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% |
-| Hold buffers, pads of the corner rounds included (own count, spares left out) | <= 3,700 | 1,871 | same | 1,871 | same | 2,344 (pads not counted) | same |
-| ECO: cells added, removed, resized, moved / nets rerouted | 0 / recorded | | | 0, 0, 0, 0 / 164, 110 new (own comparison; sign-off counts the 6 tie-high cells used as added, **tool: open**) | same | | |
+| Hold buffers, pads of the corner rounds included (own count, spares left out) | <= 3,700 | 1,858 | same | 1,858 | same | 1,871 | same |
+| ECO: cells added, removed, resized, moved / nets rerouted | 0 / recorded | | | 0, 0, 0, 0 / 169, 114 new (own comparison; sign-off counts the 7 tie-high cells used as added, **tool: open**) | same | | |
 
-Figures in bold miss their target and are listed in `signoff/pending`. The ready path's figure at 1.0 GHz is also the design's worst setup end at that grade, on `noc_req_data[191]`.
+Figures in bold miss their target and are listed in `signoff/pending`. The ready path's figure at 1.0 GHz is also the design's worst setup end at that grade.
 
-What changed in 1.6 and why (`runs/release_1_6.rst`):
+What changed in 1.7 and why (`runs/release_1_7.rst`):
 
-- The NoC control and address pins stand within 16 um of the middle of the north edge, beside `noc_req_ready`, as the plan places them. In 1.5 the address pins had landed over slice group 1, the middle of the request row stayed empty, and the ready tree's groups next to the gap came 8 to 12 ps late.
-- The ready tree's drivers stand midway between its halves, so both halves get equal wire when the request registers lie off centre from the port.
-- The clock stage keeps the request registers' clock at least 5 ps after the registers' mean at SS with a delay stage after their clock gate, within a bound of 20 ps that the tree ends' hold needs. In 1.5 one leaf clocked 33 of them 9 ps ahead of the others, and the worst ready end kept +1.2 ps.
-- The NoC response registers' twins may take a delay buffer and are aimed 36 ps ahead of the mean. In 1.5 two groups two levels up sat 53 ps ahead, over the 50 ps window, and groups one level up came after the mean at FF.
-- The corner rounds pad hold to 6 ps, within a setup budget at SS that the slow round passes to the fast one, so the port's control flops and the NoC response inputs keep the 3.7 and 4.7 ps of hold kept since release 1.3.
-- The changes were reviewed from the plan and the run records (DR-42 to DR-49).
+- On the 1.6 layout five clock pins slewed 45.3 to 57.8 ps at SS, over the specification's 45 ps for clock nets, and three of them at TT and FF; sign-off's electrical check passed, see Status. They sat on two tree nets to which the clock stage had added long branches: a clone for a response twin at the twin's centre, 103 um from the driver of its input net, and the tag buffers of ways 0 and 1 at their macro pins, 25 um beyond the far end of a 100 um tree net.
+- A buffer that the clock stage hangs on a tree net now stands beside that net's nearest pin and drives the rest of the way itself, and the response twins' clones stand beside the buffer they copy.
+- The slow corner round reads clock slew on sign-off's parasitics and gives a clock net whose BUFx24 still slews over 40 ps a second BUFx24 for its far pins. Four gated trees of the dispatch FIFO, whose far leaves are 46 to 70 um from their roots in a corridor of trunks, take one; two of them had read 45.7 and 47.6 ps on a trial build, where the router's own extraction had them under 40 ps.
+- Our clock slew check reads every pin of the clock network at SS, TT and FF in both modes and runs in `make signoff` on both revisions.
+- The changes were reviewed from the plan, the record and the scripts (DR-50 to DR-55).
 
 ## Status
 
-Figures in this README come from the build of ea7244a (release 1.6) and, where a column says so, from the build of 26cac73 (release 1.5).
+Figures in this README come from the build of 5930493 (release 1.7) and, where a column says so, from the build of ea7244a (release 1.6).
 
-Release 1.6 is **not signed off as a whole**. `make signoff` on a clean checkout of ea7244a gave **SIGNOFF PASS for revision 01 at both grades**, `manghen_zns` and `manghen_zns_1ghz` (28 passed each), with the ready path at +15.3 ps of setup at 1.0 GHz.
+Revision 01 of release 1.7 is **signed off at both grades**: `make signoff` on a clean checkout of 5930493 gave SIGNOFF PASS for `manghen_zns` and `manghen_zns_1ghz` (28 passed each), with the ready path at +15.1 ps of setup at 1.0 GHz.
 
-Revision 02 is **not signed off**. In the same run `manghen_zns_eco1` and `manghen_zns_eco1_1ghz` gave SIGNOFF FAIL with 27 passed each: failed on the electrical check, which found no pin over any limit and failed only because the checkout still listed the 1.5 patch slew in `signoff/pending` ("nothing fails under the pending row ...: remove the row"), and open on the goals (the tool's count of the 6 connected tie-high spares). That row is gone, and `signoff run signoff/manghen_zns_eco1.toml --only electrical` with the new list gave 13 of 13 passed. Frozen, both equivalence checks, gate simulation, DRC, LVS, mutants and timing at both grades passed.
+Revision 02 is **not signed off**. In the same run `manghen_zns_eco1` and `manghen_zns_eco1_1ghz` gave SIGNOFF OPEN with 28 passed each: every check passed but the goals, which stay open on sign-off's count of the 7 connected tie-high spares as added cells, the listed `tool:` row. Frozen, both equivalence checks, gate simulation, DRC, LVS, mutants, electrical and timing at both grades passed, with +15.7 ps on the ready path at 1.0 GHz.
 
-Our own checks on revision 01 (clock tree, ready tree, clock layers, SLVT share, spares, IR at both grades) and on revision 02 (clock tree, ready tree, clock layers, SLVT share, spares with 116 of 120 used, layer comparison) pass, run on the release build beside `make signoff`; the scan shift, four-state reset, SDC and floorplan checks and revision 02's IR check ran inside `make signoff` after the records were written and are not reported here.
+The clock pins over 45 ps that were found on release 1.6 are gone: our clock slew check reads at most 39.71 ps at SS, 37.29 ps at TT and 37.60 ps at FF over the 19,954 pins of the clock network, in both modes, on both revisions, at `sram_clock_buffer_9/A`. Sign-off 1.6d does not show such pins: its electrical check does not apply the SDC's clock-path limit (release 1.6 passed it with a clock pin at 57.83 ps at SS), and its clock check holds only the 16,170 register clock pins, at TT (33.14 ps on this release). Our check stands in for that part of the specification's clock limit, and `make check-clock-slew-bad` sees a cut clock pin and a weakened leaf buffer refused.
 
-`make handoff` on that build wrote revision 02's views, and `check-handoff-lef` and `check-handoff-liberty` passed (149 PASS lines, none failing). `check-handoff-sdc`, which needs revision 02's whole runs, was not run on 1.6, and `--release` was not run on any level.
+Our own checks on revision 01 (SDC, floorplan, clock layers, scan shift, four-state reset, SLVT share, clock tree, clock slew, hold buffers, spares, ready tree, IR at both grades) and on revision 02 (the same without SDC and floorplan, and with the layer comparison) pass, run on the release build beside `make signoff` from the same make targets.
+
+Revision 02's first sign-off runs and own checks in `make signoff` read an ECO folder that a picture target had overwritten with a fresh layout of revision 02's RTL (see Open); the ECO was laid again, with its GDS equal to the first but for the dates of its records, and revision 02's sign-off runs and own checks were run again on it. They gave the same sign-off figures, and every revision 02 figure here comes from them.
+
+`make handoff` on that build wrote revision 02's views, and `check-handoff-lef`, `check-handoff-liberty` and `check-handoff-sdc` passed (197 PASS lines, none failing). `--release` was not run on any level.
 
 Open, each in `signoff/pending` where it is a miss:
 
-- **Sign-off's count of cells added** takes the six connected tie-high spares for new cells (`tool:` row; tried again at 1.6d with the same kind of count). `make eco-layers` stands in: 0 cells added, removed, resized or moved.
-- Clock nets made after the clock stage gives the trunk rule (the request delay stage, the response delay buffers and clones) carry no non-default spacing rule; they are routed on M5 to M7 like every trunk and the clock-layer report passes on them (DR-46).
+- **Sign-off's count of cells added** takes the connected tie-high spares for new cells (`tool:` row; 7 in this ECO; tried again at 1.6d with the same kind of count). `make eco-layers` stands in: 0 cells added, removed, resized or moved.
+- Sign-off's own checks do not judge the 45 ps limit at the clock network's buffer and gate pins (see above); our clock slew check stands in, and no pending row can carry it, because nothing in sign-off fails under it.
+- Clock nets made after the clock stage gives the trunk rule (the request delay stage, the response delay buffers and clones) carry no non-default spacing rule, and neither do the six dispatch tree nets that the slow corner round's second drivers made the trunk reroute take again; all are routed on M5 to M7 and the clock-layer report passes on them (DR-46, DR-50).
+- The second drivers are judged at SS only, from 40 ps; TT and FF, which read 2 to 3 ps lower on this layout, are judged by our check alone.
+- The NoC response registers land 23.3 to 47.1 ps ahead of the mean at SS, inside the 50 ps window by 2.9 ps (6.9 ps in 1.6); the twins' predicted arrivals drift by up to 16 ps once routed.
+- The SLVT share rose from 13.16% to 17.13%, because the setup repair at global route, which the 1.6 layout had taken back whole, was kept on this one (`runs/release_1_7.rst`).
 - The request registers' leaf step moved no register on this layout, so it has not been seen to act on a layout that needs it; the delay stage carries the fix.
-- The response twins' predicted arrivals drift by up to 16 ps once routed; the groups land 15.4 to 43.1 ps ahead at SS, inside the 50 ps window by 6.9 ps.
 - The router's session reads the request outputs about 45 ps below sign-off (DR-43); only sign-off's and the open timer's figures are reported.
 - The ready tree's layer is left to the router and no tracks are reserved; the tree is not resized after routing.
-- Revision 02 costs the masks of M1 to M7 and V1 to V6, because the router reaches the cells' M1 pins.
+- `make picture-route` with the ECO's folder as `BUILD_DIR` follows the flow's own stage rules, lays revision 02's RTL out there from synthesis and writes over the ECO's database; it did so during this release's run (`runs/release_1_7.rst`). The ECO's picture is drawn with `flow/picture.tcl` on its DEF.
+- Revision 02 costs the masks of M1 to M7 and V1 to V6, because the router reaches the cells' M1 pins, and it now uses all 120 of the spares it may.
 - The reference model in the testbench stops following zone entry numbers when a burst leaves more than 64 possible entry tables; it then checks room, the free-list head, the failed flag and one report a zone until the next drain.
 - Mutant 96, the register bridge's early read-data load, is proved equal to the RTL only with `reg_clk` held to its ratio with `clk` (7 to 11 `clk` edges in a `reg_clk` cycle), as the integration notes require (`runs/mutants.rst`).
 - Sign-off's IR check adds the specification's macro power to each SRAM's Liberty power, so it judges the grid at more macro current than the specification names, while our own script gives the cells about six times the workload's power. Both are reported.
 - There are no TT views and no shift-mode Liberty models, and the FF SPEF equals the SS one (the kit has one set of extraction rules).
 
-Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass on both revisions, also on the gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, the spare cells, the ready tree, the row-end power pairs, both grades of revision 01 with the ready path's 10 ps margin at 1.0 GHz, the NoC response registers' clock window, the metal-only ECO of revision 02 with its frozen check, the ready path and response window rows and the spare count of the 1.5 pending list, and proofs of the three mutation survivors (`make mutant-proofs`, run on the RTL of 1.5, which 1.6 keeps).
+Closed: the RTL with all units and 22 macros, the testbench (12 of 12 runs pass on both revisions, also on the gate-level netlists), the protocol models, synthesis, the flow to GDS with 0 router markers, the spare cells, the ready tree, the row-end power pairs, both grades of revision 01 with the ready path's 10 ps margin at 1.0 GHz, the NoC response registers' clock window, the 45 ps clock transition at every clock pin at SS, TT and FF, the metal-only ECO of revision 02 with its frozen check, and proofs of the three mutation survivors (`make mutant-proofs`, run on the RTL of 1.5, which 1.7 keeps).
 
-Release 1.5 (26cac73) is recorded in `runs/release_1_5.rst`, release 1.4 (92f91ea) in `runs/release_1_4.rst`, and earlier releases in `runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release.rst`.
+Release 1.6 (ea7244a) is recorded in `runs/release_1_6.rst`, release 1.5 (26cac73) in `runs/release_1_5.rst`, release 1.4 (92f91ea) in `runs/release_1_4.rst`, and earlier releases in `runs/release_1_3.rst`, `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release.rst`.
 
 RTL freeze: declared at commit a90a7d1. Commit c5b0c9f changes two units for the 1.0 GHz grade, each with its run-zero path (`runs/speed_grade.rst`), release 1.4 puts the request select behind the `data_select` wrapper, proved equal to 1.3's NoC interface, and release 1.5 changes the zone allocator, the reorder unit, the intake and the registers for the faults above. Revision 02's RTL is a patch in `eco/` and `rtl/` stays revision 01.
 
@@ -97,6 +105,7 @@ The block is flat, so no flat timing across a hierarchy is needed. Tool details 
 | `make check-handoff-sdc`, `-liberty`, `-lef` | Hold the hand-off views to the sign-off run and the floorplan |
 | `make mutant-proofs` | Proves the surviving mutants 93, 108 and 96 equal to the RTL, and sees the proof fail on two caught mutants (about 45 minutes) |
 | `make hold-buffers`, `make worst-paths` | Count the hold buffers of the final netlist; report the tag-to-data, NoC response and NoC request ready paths with their hold buffers, in the open timer on sign-off's extraction, which reads the ready path as sign-off does |
+| `make check-clock-slew` | Reads the transition at every pin of the clock network, traced from the clock ports, at SS, TT and FF in both modes on sign-off's extraction, and fails above 45 ps (`make check-clock-slew-bad` must see a cut clock pin and a weakened leaf buffer refused) |
 | `make check-ready-tree` | Traces each of the 296 request selects back to `noc_req_ready` through one tree cell a level, holds every tree cell to the master the tree gave it, and reports the branch spread at SS (`make check-ready-tree-bad` must see a resized, a padded and a stray branch refused) |
 | `make equivalence-release` | Proves the NoC interface equal to release 1.3's source (`make equivalence-release-bad` must see exchanged select inputs refused) |
 | `make ir-drop` | Our own static IR analysis at both grades, and the 1.8% VDD share held to our figure and to sign-off's report of each level (`make ir-drop-bad` must see sparse bumps and missing, cut and high sign-off reports refused) |
