@@ -46,8 +46,8 @@ set block [ord::get_db_block]
 if {$corner eq "slow"} {
   # CLOCK NET SPLIT
   # Clock slew is judged here on sign-off's parasitics, which count the cuts of a trunk's jogs
-  # between M6 and M7. They read the far leaves of the long gated trees of the dispatch FIFO at
-  # 46 to 48 ps, where the router's extraction in the ECO stage had them under 40 ps. Clock
+  # between M6 and M7. They can read the far leaves of the dispatch FIFO's long gated trees over
+  # 45 ps where the router's extraction in the ECO stage reads them at 40 ps or less. Clock
   # drivers are sized up first. A clock net whose driver is already the largest buffer and
   # still slews over 40 ps at some pins then gets a second driver of the same master beside
   # the first, fed from the first driver's input net, which takes the worst of those pins and
