@@ -43,11 +43,10 @@ Every figure that involves the SRAMs rests on their typical-only views and is an
 
 Figures in bold miss their target and are listed in `signoff/pending`. The ready path's figure at 1.0 GHz is also the design's worst setup end at that grade.
 
-What changed in 1.7 and why (`runs/release_1_7.rst`):
+What 1.7 changes (`runs/release_1_7.rst` gives the pins that the 1.6 layout had over 45 ps, their cause and the figures before and after):
 
-- On the 1.6 layout five clock pins slewed 45.3 to 57.8 ps at SS, over the specification's 45 ps for clock nets, and three of them at TT and FF; sign-off's electrical check passed, see Status. They sat on two tree nets to which the clock stage had added long branches: a clone for a response twin at the twin's centre, 103 um from the driver of its input net, and the tag buffers of ways 0 and 1 at their macro pins, 25 um beyond the far end of a 100 um tree net.
-- A buffer that the clock stage hangs on a tree net now stands beside that net's nearest pin and drives the rest of the way itself, and the response twins' clones stand beside the buffer they copy.
-- The slow corner round reads clock slew on sign-off's parasitics and gives a clock net whose BUFx24 still slews over 40 ps a second BUFx24 for its far pins. Four gated trees of the dispatch FIFO, whose far leaves are 46 to 70 um from their roots in a corridor of trunks, take one; two of them had read 45.7 and 47.6 ps on a trial build, where the router's own extraction had them under 40 ps.
+- A buffer that the clock stage hangs on a tree net, an SRAM clock buffer or a clone that feeds response twins, stands beside that net's nearest pin and drives the rest of the way itself, so that the tree net gets no long branch.
+- The slow corner round reads clock slew on sign-off's parasitics, sizes up clock drivers over 40 ps, and gives a clock net whose BUFx24 still slews over 40 ps a second BUFx24 for its far pins. Four gated trees of the dispatch FIFO, whose far leaves are 46 to 70 um from their roots in a corridor of trunks, take one.
 - Our clock slew check reads every pin of the clock network at SS, TT and FF in both modes and runs in `make signoff` on both revisions.
 - The changes were reviewed from the plan, the record and the scripts (DR-50 to DR-55).
 
